@@ -150,7 +150,7 @@ init_request           in    1     CONTROL.INIT write (one cycle); the reset als
 beacon_slots           in    32    BEACON_SLOTS
 report_slots           in    80    REPORT_SLOT0..7, 10 bits each
 default_profile        in    64    DEFAULT_PROFILE
-pcfg_*                 in/out      Profile memory access, same protocol as the lane's cfg_
+pcfg_*                 both  -     Profile memory access, same protocol as the lane's ``cfg_``
 strobe_accepted        out   1     One cycle
 strobe_ignored         out   1     One cycle
 map_number             out   8     Number of the current map (its parity is bit 0)
@@ -162,7 +162,7 @@ grant_valid            out   1     A data grant was placed
 grant_desc             out   24    Its descriptor
 count_refusal          out   1     One cycle per refused request
 count_no_subchannel    out   1     One cycle per NO_SUBCHANNEL event
-poll_interval_*        out         Profile writes, for the poll controller's copy of POLL_INTERVAL
+poll_interval_*        out   -     Profile writes, for the poll controller's copy of POLL_INTERVAL
 ====================== ===== ===== ===================================================================
 
 5.2 Reports and history

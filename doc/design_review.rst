@@ -1,0 +1,157 @@
+============================
+Bangassou-MAC design review
+============================
+
+1 Scope
+=======
+
+The plan was reviewed before design work against the requirements alone. Each
+finding below was shown with a failing case, worked step by step through the
+plan. The plan and the specification were corrected as stated, and every
+serious finding is covered by a testbench run or a layout run. The runs are
+named as in the testbench (``+test=NAME``) or the run records.
+
+A second set of cases was worked through the plan later, and is listed as
+C1 to C6 with the same columns.
+
+2 Findings
+==========
+
+The findings, their fixes and their coverage are listed in the next table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - A report sent before the terminal saw a charged grant restores the
+       old backlog, and the next walk grants the same bytes again.
+     - serious
+     - The backlog word keeps the last charge and its map parity. A report
+       writes only the backlog and its parity, and the walk subtracts the
+       charge from a backlog whose report predates it.
+     - ``report_race``
+   * - R2
+     - A report write and a walk read meet on one address of the two-port
+       backlog memory, which has no conflict handling.
+     - serious
+     - A report whose queue is being read in that cycle waits one cycle.
+     - ``report_race``, and an assertion in the lane RTL in every run
+   * - R3
+     - A report just ahead of a strobe is looked up after the bank swap,
+       and stale or unwritten history entries match.
+     - serious
+     - The strobe travels the report FIFO as a marker and the swap happens
+       when it leaves. Each bank has a valid flag and a count, and each
+       report carries its map parity.
+     - ``history``
+   * - R4
+     - With more than 256 eligible queues every walk starts at step 0 and
+       the back half of the walk starves.
+     - serious
+     - Each walk starts where the previous one first refused a request
+       (C1 widened the rule).
+     - ``workload``, ``caps``
+   * - R5
+     - A request longer than any free run is refused forever, and a capped
+       grant is charged in full.
+     - serious
+     - Requests are capped at the longest unreserved run in the allowed
+       subchannels, and the verdict returns the bytes placed. Deficit and
+       tokens saturate. A terminal without subchannels never requests.
+     - ``caps``
+   * - R6
+     - A reset of one domain alone leaves the report FIFO's pointers
+       disagreeing, so old entries are replayed.
+     - serious
+     - Both halves of every crossing are reset by either domain's reset and
+       released through their own synchronizers.
+     - ``reset_core``, ``reset_rx``
+   * - R7
+     - Strobes, reports and configuration during the lane's initialization
+       sweep contend with it.
+     - serious
+     - The lane is busy until the sweep ends. Strobes and reports are
+       dropped and counted, and configuration waits.
+     - ``reset_core``, ``reset_pad``
+   * - R8
+     - The plan's pad counts did not fit a 56-lead QFN.
+     - serious
+     - 14 pads a side, with the supply pads set out in the pad list.
+     - Floorplan check in CI
+   * - R9
+     - The first-grant budget left out the lane's input register and
+       counted only the first byte.
+     - serious
+     - The budget counts to the last byte and reads profiles ahead. It is
+       22.1 cycles against the limit of 24.
+     - ``first_grant_cycles`` in every run with a strobe
+   * - R10
+     - Fewer rows per cycle do not shorten the packer's map loop.
+     - serious
+     - ROWS_PER_CYCLE sets the size only. The timing fallback is a
+       placement split over two cycles.
+     - Placed timing of the packer loop, first placement record
+   * - R11
+     - Board loads exceed every output pad's capacitance limit, and the
+       ring's hold margin is about 50 ps.
+     - serious
+     - 30 mA pads on every board-loaded output, their pad pins listed as
+       board-loaded pins, and a fixed delay before the ring_dout pad.
+     - Electrical and slack checks at both corners
+   * - R12
+     - The timer pairs the tx capture edge with the falling edge just
+       before it and reports a false failure on every tx port.
+     - minor
+     - The tx registers load only on the falling edge after tx_clk rises.
+       A multicycle pair with its reason covers them.
+     - tx launch assertion in every run, tx port slack at both corners
+   * - C1
+     - A terminal restricted to one subchannel is refused behind a larger
+       grant every frame while the map stays mostly empty, so the start
+       step never moves.
+     - serious
+     - The next walk starts at the first refused position, lane included,
+       whether or not the map filled.
+     - ``caps``, ``workload``
+   * - C2
+     - A report could not announce data in a class that had no grant, since
+       the history gives the granted queue.
+     - serious
+     - Reports carry a 3-bit class. The terminal comes from the descriptor
+       and the class from the report.
+     - ``polling``
+   * - C3
+     - The first-grant budget was added up wrongly (19.1 cycles to the first
+       byte, not 18.1), so a two-cycle placement gave 24.1 cycles.
+     - serious
+     - The lanes' walk start comes from the strobe synchronizer's last flop,
+       gated by the registered busy state, which removes one cycle.
+     - ``first_grant_cycles`` in every run with a strobe
+   * - C4
+     - The marker of an ignored strobe swapped the history banks, and an rx
+       reset after an accepted strobe lost its marker and hung the map.
+     - serious
+     - Each strobe is accepted or ignored once, and its marker follows that
+       decision. An rx reset that clears a pending marker performs its swap.
+     - ``strobes``, ``reset_rx``
+   * - C5
+     - A report naming map k-2 that lands while walk k has the queue in
+       flight hides two outstanding charges.
+     - serious
+     - Such a report, whose parity equals the current walk's and whose
+       queue that walk has already read, is dropped and counted.
+     - ``report_race``
+   * - C6
+     - An rx soft reset cleared flip-flops that the running core samples,
+       asynchronously to its clock.
+     - serious
+     - The core first blocks the FIFO and the strobe path through a
+       synchronizer, then both halves are cleared, and the block is lifted
+       after both are released.
+     - ``reset_rx``
