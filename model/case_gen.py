@@ -1,0 +1,859 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# case_gen.py
+# Generates the testbench case files in tests/cases
+# ==============================================================================
+
+import argparse
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import mac_model as mm
+import bench_program as bp
+from bench_program import Scenario
+
+GENERATOR = "model/case_gen.py"
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASE_DIR = os.path.join(ROOT, "tests", "cases")
+RANDOM_SEEDS = (1, 2, 3)
+
+ALL_SUBCHANNELS = 0xFFFF
+
+
+# ------------------------------------------------------------------------------
+# Common steps
+# ------------------------------------------------------------------------------
+
+def profile_high(poll_interval, subchannels=ALL_SUBCHANNELS):
+    return (mm.profile_word(64, subchannels, poll_interval) >> 32) & 0xFFFFFFFF
+
+
+def report_slot(subchannel, slot):
+    return (1 << 9) | (subchannel << 5) | slot
+
+
+def power_up(sc, watchdog):
+    sc.emit(bp.OP_WATCHDOG, watchdog, "watchdog")
+    sc.pad_reset(cycles=20)
+
+
+def configure(sc, slots=(), poll_interval=None, quanta=None, caps=None, beacons=None):
+    init = False
+    if poll_interval is not None:
+        sc.write(mm.DEFAULT_PROFILE_HI, profile_high(poll_interval))
+        init = True
+    if quanta is not None:
+        sc.write(mm.DEFAULT_QUANTA, (quanta[1] << 16) | quanta[0])
+        init = True
+    if caps is not None:
+        sc.write(mm.CAPS, (caps[1] << 16) | caps[0])
+    if beacons is not None:
+        sc.write(mm.BEACON_SLOTS, beacons)
+    for index, (subchannel, slot) in enumerate(slots):
+        sc.write(mm.REPORT_SLOT0 + index, report_slot(subchannel, slot))
+    if init:
+        initialize(sc)
+
+
+def initialize(sc):
+    sc.write(mm.CONTROL, 3, "CONTROL.INIT")
+    sc.sync_ring()
+    sc.wait_core(160, "rest of the initialization sweep")
+
+
+def polled(sc, back=2):
+    descriptors, parity = sc.maps[-back]
+    result = []
+    for index, descriptor in enumerate(descriptors):
+        if descriptor & (1 << 23):
+            result.append((index, parity, (descriptor >> 16) & 0x3F))
+    return result
+
+
+def report_polled(sc, backlog_of, classes=range(8), back=2):
+    # Reports from the terminals polled in the map before the last one
+    if len(sc.maps) < back:
+        return
+    words = []
+    for index, parity, terminal in polled(sc, back):
+        for klass in classes:
+            backlog = backlog_of(terminal * 8 + klass)
+            if backlog is not None:
+                words.append(mm.report_word(index, parity, klass, backlog))
+    if words:
+        sc.reports(words)
+
+
+def walk_offset(sc, queue):
+    return (mm.walk_position(queue) - sc.model.start_position) % mm.QUEUES
+
+
+def far_queue(sc, back, minimum_offset, exclude=(), busy=False):
+    # A queue named by map 'back' that the next walk reads late
+    best = None
+    for terminal in sc.terminals_in_map(back):
+        for klass in range(8):
+            queue = terminal * 8 + klass
+            if queue in exclude or (busy and sc.model.effective_backlog(queue) == 0):
+                continue
+            if best is None or walk_offset(sc, queue) > walk_offset(sc, best):
+                best = queue
+    if best is None or walk_offset(sc, best) < minimum_offset:
+        raise mm.ModelError("%s: no queue far enough in walk order" % sc.name)
+    return best
+
+
+def same_length_grant(sc, queue):
+    # An effective backlog whose grant differs from the queue's own by a few
+    # bytes but takes as many tiles, so that both outcomes give maps of one
+    # length.
+    model = sc.model
+    deficit_cap = model.registers[mm.CAPS] & 0xFFFF
+    token_cap = model.registers[mm.CAPS] >> 16
+    grant = min(model.effective_backlog(queue), min(model.deficit[queue] + model.quantum[queue], deficit_cap),
+                min(model.tokens[queue] + model.rate[queue], token_cap))
+    bytes_per_tile = mm.profile_fields(model.profile[queue // 8])["bytes_per_tile"]
+    for smaller in range(grant - 1, 0, -1):
+        if -(-smaller // bytes_per_tile) == -(-grant // bytes_per_tile):
+            return smaller
+    raise mm.ModelError("%s: no smaller grant of the same length for queue %d" % (sc.name, queue))
+
+
+def named_queues(sc, count, klass, back=2):
+    return [terminal * 8 + klass for terminal in sc.terminals_in_map(back)[:count]]
+
+
+def check_counters(sc, names=None):
+    sc.read_counters(names)
+
+
+def require(condition, message):
+    if not condition:
+        raise mm.ModelError(message)
+
+
+# ------------------------------------------------------------------------------
+# workload: sustained oversubscribed traffic, every queue served (R4)
+# ------------------------------------------------------------------------------
+
+def case_workload():
+    sc = Scenario("workload", "sustained oversubscribed traffic over full maps")
+    power_up(sc, watchdog=70000)
+    slots = [(2 * index, 5 + 3 * index) for index in range(8)]
+    configure(sc, slots=slots, poll_interval=1, quanta=(40, 64), caps=(100, 300), beacons=0)
+
+    # Every terminal is polled once, and reports all its classes after the
+    # following map
+    def backlog_of(queue):
+        return 20000 + (queue * 37) % 5000
+
+    for _ in range(9):
+        sc.strobe()
+        report_polled(sc, backlog_of)
+
+    # Full maps with a few reports between them
+    rng = random.Random(7)
+    sc.emit(bp.OP_WINDOW, 1, "measured window starts")
+    sc.served = set()
+    full = 0
+    for _ in range(4):
+        result = sc.strobe()
+        if len(result["descriptors"]) == mm.MAP_LIMIT + 1:
+            full += 1
+        words = []
+        for terminal in rng.sample(sc.terminals_in_map(), 12):
+            queue = terminal * 8 + rng.randrange(8)
+            words.append(sc.report_word_for(queue, 18000 + rng.randrange(4000)))
+        sc.reports(words)
+    sc.finish_map()
+    sc.emit(bp.OP_WINDOW, 0, "measured window ends")
+    check_counters(sc, ["STROBES_ACCEPTED", "GRANTS", "REFUSALS", "POLLS", "RX_OVERFLOW"])
+
+    require(full == 4, "workload: the sustained maps are not full")
+    require(len(sc.served) == mm.QUEUES,
+            "workload: %d queues not served in the full maps" % (mm.QUEUES - len(sc.served)))
+    return sc
+
+
+# ------------------------------------------------------------------------------
+# basic: registers, memory access, plain maps
+# ------------------------------------------------------------------------------
+
+def case_basic():
+    sc = Scenario("basic", "reset values, configuration, memory access and plain maps")
+    power_up(sc, watchdog=70000)
+    sc.read([mm.ID, mm.CONTROL, mm.STATUS, mm.DEFAULT_QUANTA, mm.CAPS, mm.DEFAULT_PROFILE_LO,
+             mm.DEFAULT_PROFILE_HI, mm.BEACON_SLOTS], "reset values")
+
+    # An empty map, then report opportunities
+    sc.strobe(comment="empty map")
+    configure(sc, slots=[(4, 9), (11, 30)], poll_interval=1)
+    sc.strobe()
+    sc.strobe()
+
+    # Reports naming the map before the last are taken, those naming the
+    # last one are stale
+    sc.note("first reports")
+    sc.reports([sc.report_word_for(0, 100), sc.report_word_for(1, 700), sc.report_word_for(2, 1500),
+                sc.report_word_for(3, 64), sc.report_word_for(15, 3000),
+                sc.report_word_for(17, 900, back=1)])
+    sc.strobe()
+
+    # Per-queue quanta and a terminal profile
+    sc.mem_write(mm.TARGET_QUANTA, 2, (200 << 16) | 100)
+    sc.set_profile(1, 100, 0x00F0)
+    sc.reports([sc.report_word_for(17, 900), sc.report_word_for(20, 2000), sc.report_word_for(26, 40)])
+    sc.strobe()
+    sc.reports([sc.report_word_for(2, 1400), sc.report_word_for(12, 2500), sc.report_word_for(15, 2900)])
+    sc.strobe()
+    sc.strobe()
+    sc.mem_read(mm.TARGET_BACKLOG, 2)
+    sc.mem_read(mm.TARGET_CREDIT, 2)
+    sc.mem_read(mm.TARGET_QUANTA, 2)
+    sc.mem_read(mm.TARGET_PROFILE, 1)
+    sc.read([mm.STATUS, mm.START_POSITION])
+    check_counters(sc)
+
+    # Counter clear
+    sc.write(mm.COUNTER_ADDRESS["GRANTS"], 0)
+    sc.read([mm.COUNTER_ADDRESS["GRANTS"], mm.COUNTER_ADDRESS["MAPS"]])
+    return sc
+
+
+# ------------------------------------------------------------------------------
+# report_race: R1, R2 and case 5
+# ------------------------------------------------------------------------------
+
+def case_report_race():
+    sc = Scenario("report_race", "reports against charges and in-flight walks")
+    power_up(sc, watchdog=70000)
+    configure(sc, slots=[(index, 31) for index in range(8)], poll_interval=1, quanta=(64, 128))
+    sc.set_profile(0, 8, ALL_SUBCHANNELS, 1)
+    sc.set_profile(4, 8, ALL_SUBCHANNELS, 1)
+
+    def first_backlog(queue):
+        return {1: 100, 2: 150, 36: 150}.get(queue, 30000)
+
+    sc.strobe()
+    sc.strobe()
+    report_polled(sc, first_backlog)
+    sc.strobe()
+    report_polled(sc, lambda queue: 30000)
+    sc.strobe()
+
+    # R1: a report that predates the charge of the last map
+    sc.note("report predating a charge")
+    sc.reports([sc.report_word_for(1, 56)])
+    sc.mem_read(mm.TARGET_BACKLOG, 1)
+
+    # R1 and R2: reports that name the last map while the next walk reads
+    # their queues. Early, a report follows the charge; late, it meets the
+    # charge in flight or after its write-back.
+    sc.note("reports during a walk")
+    during = [(sc.report_word_for(36, 60, back=1), "either"),
+              (sc.report_word_for(2, 16, back=1), "either")]
+    start = sc.model.start_position
+    named = set(sc.terminals_in_map(1))
+    used = {2, 36}
+    for number in range(16):
+        target = (start + 8 + 10 * number) % mm.QUEUES
+        for shift in range(64):
+            queue = mm.position_queue((target + shift) % mm.QUEUES)
+            if queue // 8 in named and queue // 8 not in (0, 4) and queue not in used:
+                break
+        used.add(queue)
+        during.append((sc.report_word_for(queue, 29000 - 16 * number, back=1), "equivalent"))
+    sc.strobe(during=during)
+    sc.reports([sc.report_word_for(queue, 20000) for queue in (2, 36)])
+
+    # Case 5: a report naming map k-2 that shares the strobe's rx edge
+    sc.note("report naming map k-2 on the strobe edge")
+    first = mm.position_queue(sc.model.start_position)
+    require(first // 8 == 0, "report_race: the walk does not start at terminal 0")
+    stale = sc.report_word_for(first, sc.model.charge[first] + 24)
+    sc.strobe(before=(stale, "either"))
+    sc.reports([sc.report_word_for(queue, 20000) for queue in (0, 5, 6)])
+    sc.strobe()
+    sc.strobe()
+    check_counters(sc, ["REPORTS_ACCEPTED", "REPORTS_UNMATCHED", "REPORTS_STALE", "GRANTS", "RX_OVERFLOW"])
+    require(len(sc.outcomes) == 8, "report_race: expected eight outcomes, got %d" % len(sc.outcomes))
+    return sc
+
+
+# ------------------------------------------------------------------------------
+# history: R3, bank validity and lookups around strobes
+# ------------------------------------------------------------------------------
+
+def case_history():
+    sc = Scenario("history", "history banks around strobes and after reset")
+    power_up(sc, watchdog=70000)
+    configure(sc, slots=[(5, 3), (9, 17)], poll_interval=1)
+    sc.set_profile(1, 64, 0x0001, 1)
+
+    # First frame after reset: both banks invalid, then only bank 0
+    sc.note("reports before the first map")
+    sc.reports([mm.report_word(0, 0, 1, 100), mm.report_word(0, 1, 1, 100)])
+    sc.strobe()
+    sc.note("reports after map 0")
+    sc.reports([mm.report_word(0, 1, 1, 100), mm.report_word(2, 0, 1, 100), mm.report_word(0, 0, 3, 500)])
+    sc.strobe()
+    sc.reports([mm.report_word(0, 0, 3, 500)] + [mm.report_word(1, 0, klass, 300) for klass in range(8)])
+    sc.strobe()
+    report_polled(sc, lambda queue: 2000)
+    sc.strobe()
+    report_polled(sc, lambda queue: 3000)
+    sc.reports([sc.report_word_for(5, 250)])
+    sc.strobe()
+    report_polled(sc, lambda queue: 3000)
+
+    # Reports around strobe k naming map k-2
+    sc.note("reports one rx cycle before and right after the strobe")
+    sc.prepare_strobe()
+    early = far_queue(sc, 2, 128)
+    sc.reports([sc.report_word_for(early, 1234)], gap=False)
+    late = sc.report_word_for(early, 777)
+    sc.strobe(during=[(late, "now")], prepare=False)
+    sc.finish_map()
+    sc.note("report on the strobe edge")
+    both = set(sc.terminals_in_map(2)) & set(sc.terminals_in_map(1))
+    edge = max((queue for queue in range(mm.QUEUES) if queue // 8 in both and sc.model.effective_backlog(queue) > 64),
+               key=lambda queue: walk_offset(sc, queue))
+    sc.strobe(before=(sc.report_word_for(edge, sc.model.charge[edge] + same_length_grant(sc, edge)), "either"))
+    sc.reports([sc.report_word_for(edge, 3000)])
+
+    # Short maps after a long one: stale indices
+    sc.finish_map()
+    sc.note("emptying the queues")
+    long_count = len(sc.maps[-1][0])
+    sc.strobe()
+    words = []
+    for queue in range(mm.QUEUES):
+        if any(outcome.model.effective_backlog(queue) > 0 for outcome in sc.outcomes):
+            words.append(sc.report_word_for(queue, 0))
+    sc.reports(words)
+    sc.strobe()
+    sc.strobe()
+    short_count = len(sc.maps[-1][0])
+    require(long_count > 10 and short_count <= 4, "history: maps of %d and %d" % (long_count, short_count))
+    sc.reports([mm.report_word(10, sc.maps[-1][1], 0, 400), mm.report_word(0, sc.maps[-2][1], 2, 400)])
+    sc.strobe()
+    sc.mem_read(mm.TARGET_HISTORY0 + sc.maps[-1][1], 0)
+    check_counters(sc, ["REPORTS_ACCEPTED", "REPORTS_UNMATCHED", "REPORTS_STALE", "POLLS"])
+    return sc
+
+
+# ------------------------------------------------------------------------------
+# caps: R5 and case 1
+# ------------------------------------------------------------------------------
+
+def case_caps():
+    sc = Scenario("caps", "request caps, saturation, refusals and the start position")
+    power_up(sc, watchdog=70000)
+    sc.write(mm.DEFAULT_PROFILE_HI, profile_high(1, 0x0001))
+    configure(sc, slots=[(15, 31), (14, 0)], quanta=(2000, 2500), caps=(4000, 5000))
+    sc.set_profile(2, 16, 0x0008, 1)
+    sc.set_profile(3, 64, 0x0000, 1)
+    sc.set_profile(4, 0, ALL_SUBCHANNELS, 1)
+
+    sc.strobe()
+    sc.strobe()
+    report_polled(sc, lambda queue: 60000 if queue % 8 == 0 else None)
+    sc.strobe()
+    report_polled(sc, lambda queue: {16: 60000, 24: 5000}.get(queue))
+    sc.strobe()
+    report_polled(sc, lambda queue: {32: 5000}.get(queue))
+    sc.read([mm.START_POSITION])
+    for _ in range(4):
+        sc.strobe()
+        sc.read([mm.START_POSITION])
+    sc.mem_read(mm.TARGET_BACKLOG, 16)
+    sc.mem_read(mm.TARGET_CREDIT, 16)
+    sc.mem_read(mm.TARGET_CREDIT, 24)
+
+    # No unreserved slot anywhere
+    sc.note("every slot reserved")
+    sc.write(mm.BEACON_SLOTS, 0xFFFFFFFF)
+    sc.strobe()
+    sc.read([mm.START_POSITION])
+    sc.write(mm.BEACON_SLOTS, 0x00000001)
+    sc.strobe()
+    sc.strobe()
+    check_counters(sc, ["GRANTS", "REFUSALS", "NO_SUBCHANNEL", "POLLS"])
+    require({0, 8, 16} <= sc.served, "caps: a queue limited to subchannel 0 starved")
+    return sc
+
+
+# ------------------------------------------------------------------------------
+# polling: poll assignment and case 2
+# ------------------------------------------------------------------------------
+
+def case_polling():
+    sc = Scenario("polling", "report opportunities and report classes")
+    power_up(sc, watchdog=70000)
+    sc.write(mm.REPORT_SLOT0 + 1, report_slot(2, 7))
+    sc.write(mm.REPORT_SLOT0 + 4, report_slot(9, 20))
+    sc.write(mm.REPORT_SLOT0 + 6, report_slot(15, 31))
+    sc.write(mm.DEFAULT_PROFILE_HI, profile_high(2))
+    initialize(sc)
+    sc.set_profile(5, 64, ALL_SUBCHANNELS, 1)
+    sc.set_profile(9, 64, ALL_SUBCHANNELS, 0)
+    sc.set_profile(12, 64, ALL_SUBCHANNELS, 3)
+
+    for _ in range(4):
+        sc.strobe()
+
+    # A class that the named descriptor did not grant
+    sc.note("report on a report opportunity")
+    index, parity, terminal = polled(sc)[0]
+    sc.reports([mm.report_word(index, parity, 5, 300)])
+    sc.strobe()
+    sc.strobe()
+    sc.note("report naming a data grant for another class")
+    index, parity = sc.find_descriptor(terminal)
+    require(not sc.maps[-2][0][index] & (1 << 23), "polling: no data grant to name")
+    sc.reports([mm.report_word(index, parity, 2, 900), mm.report_word(index, parity, 5, 0)])
+    terminals = [terminal for _, _, terminal in polled(sc)]
+    sc.reports([sc.report_word_for(polled_terminal * 8 + 7, 128) for polled_terminal in terminals])
+    for _ in range(6):
+        sc.strobe()
+    check_counters(sc, ["POLLS", "GRANTS", "REPORTS_ACCEPTED", "MAPS"])
+    require({terminal * 8 + 2, terminal * 8 + 5} <= sc.served, "polling: the reported classes were not granted")
+    return sc
+
+
+# ------------------------------------------------------------------------------
+# strobes: acceptance rules and case 4
+# ------------------------------------------------------------------------------
+
+def case_strobes():
+    sc = Scenario("strobes", "strobe acceptance, ignored strobes and the bank swap")
+    power_up(sc, watchdog=70000)
+    configure(sc, slots=[(1, 2), (3, 4), (5, 6), (7, 8)], poll_interval=1)
+    sc.strobe()
+    sc.strobe()
+    report_polled(sc, lambda queue: 30000)
+    sc.strobe()
+    report_polled(sc, lambda queue: 30000)
+
+    # During the walk and during the map, with reports naming the last map
+    sc.note("strobes during a walk and a map")
+    during = [("wait_core", 40), ("ignored", "strobe during the walk"), ("wait_desc", 40),
+              ("ignored", "strobe during the map")]
+    during += [("report", sc.report_word_for(queue, 29000 - queue, back=1), "equivalent")
+               for queue in named_queues(sc, 4, 3, back=1)]
+    sc.strobe(during=during)
+    sc.finish_map()
+    sc.reports([sc.report_word_for(queue, 28000) for queue in named_queues(sc, 4, 4)])
+    sc.reports([sc.report_word_for(queue, 27000, back=1) for queue in named_queues(sc, 2, 5, back=1)])
+
+    # A strobe on the first byte of a report, and one on its third byte
+    sc.note("strobes within report bytes")
+    queues = named_queues(sc, 2, 6, back=1)
+    sc.strobe(straddle=(sc.report_word_for(queues[0], 26000, back=1), "equivalent"))
+    sc.finish_map()
+
+    # SCHED_ENABLE off
+    sc.note("scheduling disabled")
+    sc.write(mm.CONTROL, 0)
+    sc.prepare_strobe()
+    sc.ignored_strobe("strobe while disabled")
+    sc.rx_idle(4)
+    value = sc.report_word_for(queues[1], 25000)
+    sc.apply_report(value, "now")
+    sc.each(lambda model: model.strobe_ignored())
+    for position in range(4):
+        sc.rx_byte((value >> (24 - 8 * position)) & 0xFF, strobe=position == 2,
+                   comment="report 0x%08x with a strobe on its third byte" % value if position == 0 else "")
+    sc.rx_idle(1)
+    sc.write(mm.CONTROL, 1)
+
+    # A strobe held for three rx cycles is one strobe
+    sc.note("long strobe")
+    sc.strobe()
+    sc.rx_byte(0, valid=False, strobe=True, comment="strobe still high")
+    sc.rx_byte(0, valid=False, strobe=True, comment="strobe still high")
+    sc.finish_map()
+
+    # In the middle of the initialization sweep
+    sc.note("strobe and report in mid-sweep")
+    sweep_report = sc.report_word_for(named_queues(sc, 1, 1)[0], 5000)
+    sc.ring(0, bp.CMD_WRITE, mm.CONTROL, 3, comment="CONTROL.INIT")
+    sc.emit(bp.OP_WAIT_RING_LEFT, 0, "INIT frame sent")
+    sc.wait_core(190, "into the sweep")
+    sc.set_sweeping(True)
+    sc.report_word(sweep_report)
+    sc.ignored_strobe("strobe in mid-sweep")
+    sc.set_sweeping(False)
+    sc.sync_ring()
+    sc.wait_core(200, "end of the sweep")
+    sc.strobe()
+    sc.strobe()
+    report_polled(sc, lambda queue: 700 + queue)
+    sc.strobe()
+    check_counters(sc, ["STROBES_ACCEPTED", "STROBES_IGNORED", "REPORTS_ACCEPTED", "REPORTS_UNMATCHED",
+                        "REPORTS_BUSY", "REPORTS_STALE", "MAPS"])
+    return sc
+
+
+# ------------------------------------------------------------------------------
+# reset_core: R6 and R7 for the core soft reset
+# ------------------------------------------------------------------------------
+
+def traffic_setup(sc, slots=8):
+    configure(sc, slots=[(index + 2, 31 - index) for index in range(slots)], poll_interval=1, quanta=(64, 128))
+    sc.strobe()
+    sc.strobe()
+    report_polled(sc, lambda queue: 30000 + queue)
+    sc.strobe()
+    report_polled(sc, lambda queue: 20000 + queue)
+
+
+def case_reset_core():
+    sc = Scenario("reset_core", "core soft reset in mid-traffic and at its release")
+    power_up(sc, watchdog=90000)
+    traffic_setup(sc)
+
+    # Reset asserted in mid-map with reports streaming
+    sc.note("core reset in mid-map")
+    sc.prepare_strobe()
+    sc.mark_map_start()
+    sc.strobe(prepare=False)
+    sc.emit(bp.OP_TX_GUARD, 0, "tx checks off around the reset")
+    stream = [mm.report_word(index % 8, sc.maps[-2][1], index % 8, 100 + index) for index in range(56)]
+    sc.ring(0, bp.CMD_WRITE, mm.RING_RESET, 1, comment="RESET.CORE = 1")
+    sc.raw_reports(stream)
+    sc.sync_ring()
+    sc.cut_map()
+    sc.emit(bp.OP_CUT, 0, "map abandoned")
+    sc.emit(bp.OP_TX_LOW, 40, "tx pads held low")
+    sc.raw_reports(stream[:4])
+    sc.ring(0, bp.CMD_READ, mm.ID, comment="read in reset")
+    sc.ring(0, bp.CMD_WRITE, mm.BEACON_SLOTS, 3, comment="write in reset")
+    sc.ring(0, bp.CMD_READ, mm.RING_STATUS, comment="read RING_STATUS")
+    sc.ring(0, bp.CMD_FETCH, mm.RING_STATUS, comment="fetch RING_STATUS")
+    sc.ring(0, bp.CMD_WRITE, mm.RING_RESET, 0, comment="RESET.CORE = 0")
+    sc.ring(0, bp.CMD_WRITE, mm.BEACON_SLOTS, 3, comment="write right after the release")
+    sc.sync_ring()
+    sc.emit(bp.OP_TX_GUARD, 1, "tx checks on")
+    sc.wait_core(bp.SWEEP_WAIT, "initialization sweep")
+    sc.end_sweep()
+    check_counters(sc, ["STROBES_ACCEPTED", "STROBES_IGNORED", "REPORTS_ACCEPTED", "REPORTS_UNMATCHED",
+                        "REPORTS_BUSY", "RX_OVERFLOW", "MAPS"])
+    sc.read([mm.BEACON_SLOTS, mm.STATUS])
+
+    # Strobes and reports across the release, then in mid-sweep
+    sc.note("core reset with traffic across its release")
+    sc.ring(0, bp.CMD_WRITE, mm.RING_RESET, 1, comment="RESET.CORE = 1")
+    sc.sync_ring()
+    sc.ring(0, bp.CMD_WRITE, mm.RING_RESET, 0, comment="RESET.CORE = 0")
+    sc.emit(bp.OP_WAIT_RING_LEFT, 3, "three ring cycles before the release")
+    # The release follows the frame's last bit by at most about 20 core
+    # cycles, so the last four reports and strobes come after it.
+    for number in range(10):
+        certain = number >= 6
+        sc.report_word(mm.report_word(number, number & 1, 0, 50), "now" if certain else "maybe")
+        sc.ignored_strobe("strobe across the release", certain=certain)
+    sc.rx_idle(1)
+    sc.wait_core(90, "into the sweep")
+    sc.set_sweeping(True)
+    sc.report_word(mm.report_word(0, 0, 0, 60))
+    sc.ignored_strobe("strobe in mid-sweep")
+    sc.sync_ring()
+    sc.wait_core(bp.SWEEP_WAIT)
+    sc.end_sweep()
+    check_counters(sc, ["STROBES_ACCEPTED", "STROBES_IGNORED", "REPORTS_UNMATCHED", "REPORTS_BUSY"])
+
+    # Traffic resumes
+    sc.note("traffic after the reset")
+    traffic_setup(sc)
+    sc.strobe()
+    return sc
+
+
+# ------------------------------------------------------------------------------
+# reset_rx: R6, case 4 (rx reset after a strobe) and case 6
+# ------------------------------------------------------------------------------
+
+def case_reset_rx():
+    sc = Scenario("reset_rx", "rx soft reset in mid-traffic and right after a strobe")
+    power_up(sc, watchdog=90000)
+    traffic_setup(sc)
+    sc.strobe()
+
+    # Reports whose replay after the reset would show
+    sc.note("reports before the rx reset")
+    rotating = named_queues(sc, 3, 1)
+    steady = named_queues(sc, 4, 2)[3]
+    words = []
+    for value in (100, 200, 300):
+        for queue in rotating:
+            words.append(sc.report_word_for(queue, value))
+        if value == 100:
+            words.append(sc.report_word_for(steady, 450))
+    sc.reports(words)
+    sc.write(mm.CONTROL, 0)
+    sc.sync_ring()
+    repeat = sc.report_word_for(steady, 450)
+
+    sc.note("rx reset with reports streaming")
+    sc.ring(0, bp.CMD_WRITE, mm.RING_RESET, 2, comment="RESET.RX = 1")
+    for _ in range(50):
+        sc.report_word(repeat, "maybe")
+    sc.rx_idle(2)
+    sc.sync_ring()
+    sc.read([mm.RING_STATUS])
+    for _ in range(4):
+        sc.report_word(repeat, "maybe")
+        sc.ignored_strobe("strobe in rx reset", certain=False)
+    sc.ring(0, bp.CMD_WRITE, mm.RING_RESET, 0, comment="RESET.RX = 0")
+    sc.emit(bp.OP_WAIT_RING_LEFT, 3, "three ring cycles before the release")
+    # The rx domain leaves reset within about 300 ns of the frame's last
+    # bit, so the last four reports and strobes are taken.
+    for number in range(10):
+        certain = number >= 6
+        sc.report_word(repeat, "now" if certain else "maybe")
+        sc.ignored_strobe("strobe across the release", certain=certain)
+    sc.sync_ring()
+    sc.write(mm.CONTROL, 1)
+    sc.strobe()
+    sc.strobe()
+    sc.reports([sc.report_word_for(queue, 64) for queue in rotating])
+    sc.strobe()
+    check_counters(sc, ["STROBES_ACCEPTED", "STROBES_IGNORED", "REPORTS_ACCEPTED", "REPORTS_UNMATCHED",
+                        "RX_OVERFLOW"])
+
+    # Rx reset a few cycles after an accepted strobe
+    for delay in (0, 2, 3):
+        sc.note("rx reset just after a strobe, delay %d" % delay)
+        report_polled(sc, lambda queue: 2000 + queue)
+        sc.prepare_strobe()
+        sc.ring(0, bp.CMD_WRITE, mm.RING_RESET, 2, comment="RESET.RX = 1")
+        sc.emit(bp.OP_WAIT_RING_LEFT, 1, "last bit of the reset frame next")
+        if delay:
+            sc.wait_core(delay)
+        sc.strobe(prepare=False)
+        sc.ring(0, bp.CMD_WRITE, mm.RING_RESET, 0, comment="RESET.RX = 0")
+        sc.sync_ring()
+        sc.finish_map()
+        sc.strobe()
+        sc.reports([sc.report_word_for(sc.terminals_in_map()[0] * 8 + 6, 3000)])
+    sc.strobe()
+    check_counters(sc, ["STROBES_ACCEPTED", "REPORTS_ACCEPTED", "REPORTS_UNMATCHED", "MAPS"])
+    return sc
+
+
+# ------------------------------------------------------------------------------
+# reset_pad: chip reset in mid-traffic and first-cycle accesses
+# ------------------------------------------------------------------------------
+
+def case_reset_pad():
+    sc = Scenario("reset_pad", "chip reset in mid-traffic and accesses at its release")
+    power_up(sc, watchdog=90000)
+    traffic_setup(sc)
+
+    sc.note("pad reset in mid-map")
+    sc.prepare_strobe()
+    sc.mark_map_start()
+    start = sc.next_index
+    sc.strobe(prepare=False)
+    sc.emit(bp.OP_WAIT_DESC, (bp.MAP_TIMEOUT << 32) | (start + 12), "into the map")
+    sc.ring(0, bp.CMD_READ, mm.ID, comment="frame cut by the reset")
+    sc.emit(bp.OP_WAIT_RING_LEFT, 30, "frame in flight")
+    sc.raw_reports([mm.report_word(0, 0, 0, 10), mm.report_word(1, 0, 0, 10)])
+    sc.cut_map()
+    sc.emit(bp.OP_TX_GUARD, 0, "tx checks off")
+    sc.emit(bp.OP_RESET_PAD, 0, "rst_n low")
+    sc.emit(bp.OP_CUT, 0, "map abandoned")
+    sc.raw_reports([mm.report_word(0, 0, 0, 10)])
+    sc.emit(bp.OP_TX_LOW, 30, "tx pads held low")
+    for outcome in sc.outcomes:
+        outcome.model.ring_reset = 0
+        outcome.model.core_reset()
+        outcome.model.sweeping = True
+        outcome.read_state = "none"
+        outcome.held = (0, 0)
+    sc.ring_outstanding = False
+    sc.ring(0, bp.CMD_WRITE, mm.BEACON_SLOTS, 5, comment="write in the first ring cycle after the release")
+    sc.emit(bp.OP_RESET_PAD, 1, "rst_n high")
+    sc.wait_rx(2)
+    value = mm.report_word(0, 0, 0, 10)
+    sc.each(lambda model: model.strobe_ignored())
+    sc.apply_report(value, "now")
+    for position in range(4):
+        sc.rx_byte((value >> (24 - 8 * position)) & 0xFF, strobe=position == 0,
+                   comment="strobe and report in the first rx cycle" if position == 0 else "")
+    sc.rx_idle(1)
+    sc.emit(bp.OP_TX_GUARD, 1, "tx checks on")
+    sc.sync_ring()
+    sc.wait_core(bp.SWEEP_WAIT)
+    sc.end_sweep()
+    sc.read([mm.BEACON_SLOTS])
+    check_counters(sc, ["STROBES_ACCEPTED", "STROBES_IGNORED", "REPORTS_UNMATCHED", "MAPS"])
+
+    sc.note("traffic after the reset")
+    sc.write(mm.BEACON_SLOTS, 1)
+    traffic_setup(sc)
+    sc.strobe()
+    return sc
+
+
+# ------------------------------------------------------------------------------
+# ring: register ring protocol
+# ------------------------------------------------------------------------------
+
+def case_ring():
+    sc = Scenario("ring", "register ring frames, statuses and ring registers")
+    power_up(sc, watchdog=90000)
+    sc.ring(0, bp.CMD_FETCH, mm.ID, comment="fetch before any read")
+    sc.ring(3, bp.CMD_WRITE, mm.BEACON_SLOTS, 0x0F, comment="write for a chip further on")
+    sc.ring(1, bp.CMD_RESERVED, mm.BEACON_SLOTS, 0x0F, comment="reserved command for a chip further on")
+    sc.ring(0, bp.CMD_WRITE, mm.BEACON_SLOTS, 0xF0, done=1, status=2, comment="frame already served")
+    sc.ring(0, bp.CMD_RESERVED, mm.BEACON_SLOTS, 0xFF, comment="reserved command")
+    sc.ring(15, bp.CMD_READ, mm.ID, comment="read for the last chip")
+    sc.sync_ring()
+    sc.read([mm.BEACON_SLOTS, mm.ID])
+
+    # Frames with gaps of several idle bits
+    sc.ring(0, bp.CMD_WRITE, mm.DEFAULT_QUANTA, 0x01230456)
+    sc.ring_gap(7)
+    sc.ring(0, bp.CMD_WRITE, mm.ID, 0x12345678, comment="write to a read-only register")
+    sc.ring_gap(1)
+    sc.ring(0, bp.CMD_WRITE, 0x17, 0xFFFFFFFF, comment="write to an unused address")
+    sc.sync_ring()
+    sc.read([mm.DEFAULT_QUANTA, mm.ID, 0x17, 0x7F, 0xC4, mm.STATUS])
+
+    # Ring registers
+    sc.read([mm.RING_RESET, mm.RING_STATUS])
+    sc.ring(0, bp.CMD_WRITE, mm.RING_RESET, 2, comment="RESET.RX = 1")
+    sc.sync_ring()
+    sc.read([mm.RING_RESET, mm.RING_STATUS])
+    sc.ring(0, bp.CMD_WRITE, mm.RING_RESET, 3, comment="RESET = CORE and RX")
+    sc.ring(0, bp.CMD_WRITE, mm.CAPS, 0x00100010, comment="write in core reset")
+    sc.ring(0, bp.CMD_READ, mm.CAPS, comment="read in core reset")
+    sc.ring(0, bp.CMD_READ, mm.RING_STATUS)
+    sc.ring(0, bp.CMD_FETCH, mm.RING_STATUS)
+    sc.ring(2, bp.CMD_WRITE, mm.CAPS, 0x00100010, comment="passing frame in core reset")
+    sc.ring(0, bp.CMD_WRITE, mm.RING_RESET, 0, comment="RESET = 0")
+    sc.ring(0, bp.CMD_READ, mm.DEFAULT_QUANTA, comment="read right after the release")
+    sc.ring(0, bp.CMD_FETCH, mm.DEFAULT_QUANTA)
+    sc.sync_ring()
+    sc.wait_core(bp.SWEEP_WAIT)
+    sc.end_sweep()
+    sc.read([mm.RING_STATUS, mm.CAPS, mm.CONTROL])
+
+    # Counter write clears, even with data
+    sc.strobe()
+    sc.strobe()
+    sc.read([mm.COUNTER_ADDRESS["MAPS"]])
+    sc.write(mm.COUNTER_ADDRESS["MAPS"], 0x55)
+    sc.read([mm.COUNTER_ADDRESS["MAPS"], mm.COUNTER_ADDRESS["STROBES_ACCEPTED"]])
+    return sc
+
+
+# ------------------------------------------------------------------------------
+# random: random configuration and traffic between maps
+# ------------------------------------------------------------------------------
+
+def case_random(seed):
+    rng = random.Random(seed)
+    sc = Scenario("random_%d" % seed, "random configuration and traffic, seed %d" % seed)
+    power_up(sc, watchdog=90000)
+    slot_count = rng.randrange(1, 9)
+    slots = [(rng.randrange(16), rng.randrange(32)) for _ in range(slot_count)]
+    beacons = 0
+    for _ in range(rng.randrange(0, 4)):
+        beacons |= 1 << rng.randrange(32)
+    quantum = rng.choice((64, 200, 512, 1000, 3000))
+    rate = rng.choice((quantum // 2 + 1, quantum, 2 * quantum, 5000))
+    caps = (rng.choice((quantum, 2 * quantum, 8192, 65535)), rng.choice((rate, 3 * rate, 8192, 65535)))
+    configure(sc, slots=slots, poll_interval=rng.choice((1, 1, 2)), quanta=(quantum, rate),
+              caps=caps, beacons=beacons)
+    for terminal in rng.sample(range(16), 3):
+        bytes_per_tile = rng.choice((1, 7, 13, 50, 64, 100, 255, 511))
+        subchannels = rng.choice((ALL_SUBCHANNELS, 0x00FF, 0x8001, 1 << rng.randrange(16),
+                                  rng.randrange(1, 0x10000)))
+        sc.set_profile(terminal, bytes_per_tile, subchannels, rng.choice((0, 1, 2)))
+    for queue in rng.sample(range(64), 2):
+        sc.mem_write(mm.TARGET_QUANTA, queue, (rng.randrange(1, 4000) << 16) | rng.randrange(1, 4000))
+
+    for number in range(10):
+        sc.strobe()
+        words = []
+        for back, share in ((2, 0.6), (1, 0.1), (3, 0.1)):
+            if len(sc.maps) < back:
+                continue
+            descriptors, parity = sc.maps[-back]
+            for index in range(len(descriptors)):
+                if rng.random() < share:
+                    backlog = rng.choice((0, rng.randrange(1, 200), rng.randrange(200, 5000),
+                                          rng.randrange(5000, 65536)))
+                    words.append(mm.report_word(index, parity, rng.randrange(8), backlog))
+        if rng.random() < 0.3:
+            words.append(mm.report_word(rng.randrange(256), rng.randrange(2), rng.randrange(8), 100))
+        rng.shuffle(words)
+        if words:
+            sc.reports(words[:60])
+        if number == 4:
+            sc.write(mm.BEACON_SLOTS, rng.randrange(1 << 32))
+            sc.write(mm.DEFAULT_QUANTA, (rng.randrange(1, 3000) << 16) | rng.randrange(1, 3000))
+    check_counters(sc)
+    return sc
+
+
+# ------------------------------------------------------------------------------
+# Main
+# ------------------------------------------------------------------------------
+
+CASES = {
+    "workload":    case_workload,
+    "basic":       case_basic,
+    "report_race": case_report_race,
+    "history":     case_history,
+    "caps":        case_caps,
+    "polling":     case_polling,
+    "strobes":     case_strobes,
+    "reset_core":  case_reset_core,
+    "reset_rx":    case_reset_rx,
+    "reset_pad":   case_reset_pad,
+    "ring":        case_ring,
+}
+
+
+def build(name):
+    if name.startswith("random_"):
+        return case_random(int(name.split("_")[1]))
+    return CASES[name]()
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the testbench case files")
+    parser.add_argument("names", nargs="*", help="cases to write (default: all)")
+    parser.add_argument("--out", default=CASE_DIR)
+    parser.add_argument("--check", action="store_true", help="compare with the files on disk instead of writing")
+    arguments = parser.parse_args()
+    names = arguments.names or list(CASES) + ["random_%d" % seed for seed in RANDOM_SEEDS]
+    os.makedirs(arguments.out, exist_ok=True)
+    stale = []
+    for name in names:
+        scenario = build(name)
+        text = scenario.render(GENERATOR)
+        path = os.path.join(arguments.out, name + ".mem")
+        if arguments.check:
+            if not os.path.exists(path) or open(path).read() != text:
+                stale.append(name)
+            continue
+        with open(path, "w") as handle:
+            handle.write(text)
+        print("%-12s %5d descriptors %4d frames %d outcome(s)" % (
+            name, scenario.next_index, scenario.frames, len(scenario.outcomes)))
+    if stale:
+        print("out of date: " + " ".join(stale))
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
