@@ -252,8 +252,11 @@ A report that reaches the lane before the walk reads its queue is used by
 that walk. One that reaches it later is used by the next walk or dropped by
 the stale rule. For a report that reaches the pins during a walk, which of the
 two happens depends on the walk's progress, so the order between reports and
-walk reads within one walk is free. Reports that reach the pins outside walks
-give exact results.
+walk reads within one walk is free. The lane judges the stale rule against the
+last walk that it has started, so a report that precedes a strobe at the pins
+by less than the report path's latency can be judged against the new walk.
+Reports whose last byte reaches the pins at least 40 core cycles before a
+strobe, or after the walk has ended, give exact results.
 
 5.5 Map and placement
 ---------------------

@@ -1,0 +1,103 @@
+# ==============================================================================
+# Makefile
+# Synthesis, layout, equivalence and sign-off of both levels
+# ==============================================================================
+
+SHELL  := /bin/bash
+BUILD  := build
+LEVELS := sched_lane mac_chip
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+.DELETE_ON_ERROR:
+.SECONDARY:
+.SECONDEXPANSION:
+.PHONY: all synth equivalence equivalence-placed early bench test place gds signoff clean FORCE
+
+all: synth
+
+# ------------------------------------------------------------------------------
+# Helpers
+# ------------------------------------------------------------------------------
+
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+
+# A stamp holds the checksums of a stage's inputs and the versions of its
+# tools. It is rewritten only when one of them changes, so the stage reruns
+# on a change of content and not of time.
+define content_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); $(2); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+include tools/tools.mk
+-include flow/*.mk
+
+# ------------------------------------------------------------------------------
+# Synthesis and equivalence
+# ------------------------------------------------------------------------------
+
+synth: $(LEVELS:%=$(BUILD)/%/synth.v)
+
+equivalence: $(LEVELS:%=$(BUILD)/%/equivalence/synth/pass)
+
+# The last netlist of the layout flow, for each level whose netlist the flow
+# names in PLACED_NETLIST_<level>
+PLACED_CHECKS := $(foreach level,$(LEVELS),$(if $(PLACED_NETLIST_$(level)),$(BUILD)/$(level)/equivalence/placed/pass))
+
+ifeq ($(strip $(PLACED_CHECKS)),)
+equivalence-placed:
+	@echo "equivalence-placed: no layout flow sets PLACED_NETLIST_<level>" >&2; exit 1
+else
+equivalence-placed: $(PLACED_CHECKS)
+endif
+
+# ------------------------------------------------------------------------------
+# Layout
+# ------------------------------------------------------------------------------
+
+# The layout flow names its targets in FLOW_PLACE (CI, through global
+# placement) and FLOW_GDS (every level to GDS).
+ifeq ($(strip $(FLOW_PLACE)),)
+place:
+	@echo "place: no layout flow sets FLOW_PLACE" >&2; exit 1
+else
+place: $(FLOW_PLACE)
+endif
+
+ifeq ($(strip $(FLOW_GDS)),)
+gds:
+	@echo "gds: no layout flow sets FLOW_GDS" >&2; exit 1
+else
+gds: $(FLOW_GDS)
+endif
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+# One sign-off run at a time, the lane before the top
+.NOTPARALLEL: bench early signoff test
+
+bench: $(LEVELS:%=bench-%)
+bench-%: FORCE
+	signoff run signoff/$*.toml --only lock,design,bench
+
+# Each level on the DEF that the layout flow placed, or else on its netlist
+early: $(LEVELS:%=early-%)
+early-%: $$(or $$(PLACED_DEF_$$*),$(BUILD)/$$*/synth.v)
+	signoff run signoff/$*.toml --early $<
+
+test: bench place equivalence-placed early
+
+signoff: gds $(LEVELS:%=signoff-%)
+signoff-%: FORCE
+	signoff run signoff/$*.toml
+
+clean:
+	rm -rf $(LEVELS:%=$(BUILD)/%) $(BUILD)/signoff
+
+FORCE:

@@ -1,0 +1,70 @@
+# ==============================================================================
+# sched_lane.toml
+# Scheduler lane partition sign-off configuration
+# ==============================================================================
+
+include = "signoff/sched_lane.limits.toml"
+design  = "designs/sched_lane.json"
+
+[vars]
+layout = "build/sched_lane/layout/results/ihp-sg13g2/sched_lane/base"
+
+[files]
+synth = "build/sched_lane/synth.v"
+def   = "$layout/6_final.def"
+gds   = "$layout/6_final.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/sched_lane.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/sched_lane.sdc"]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# ------------------------------------------------------------------------------
+# Ports
+# ------------------------------------------------------------------------------
+
+# Every lane input is captured by a flip-flop at its pin and every output is
+# driven by one. The top's leg between its own flip-flop and the pin takes
+# 60% of the period, so the lane keeps 40% on its side.
+[[timing.port]]
+name       = ["*"]
+input_pct  = [0, 60]
+output_pct = [0, 60]
+driver     = "sg13g2_buf_4"
+load_ff    = 50
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the chain segments are stitched after global placement, and the RTL ties scan_out low"
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the lane has no clock mux and no reset of its own to bypass in test mode, and keeps the port of the specification's lane interface"
