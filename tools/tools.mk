@@ -1,0 +1,78 @@
+# ==============================================================================
+# tools.mk
+# Tool names, synthesis and equivalence rules
+# ==============================================================================
+
+SYNTHESIS   ?= gatesyn
+ROUTER_EXE  ?= $(shell command -v laypnr)
+SIMULATOR   ?= poppy
+EQUIVALENCE ?= eqcheck
+
+KIT_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+TOOL_LIBS = $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+            $(KIT_LIBS)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+            $(foreach macro,2P_256x32 1P_256x32 1P_64x64, \
+                $(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_$(macro)_c2_bm_bist_slow_1p08V_125C.lib)
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+SYNTH_SDC_sched_lane     := constraints/sched_lane.sdc
+SYNTH_SDC_mac_chip       := constraints/mac_chip_func.sdc
+SYNTH_BLACKBOX_mac_chip  := sched_lane
+SYNTH_FORWARDED_mac_chip := tx_data* tx_valid
+
+# The lane is a black box at the top until its layout gives a timing view
+SYNTH_BLOCK_LIBS_mac_chip ?=
+
+$(BUILD)/%/synth.sum: FORCE
+	$(call content_stamp,tools/synth.tcl tools/tools.mk $(SYNTH_SDC_$*) designs/$*.json $(call design_files,$*) $(SYNTH_BLOCK_LIBS_$*),$(SYNTHESIS) --version)
+
+$(BUILD)/%/synth.v: $(BUILD)/%/synth.sum
+	rm -rf $(BUILD)/$*/synth
+	mkdir -p $(BUILD)/$*/synth
+	SYNTH_BLACKBOX="$(SYNTH_BLACKBOX_$*)" SYNTH_BLOCK_LIBS="$(SYNTH_BLOCK_LIBS_$*)" \
+	    SYNTH_FORWARDED_DATA="$(SYNTH_FORWARDED_$*)" \
+	    $(SYNTHESIS) tools/synth.tcl $* $(SYNTH_SDC_$*) $(BUILD)/$*/synth $@ $(call design_files,$*) \
+	    > $(BUILD)/$*/synth/synth.log 2>&1 || { tail -20 $(BUILD)/$*/synth/synth.log; exit 1; }
+	@grep -E "FLOW-040|PROOF-001" $(BUILD)/$*/synth/synth.log
+	@cat $(BUILD)/$*/synth/counts.txt
+
+# ------------------------------------------------------------------------------
+# Equivalence
+# ------------------------------------------------------------------------------
+
+EQCHECK_CLOCKS_sched_lane := clk
+EQCHECK_CLOCKS_mac_chip   := clk rx_clk ring_clk
+
+# The checker refuses paths through links and inputs in its own folder, so it
+# runs in the real folder with its inputs one folder below. Scan outputs are
+# taken off both sides, since the RTL ties them low and the chains drive
+# them, and so are the scan pads, which the reference drops as unread.
+define eqcheck_run
+	rm -rf $(@D)
+	mkdir -p $(@D)/in
+	$(SYNTHESIS) ref --top $* $(addprefix --lib ,$(TOOL_LIBS)) \
+	    $(addprefix --blackbox ,$(SYNTH_BLACKBOX_$*)) --remove-port scan_out \
+	    -o $(@D)/in/ref.v --findings $(@D)/in/ref.findings $(call design_files,$*) \
+	    > $(@D)/ref.log 2>&1 || { tail -20 $(@D)/ref.log; exit 1; }
+	python3 tools/strip_ports.py --top $* --port scan_out --pads-of scan_in --drop 'sg13g2_IOPad*' \
+	    $< $(@D)/in/net.v
+	cp -r $(BUILD)/$*/synth/stages $(@D)/in/stages
+	sed -e "s|@TOP@|$*|" \
+	    -e "s|@LIBS@|$(subst $(space),$(comma) ,$(patsubst %,'%',$(TOOL_LIBS)))|" \
+	    -e "s|@CLOCKS@|$(subst $(space),$(comma) ,$(patsubst %,'%',$(EQCHECK_CLOCKS_$*)))|" \
+	    -e "s|@CONTROL_RULE@|$(if $(word 2,$(EQCHECK_CLOCKS_$*)),off,on)|" \
+	    -e "s|@GOLDEN_X@|$$(grep -qE '^(x|undriven|full_case|parallel_case) ' $(@D)/in/ref.findings && echo dont_care || echo free)|" \
+	    tools/eqcheck.job > $(@D)/job.yaml
+	cd "$$(realpath $(@D))" && $(EQUIVALENCE) --config job.yaml > eqcheck.log 2>&1; \
+	    status=$$?; grep -E "Verdict" eqcheck.log; exit $$status
+	touch $@
+endef
+
+$(BUILD)/%/equivalence/synth/pass: $(BUILD)/%/synth.v tools/eqcheck.job tools/strip_ports.py
+	$(eqcheck_run)
+
+$(BUILD)/%/equivalence/placed/pass: $$(PLACED_NETLIST_$$*) $(BUILD)/%/synth.v tools/eqcheck.job tools/strip_ports.py
+	$(eqcheck_run)
