@@ -108,6 +108,10 @@ and counted in STROBES_IGNORED:
   descriptor has left the tx pads).
 
 While the core is in reset, strobes are neither accepted nor counted. The
+report FIFO holds four entries, and a strobe takes an entry of its own (its
+marker). Reports at the full rate and strobes at least five ``rx_clk`` cycles
+apart are never lost. A report or strobe that finds the FIFO full is lost and
+counted in RX_OVERFLOW. The
 shortest interval between two accepted strobes is therefore the map time,
 at most 2,100 core cycles. A host that sends a strobe every 2,200 core cycles
 or more has every strobe accepted once the chip is configured.
@@ -357,7 +361,8 @@ Address  Name          Type  Reset   Fields
 ======== ============= ===== ======= ==========================================
 0x80     RESET         RW    0       [0] CORE (1 holds the core in reset),
                                      [1] RX (1 holds the rx domain in reset)
-0x81     RING_STATUS   RO    -       [0] core in reset, [1] rx in reset
+0x81     RING_STATUS   RO    -       [0] core in reset, [1] rx domain in reset
+                                     (by the pad, RESET.RX or RESET.CORE)
 ======== ============= ===== ======= ==========================================
 
 7.2 Core registers
@@ -434,7 +439,7 @@ Address  Counter               Counts
 0x28     NO_SUBCHANNEL         Queues with a grant but no usable subchannel
 0x29     POLLS                 Report-opportunity descriptors
 0x2A     MAPS                  End-of-map descriptors sent
-0x2B     RX_OVERFLOW           Reports lost at a full report FIFO
+0x2B     RX_OVERFLOW           Reports and strobes lost at a full report FIFO
 ======== ===================== ======================================================
 
 7.5 Terminal profile
@@ -462,9 +467,12 @@ others   (reserved)      Write 0
 
 The chip has three clock domains with resets of their own: the core (``clk``),
 the receive side (``rx_clk``) and the ring (``ring_clk``). The ``rst_n`` pad
-resets all three asynchronously, and each is released on its own clock two
-cycles after the pad rises. The RESET ring register holds the core or the rx
-domain alone.
+resets all three asynchronously. The core and the ring are released on their
+own clocks two cycles after the pad rises. The rx domain shares the report
+crossing with the core, so it is released on ``rx_clk`` two cycles after the
+core, and takes a strobe or a report byte on the eighth ``rx_clk`` edge after
+the pad rises at the latest. The RESET ring register holds the core or the rx
+domain alone, and a core reset holds the rx domain too.
 
 The effect of each reset is given in the next table.
 

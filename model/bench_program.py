@@ -252,7 +252,7 @@ class Scenario:
                 if address == mm.RING_RESET:
                     value = model.ring_reset
                 elif address == mm.RING_STATUS:
-                    value = (1 if self.core_in_reset else 0) | (2 if self.rx_in_reset else 0)
+                    value = (1 if self.core_in_reset else 0) | (2 if self.rx_in_reset or self.core_in_reset else 0)
                 outcome.held = (value, value)
                 outcome.read_state = "ok"
             return (status(STATUS_OK), full, 0, 0, 0)

@@ -678,13 +678,13 @@ def case_reset_pad():
     sc.ring_outstanding = False
     sc.ring(0, bp.CMD_WRITE, mm.BEACON_SLOTS, 5, comment="write in the first ring cycle after the release")
     sc.emit(bp.OP_RESET_PAD, 1, "rst_n high")
-    sc.wait_rx(2)
+    sc.wait_rx(7)
     value = mm.report_word(0, 0, 0, 10)
     sc.each(lambda model: model.strobe_ignored())
     sc.apply_report(value, "now")
     for position in range(4):
         sc.rx_byte((value >> (24 - 8 * position)) & 0xFF, strobe=position == 0,
-                   comment="strobe and report in the first rx cycle" if position == 0 else "")
+                   comment="strobe and report in the first rx cycle after the release" if position == 0 else "")
     sc.rx_idle(1)
     sc.emit(bp.OP_TX_GUARD, 1, "tx checks on")
     sc.sync_ring()
