@@ -1,0 +1,193 @@
+# ==============================================================================
+# flow.mk
+# Layout of both levels through global placement
+# ==============================================================================
+
+ifndef ROUTER_EXE
+include tools/tools.mk
+endif
+
+LAYOUT_THREADS ?= 4
+LAYOUT_ROOT    := $(CURDIR)
+LAYOUT_SCRIPTS := $(wildcard $(LAYOUT_ROOT)/flow/scripts/*.tcl)
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+       OPENROAD_EXE=$(ROUTER_EXE) NUM_CORES=$(LAYOUT_THREADS)
+
+# The flow would rerun synthesis on every call, so the netlist and the
+# constraints go in as its results, which it is told (-o) not to remake. A
+# changed input therefore also removes the first database, and the flow
+# reruns from there. The constraints carry a checksum of the settings and
+# hook scripts, so that a change of either reruns the flow too. Netlists
+# and constraints are named from the project's root, as the synthesis
+# rules name them.
+define layout_input
+	@mkdir -p $(@D)
+	@{ cat $(firstword $(1)); $(if $(word 2,$(1)),echo "# settings $$(cat $(wordlist 2,99,$(1)) | sha256sum | cut -c1-16)";) } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; rm -f $(@D)/1_synth.odb; echo "updated $(@F)"; fi
+endef
+
+.PHONY: layout-inputs
+layout-inputs:
+
+# ------------------------------------------------------------------------------
+# Lane
+# ------------------------------------------------------------------------------
+
+LANE_CONFIG  = $(LAYOUT_ROOT)/flow/sched_lane/config.mk
+LANE_WORK    = $(LAYOUT_ROOT)/build/sched_lane/layout
+LANE_RESULTS = $(LANE_WORK)/results/ihp-sg13g2/sched_lane/base
+LANE_NETLIST ?= build/sched_lane/synth.v
+LANE_SDC     ?= constraints/sched_lane.sdc
+
+LANE_ORFS = $(ORFS) DESIGN_CONFIG=$(LANE_CONFIG) WORK_HOME=$(LANE_WORK) \
+            SYNTH_NETLIST_FILES=$(abspath $(LANE_NETLIST)) SDC_FILE=$(abspath $(LANE_SDC)) \
+            -o $(LANE_RESULTS)/1_2_yosys.v -o $(LANE_RESULTS)/1_2_yosys.sdc
+
+$(LANE_RESULTS)/1_2_yosys.v: layout-inputs $(LANE_NETLIST)
+	$(call layout_input,$(LANE_NETLIST))
+
+$(LANE_RESULTS)/1_2_yosys.sdc: layout-inputs $(LANE_SDC)
+	$(call layout_input,$(LANE_SDC) $(LANE_CONFIG) $(LAYOUT_SCRIPTS))
+
+.PHONY: place-lane
+place-lane: $(LANE_RESULTS)/1_2_yosys.v $(LANE_RESULTS)/1_2_yosys.sdc
+	$(LANE_ORFS) $(LANE_RESULTS)/3_3_place_gp.odb
+
+# Abstract and timing views of the placed lane, one session a corner
+LANE_VIEW_SOURCE ?= 3_3_place_gp
+LANE_VIEWS        = $(LANE_RESULTS)/sched_lane.lef $(LANE_RESULTS)/sched_lane_slow.lib \
+                    $(LANE_RESULTS)/sched_lane_fast.lib
+
+.PHONY: views-lane
+views-lane: place-lane
+	@if $(foreach view,$(LANE_VIEWS),test $(view) -nt $(LANE_RESULTS)/$(LANE_VIEW_SOURCE).odb &&) true; then \
+	    echo "lane views are up to date"; \
+	else \
+	    rm -f $(LANE_VIEWS); \
+	    $(foreach corner,fast slow,$(LANE_ORFS) run RUN_SCRIPT=$(LAYOUT_ROOT)/flow/scripts/lane_views.tcl \
+	        RUN_LOG_NAME_STEM=views_$(corner) CORNERS=$(corner) VIEW_SOURCE=$(LANE_VIEW_SOURCE) > /dev/null &&) \
+	    ls $(LANE_VIEWS); \
+	fi
+
+# ------------------------------------------------------------------------------
+# Chip
+# ------------------------------------------------------------------------------
+
+CHIP_CONFIG  = $(LAYOUT_ROOT)/flow/mac_chip/config.mk
+CHIP_WORK    = $(LAYOUT_ROOT)/build/mac_chip/layout
+CHIP_RESULTS = $(CHIP_WORK)/results/ihp-sg13g2/mac_chip/base
+CHIP_NETLIST ?= build/mac_chip/synth.v
+CHIP_SDC     ?= constraints/mac_chip_func.sdc
+
+CHIP_ORFS = $(ORFS) DESIGN_CONFIG=$(CHIP_CONFIG) WORK_HOME=$(CHIP_WORK) \
+            SYNTH_NETLIST_FILES=$(abspath $(CHIP_NETLIST)) SDC_FILE=$(abspath $(CHIP_SDC)) \
+            LANE_VIEWS=$(LANE_RESULTS) \
+            -o $(CHIP_RESULTS)/1_2_yosys.v -o $(CHIP_RESULTS)/1_2_yosys.sdc
+
+$(CHIP_RESULTS)/1_2_yosys.v: layout-inputs $(CHIP_NETLIST)
+	$(call layout_input,$(CHIP_NETLIST))
+
+$(CHIP_RESULTS)/1_2_yosys.sdc: layout-inputs $(CHIP_SDC)
+	$(call layout_input,$(CHIP_SDC) $(CHIP_CONFIG) $(LAYOUT_SCRIPTS))
+
+.PHONY: place-chip
+place-chip: views-lane $(CHIP_RESULTS)/1_2_yosys.v $(CHIP_RESULTS)/1_2_yosys.sdc
+	$(CHIP_ORFS) $(CHIP_RESULTS)/3_3_place_gp.odb
+
+# ------------------------------------------------------------------------------
+# Checks of the placed levels
+# ------------------------------------------------------------------------------
+
+# Unmatched constraints, gaps in them, illegal macros and open supplies
+define placed_checks
+	rm -f $(2)/3_3_place_gp_checks.rpt
+	$(1) run RUN_SCRIPT=$(LAYOUT_ROOT)/flow/scripts/placed_checks.tcl RUN_LOG_NAME_STEM=3_3_place_gp_checks > /dev/null
+	@test -s $(2)/3_3_place_gp_checks.rpt || { echo "placed checks wrote no report"; exit 1; }
+	@cat $(2)/3_3_place_gp_checks.rpt
+	@! grep -q "^FAIL" $(2)/3_3_place_gp_checks.rpt
+endef
+
+LANE_REPORTS = $(LANE_WORK)/reports/ihp-sg13g2/sched_lane/base
+CHIP_REPORTS = $(CHIP_WORK)/reports/ihp-sg13g2/mac_chip/base
+
+.PHONY: checks-lane checks-chip
+checks-lane: place-lane
+	$(call placed_checks,$(LANE_ORFS),$(LANE_REPORTS))
+
+checks-chip: place-chip
+	$(call placed_checks,$(CHIP_ORFS),$(CHIP_REPORTS))
+
+# ------------------------------------------------------------------------------
+# Floorplan check
+# ------------------------------------------------------------------------------
+
+KIT_LEF     = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+SRAM_LEF    = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+LAYOUT_LEFS = $(KIT_LEF)/sg13g2_tech.lef $(KIT_LEF)/sg13g2_stdcell.lef $(KIT_LEF)/sg13g2_io.lef \
+              $(KIT_LEF)/bondpad_70x70.lef \
+              $(foreach m,2P_256x32 1P_256x32 1P_64x64,$(SRAM_LEF)/RM_IHPSG13_$(m)_c2_bm_bist.lef) \
+              $(LANE_RESULTS)/sched_lane.lef
+
+FLOORPLAN_CHECK = python3 $(LAYOUT_ROOT)/scripts/check_floorplan.py $(addprefix --lef ,$(LAYOUT_LEFS))
+
+# Both levels are checked, and the target fails if either fails
+.PHONY: check-floorplan
+check-floorplan: views-lane place-chip
+	@status=0; \
+	$(FLOORPLAN_CHECK) sched_lane --def $(LANE_RESULTS)/3_3_place_gp.def \
+	    --config $(LANE_CONFIG) || status=1; \
+	$(FLOORPLAN_CHECK) mac_chip --def $(CHIP_RESULTS)/3_3_place_gp.def \
+	    --config $(CHIP_CONFIG) --lane-def $(LANE_RESULTS)/3_3_place_gp.def || status=1; \
+	exit $$status
+
+# The check must fail a placement that breaks its targets, item by item
+FLOORPLAN_BAD_DEF   = $(LAYOUT_ROOT)/tests/cases/floorplan_bad_lane.def
+FLOORPLAN_BAD_ITEMS = utilization keep_out pin_sides memory_pin_edges dout_registers \
+                      routing_layers scan_chains
+
+.PHONY: check-floorplan-bad
+check-floorplan-bad:
+	@mkdir -p $(LAYOUT_ROOT)/build/sched_lane
+	@if $(FLOORPLAN_CHECK) sched_lane --def $(FLOORPLAN_BAD_DEF) --config $(LANE_CONFIG) \
+	    > $(LAYOUT_ROOT)/build/sched_lane/floorplan_bad.rpt; then \
+	    cat $(LAYOUT_ROOT)/build/sched_lane/floorplan_bad.rpt; \
+	    echo "check-floorplan-bad: the check passed a bad placement"; exit 1; fi
+	@for item in $(FLOORPLAN_BAD_ITEMS); do \
+	    grep -q "FAIL $$item " $(LAYOUT_ROOT)/build/sched_lane/floorplan_bad.rpt || { \
+	    cat $(LAYOUT_ROOT)/build/sched_lane/floorplan_bad.rpt; \
+	    echo "check-floorplan-bad: $$item was not failed"; exit 1; }; done
+	@echo "check-floorplan-bad: the bad placement failed $(FLOORPLAN_BAD_ITEMS)"
+
+# ------------------------------------------------------------------------------
+# Pictures
+# ------------------------------------------------------------------------------
+
+LAYOUT_PICTURE = QT_QPA_PLATFORM=offscreen LEF_FILES="$(LAYOUT_LEFS)" openroad -no_init -no_splash \
+                 -gui $(LAYOUT_ROOT)/scripts/layout_picture.tcl
+
+.PHONY: pictures
+pictures: views-lane place-chip
+	DEF_FILE=$(LANE_RESULTS)/3_3_place_gp.def IMAGE_FILE=$(LANE_WORK)/sched_lane_placed.png \
+	    IMAGE_WIDTH=1600 $(LAYOUT_PICTURE) > $(LANE_WORK)/picture.log 2>&1
+	DEF_FILE=$(CHIP_RESULTS)/3_3_place_gp.def IMAGE_FILE=$(CHIP_WORK)/mac_chip_placed.png \
+	    IMAGE_WIDTH=800 $(LAYOUT_PICTURE) > $(CHIP_WORK)/picture.log 2>&1
+	ls $(LANE_WORK)/sched_lane_placed.png $(CHIP_WORK)/mac_chip_placed.png
+
+# ------------------------------------------------------------------------------
+# Names for the Makefile
+# ------------------------------------------------------------------------------
+
+# CI runs the flow through global placement and its checks
+FLOW_PLACE = checks-lane checks-chip check-floorplan check-floorplan-bad
+
+PLACED_DEF_sched_lane     = $(LANE_RESULTS)/3_3_place_gp.def
+PLACED_DEF_mac_chip       = $(CHIP_RESULTS)/3_3_place_gp.def
+PLACED_NETLIST_sched_lane = $(LANE_RESULTS)/3_3_place_gp.v
+PLACED_NETLIST_mac_chip   = $(CHIP_RESULTS)/3_3_place_gp.v
+
+$(PLACED_DEF_sched_lane) $(PLACED_NETLIST_sched_lane): place-lane
+	@:
+
+$(PLACED_DEF_mac_chip) $(PLACED_NETLIST_mac_chip): place-chip
+	@:

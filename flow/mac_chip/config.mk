@@ -1,0 +1,88 @@
+# ==============================================================================
+# config.mk
+# Chip layout settings, synthesis to global placement
+# ==============================================================================
+
+export DESIGN_NAME     = mac_chip
+export DESIGN_NICKNAME = mac_chip
+export PLATFORM        = ihp-sg13g2
+
+PROJECT_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+SRAM_VIEWS   ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+CHIP_SRAMS    = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist \
+                RM_IHPSG13_1P_64x64_c2_bm_bist
+LANE_VIEWS   ?= $(PROJECT_ROOT)/build/sched_lane/layout/results/ihp-sg13g2/sched_lane/base
+
+# ------------------------------------------------------------------------------
+# Netlist, constraints and views
+# ------------------------------------------------------------------------------
+
+export SYNTH_NETLIST_FILES ?= $(PROJECT_ROOT)/build/mac_chip/synth.v
+export SDC_FILE            ?= $(PROJECT_ROOT)/constraints/mac_chip_func.sdc
+
+export ADDITIONAL_LEFS      = $(foreach m,$(CHIP_SRAMS),$(SRAM_VIEWS)/lef/$(m).lef) \
+                              $(LANE_VIEWS)/sched_lane.lef
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(CHIP_SRAMS),$(SRAM_VIEWS)/lib/$(m)_slow_1p08V_125C.lib) \
+                              $(LANE_VIEWS)/sched_lane_slow.lib
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(CHIP_SRAMS),$(SRAM_VIEWS)/lib/$(m)_fast_1p32V_m55C.lib) \
+                              $(LANE_VIEWS)/sched_lane_fast.lib
+export ADDITIONAL_TYP_LIBS  = $(foreach m,$(CHIP_SRAMS),$(SRAM_VIEWS)/lib/$(m)_typ_1p20V_25C.lib)
+export ADDITIONAL_GDS       = $(foreach m,$(CHIP_SRAMS),$(SRAM_VIEWS)/gds/$(m).gds)
+
+export CORNERS = slow fast
+
+# Without placement the floorplan step would size cells up against the
+# library's wire-load model, which overstates IHP wires by far. Synthesis
+# buffers go too, and placement buffers and sizes from real distances.
+export REMOVE_ABC_BUFFERS = 1
+
+# Input pads would otherwise serve the resizer as buffers
+export DONT_USE_CELLS += sg13g2_IOPad*
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# Square core of 1,588 um (420 rows) at 53 % flat utilization of the
+# floorplan's cells: the top's 344,168 um2 (tie cells split, synthesis
+# buffers removed), both lanes' 2 x 128,822 um2 and all ten memories'
+# 729,777 um2. Around it lie a gap of about 40 um for the core ring and
+# the pad ring of 320 um (seal ring and bond pads 140, pad cells 180).
+export DIE_AREA  = 0 0 2308 2308
+export CORE_AREA = 360 362.88 1947.84 1950.48
+
+export FOOTPRINT_TCL        = $(PROJECT_ROOT)/flow/scripts/chip_pads.tcl
+export MAKE_TRACKS          = $(PROJECT_ROOT)/flow/scripts/tracks.tcl
+export FASTROUTE_TCL        = $(PROJECT_ROOT)/flow/scripts/routing_layers.tcl
+export MIN_ROUTING_LAYER    = Metal2
+export MAX_ROUTING_LAYER    = Metal5
+
+# The macro placer runs even with every macro placed, and with a halo it
+# would fill narrow channels, such as those at the lanes' ends, with soft
+# blockages. Rows stop short of each macro by MACRO_ROW_HALO instead.
+export MACRO_PLACEMENT_TCL  = $(PROJECT_ROOT)/flow/scripts/chip_macros.tcl
+export MACRO_PLACE_HALO     = 0 0
+export POST_MACRO_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/chip_regions.tcl
+export PROJECT_FLOW_SCRIPTS = $(PROJECT_ROOT)/flow/scripts
+export TAPCELL_TCL          = $(PROJECT_ROOT)/flow/scripts/macro_rows.tcl
+export MACRO_ROW_HALO       = 10
+export MACRO_ROW_MIN_WIDTH  = 20
+export PDN_TCL              = $(PROJECT_ROOT)/flow/scripts/chip_pdn.tcl
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+# Pads drive and receive the ports, so no port buffers
+export DONT_BUFFER_PORTS      = 1
+export PLACE_DENSITY          = 0.60
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL  = $(PROJECT_ROOT)/flow/scripts/placed_report.tcl
+
+# ------------------------------------------------------------------------------
+# Later stages
+# ------------------------------------------------------------------------------
+
+export FILL_CELLS        = sg13g2_fill_1 sg13g2_fill_2
+export HOLD_SLACK_MARGIN = 0.1

@@ -1,0 +1,86 @@
+# ==============================================================================
+# config.mk
+# Scheduler lane layout settings, synthesis to global placement
+# ==============================================================================
+
+export DESIGN_NAME     = sched_lane
+export DESIGN_NICKNAME = sched_lane
+export PLATFORM        = ihp-sg13g2
+
+PROJECT_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+SRAM_VIEWS   ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+LANE_SRAMS    = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+
+# ------------------------------------------------------------------------------
+# Netlist, constraints and views
+# ------------------------------------------------------------------------------
+
+export SYNTH_NETLIST_FILES ?= $(PROJECT_ROOT)/build/sched_lane/synth.v
+export SDC_FILE            ?= $(PROJECT_ROOT)/constraints/sched_lane.sdc
+
+export ADDITIONAL_LEFS      = $(foreach m,$(LANE_SRAMS),$(SRAM_VIEWS)/lef/$(m).lef)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(LANE_SRAMS),$(SRAM_VIEWS)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(LANE_SRAMS),$(SRAM_VIEWS)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS  = $(foreach m,$(LANE_SRAMS),$(SRAM_VIEWS)/lib/$(m)_typ_1p20V_25C.lib)
+export ADDITIONAL_GDS       = $(foreach m,$(LANE_SRAMS),$(SRAM_VIEWS)/gds/$(m).gds)
+
+export CORNERS = slow fast
+
+# Without placement the floorplan step would size cells up against the
+# library's wire-load model, which overstates IHP wires by far. Synthesis
+# buffers go too, and placement buffers and sizes from real distances.
+export REMOVE_ABC_BUFFERS = 1
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# Strip of 1,450 x 344 um. The two-port pair sets the width. The height is
+# 89 rows, which hold the three memories (242,022 um2) and the cells at
+# 53 % outside the memories: 128,822 um2 at the floorplan, which is the
+# synthesized 115,196 um2 less 780 um2 of buffers, plus 14,421 um2 of tie
+# cells, since the floorplan gives each tied pin its own.
+export DIE_AREA  = 0 0 1450.08 343.98
+export CORE_AREA = 0.96 3.78 1449.12 340.20
+
+export MAKE_TRACKS          = $(PROJECT_ROOT)/flow/scripts/tracks.tcl
+export FASTROUTE_TCL        = $(PROJECT_ROOT)/flow/scripts/routing_layers.tcl
+export MIN_ROUTING_LAYER    = Metal2
+export MAX_ROUTING_LAYER    = Metal5
+
+# The macro placer runs even with every macro placed, and with a halo it
+# would fill narrow channels, such as the one in front of the rate memory,
+# with soft blockages. Rows stop short of each macro by MACRO_ROW_HALO
+# instead.
+export MACRO_PLACEMENT_TCL  = $(PROJECT_ROOT)/flow/scripts/lane_macros.tcl
+export MACRO_PLACE_HALO     = 0 0
+export POST_MACRO_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/dout_regions.tcl
+export TAPCELL_TCL          = $(PROJECT_ROOT)/flow/scripts/macro_rows.tcl
+export MACRO_ROW_HALO       = 10
+export MACRO_ROW_MIN_WIDTH  = 20
+export PDN_TCL              = $(PROJECT_ROOT)/flow/scripts/lane_pdn.tcl
+
+# Pins 4 um apart on each layer, so that a group spreads over its stretch
+# instead of crowding the top's wires at one end of it
+export PRE_IO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/scripts/lane_pins.tcl
+export IO_PLACER_H          = Metal3
+export IO_PLACER_V          = Metal2 Metal4
+export PLACE_PINS_ARGS      = -min_distance 4
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+# Every port has its own register at the edge, so no port buffers
+export DONT_BUFFER_PORTS      = 1
+export PLACE_DENSITY          = 0.60
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL  = $(PROJECT_ROOT)/flow/scripts/placed_report.tcl
+
+# ------------------------------------------------------------------------------
+# Later stages
+# ------------------------------------------------------------------------------
+
+export FILL_CELLS        = sg13g2_fill_1 sg13g2_fill_2
+export HOLD_SLACK_MARGIN = 0.1

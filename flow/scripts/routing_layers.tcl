@@ -1,0 +1,13 @@
+# ==============================================================================
+# routing_layers.tcl
+# Signal layers and global-route capacity
+# ==============================================================================
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Metal2 carries most pin access and is kept light, so that detailed routing
+# converges. The upper layers lose only the share that their straps take.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.50
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
