@@ -777,7 +777,8 @@ module mac_chip_tb;
         if (errors > 0) begin
             $display("BENCH FAIL %s: %0d errors", test_name, errors);
         end else begin
-            $display("BENCH PASS %s", test_name);
+            $display("run %s: no errors", test_name);
+            $display("BENCH PASS");
         end
         $finish;
     end
