@@ -103,7 +103,7 @@ rpt_backlog          in    16    BACKLOG
 rpt_parity           in    1     REPORT_PARITY
 rpt_stale            out   1     A report was dropped by the stale rule (one cycle)
 req_valid            out   1     Result of one walk step
-req_ready            in    1     The merge takes it
+req_ready            in    1     The merge has room (a request may still arrive two cycles after it falls)
 req_step             out   8     Queue within the lane
 req_bytes            out   16    Grant G, 0 when there is no request
 vrd_valid            in    1     Verdict for the oldest request
@@ -194,3 +194,154 @@ domains are clocked from ``clk`` through ``clock_mux``, and the resets are
 bypassed to the pad. Every register bank with an enable is clock gated with
 the kit's gate that has a test enable (sg13g2_slgcp_1), which ``scan_en``
 opens.
+
+7 Pipeline and latency
+======================
+
+The first-grant latency runs from the strobe at the west pads to the third
+byte of the first data grant at the east pads. No leg of this path carries a
+bus station, so each long leg runs from a flip-flop to a flip-flop within one
+cycle. The budget in core cycles is given below.
+
+=============================================== ======
+Step                                            Cycles
+=============================================== ======
+rx_strobe captured on rx_clk                    2
+Strobe synchronized into clk                    3
+Lane input register (walk start, no own flop)   1
+State SRAM samples its address                  1
+DOUT register at the macro                      1
+Deficit, token and eligibility arithmetic       2
+Lane output register                            1
+Lane merge (profile already read ahead)         1
+Bytes to tiles                                  2
+Placement                                       1
+Formatter and FIFO bypass                       1
+Wait for the tx byte boundary                   1
+Falling-edge output register and output pad     1.1
+First byte at the pads                          18.1
+Two more bytes                                  4
+Last byte at the pads                           22.1
+=============================================== ======
+
+The walk controller's start register of the first plan is gone. The lanes'
+``walk_start`` is the synchronizer's last flip-flop gated by the registered
+busy state, so the budget is 22.1 cycles against the limit of 24. A two-cycle
+placement would give 23.1 cycles.
+
+A full map of 256 descriptors and its end-of-map descriptor take
+257 x 6 = 1,542 cycles on the transmit interface. When the first placed grant
+comes late in the walk, for instance at position 300 of a walk that places one
+grant a cycle, the map ends after about 300 + 20 + 1,542 = 1,862 cycles,
+within the bound of 2,100. A four-byte descriptor would need 2,056 cycles of
+transmission alone, which is why descriptors are three bytes.
+
+8 Crossings
+===========
+
+Every crossing has a bounded delay of one ``clk`` period, set by a maximum
+delay in the constraints. The crossings are listed in the next table.
+
+===================== ==================== =============================================
+Crossing              Direction            Scheme
+===================== ==================== =============================================
+Report FIFO           rx_clk to clk        Four entries, Gray pointers through sync_2ff
+Strobe                rx_clk to clk        Toggle through sync_2ff, edge detected in clk
+Ring access           ring_clk to clk      Request and acknowledge, held fields
+Ring read data        clk to ring_clk      Held until the acknowledge
+Soft resets           ring_clk to clk      sync_2ff, then reset_sync
+Resets                pad to every domain  reset_sync, asynchronous assert
+===================== ==================== =============================================
+
+Both halves of a crossing are reset by either domain's reset and each half is
+released through its own domain's synchronizer, so a reset of one domain never
+leaves the two pointers disagreeing. An rx soft reset first blocks the FIFO and
+the strobe path in ``clk`` through a synchronizer, then clears both halves,
+and lifts the block only after both have been released.
+
+9 Floorplan
+===========
+
+9.1 Sizes
+---------
+
+The core is square and sized for 53% utilization counted flat, that is all
+standard cells of both levels and all ten SRAMs over the core area. The
+figures of the first synthesis give the next table.
+
+================================== ============
+Item                               Area (um2)
+================================== ============
+Top-level cells                    344,168
+Lane cells, two copies             257,644
+SRAMs, ten macros                  729,777
+Total                              1,331,589
+Core at 53%                        2,512,432
+================================== ============
+
+The core is therefore 1,587.84 by 1,587.6 um (420 rows). The kit's pad ring is
+320 um deep (seal-ring clearance, bond pad and pad cell), and a gap of 40 um
+holds the core ring, so the die is 2,308 um square. With 14 pads of 80 um on
+each side of about 1,590 um the ring is not pad-limited.
+
+9.2 Lane
+--------
+
+The lane is a strip of 1,450.08 by 343.98 um. Its two two-port SRAMs stand
+side by side along the outer edge and set the width. The single-port rate SRAM
+stands on the inner edge at the east end, mirrored so that its pins face the
+two-port pair across the logic. The strip's height holds the SRAMs and the
+lane's cells at 53% of the area outside the SRAMs. All lane pins are on the
+inner edge. Bands of rows in front of each SRAM's pin edge hold its DOUT
+registers, so that no register lies more than about 35 um from its pin.
+
+9.3 Chip
+--------
+
+``u_lane0`` fills the north strip of the core in R0 and ``u_lane1`` the south
+strip in MX, both with their pin edges toward the centre. A channel of about
+60 um at each end of each lane carries the north and south pad signals into
+the middle band, because no top-level signal crosses a lane.
+
+The middle band carries the report-to-descriptor flow from west to east.
+``rx_if`` and ``report_rx`` sit at the west pads, ``lane_merge``,
+``tile_conv`` with ``u_profile_ram`` and ``frame_packer`` in the centre, the
+history SRAMs between the packer and the report receiver, and ``desc_fmt``,
+``u_desc_ram`` and ``tx_if`` at the east pads. ``ring_if`` and ``cfg_regs``
+sit in the north-west corner of the band. Every SRAM faces its pin edge toward
+its logic, and a corridor from the west pads to the east pads is kept free of
+SRAMs.
+
+10 Power
+========
+
+The core grid uses Metal5, TopMetal1 and TopMetal2 and is fed by six VDD and
+six VSS pads through a core ring on TopMetal1 and TopMetal2. Each SRAM's
+Metal4 supply pins are crossed by Metal5 straps of a macro grid. The lane has
+its own grid on Metal5 and TopMetal1 with its supply pins on TopMetal1, and
+the top reaches them from TopMetal2.
+
+The static drop limit of 3% (36 mV) per rail is shared out as 2.0% for the top
+and 1.0% for the lane, because the drop inside a lane adds to the drop of the
+top's grid at the lane's pins.
+
+11 Test
+=======
+
+Four scan chains are stitched by location after global placement and
+balanced to within 10%. Each lane carries two chain segments, so every chain
+passes through one lane segment and a share of the top's flip-flops. The
+falling-edge tx registers come first in their chain, so a chain never passes
+from a rising-edge to a falling-edge register without a lockup latch. No chain
+ends on the first stage of a synchronizer.
+
+12 Sizing
+=========
+
+ROWS_PER_CYCLE sets how many subchannel rows the packer searches a cycle. It
+changes the size of the packer and not the depth of its loop. At 16 rows the
+first synthesis gave about 32,200 cells for all levels together, and at 8 rows
+about 28,200, so 16 rows comes nearest the planned 31,000 cells and is used.
+A walk also takes up to 1,024 cycles at 8 rows when every position requests,
+which would leave little room in the 2,100-cycle full-map bound. The run
+record of the first synthesis gives the counts.
