@@ -13,7 +13,8 @@ create_clock -name clk      -period $core_period [get_ports clk]
 create_clock -name rx_clk   -period 14.5454      [get_ports rx_clk]
 create_clock -name ring_clk -period 50.0         [get_ports ring_clk]
 
-# The forwarded clock is timed at its own pad, where the PHY sees it
+# The forwarded clock is timed at its own pad, where the PHY sees it. The
+# port carries no delay, since the PHY takes it as its clock.
 create_generated_clock -name tx_clk -source [get_ports clk] -divide_by 2 [get_ports tx_clk]
 
 set_clock_uncertainty -setup 0.22 [all_clocks]
@@ -102,6 +103,8 @@ set_output_delay -clock clk -min 0.0                          [get_ports scan_ou
 
 # rst_n is asynchronous. It asserts at once and is released through each
 # domain's reset synchronizer, so only a bound of one core period applies.
+# The input delay of 0 against clk only starts that bound at the pad.
+set_input_delay -clock clk 0.0 [get_ports rst_n]
 set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
