@@ -46,28 +46,40 @@ $(BUILD)/%/synth.v: $(BUILD)/%/synth.sum
 EQCHECK_CLOCKS_sched_lane := clk
 EQCHECK_CLOCKS_mac_chip   := clk rx_clk ring_clk
 
+# The lane's own check proves that it ignores its scan inputs while scan_en
+# is 0, so at the top they take the RTL's value again where the chains drive
+# them.
+EQCHECK_TIES_mac_chip := scan_in=2'b00
+
 # The checker refuses paths through links and inputs in its own folder, so it
-# runs in the real folder with its inputs one folder below. Scan outputs are
-# taken off both sides, since the RTL ties them low and the chains drive
-# them, and so are the scan pads, which the reference drops as unread.
+# runs in the real folder with its inputs one folder below. Scan outputs and
+# their pads are taken off, since the RTL ties them low and the chains drive
+# them. The pads of scan_in and scan_en become the wires that their Liberty
+# function makes them: the checker keeps a pad as a box with a free output,
+# which would free every scan enable. The synthesis stages that guide the
+# proof are stripped alike, because the checker leaves out every stage whose
+# ports or boxes differ from the reference's and then guesses the register
+# pairing.
 define eqcheck_run
 	rm -rf $(@D)
 	mkdir -p $(@D)/in
 	$(SYNTHESIS) ref --top $* $(addprefix --lib ,$(TOOL_LIBS)) \
 	    $(addprefix --blackbox ,$(SYNTH_BLACKBOX_$*)) --remove-port scan_out \
-	    -o $(@D)/in/ref.v --findings $(@D)/in/ref.findings $(call design_files,$*) \
+	    -o $(@D)/in/rtl.v --findings $(@D)/in/rtl.findings $(call design_files,$*) \
 	    > $(@D)/ref.log 2>&1 || { tail -20 $(@D)/ref.log; exit 1; }
-	python3 tools/strip_ports.py --top $* --port scan_out --pads-of scan_in --drop 'sg13g2_IOPad*' \
+	python3 tools/strip_ports.py --top $* --port scan_out --pads 'sg13g2_IOPad*' \
+	    --pass scan_in --pass scan_en $(foreach tie,$(EQCHECK_TIES_$*),--tie "$(tie)") \
+	    --reference $(@D)/in/rtl.v $(@D)/in/ref.v --stages $(BUILD)/$*/synth/stages $(@D)/in/stages \
 	    $< $(@D)/in/net.v
-	cp -r $(BUILD)/$*/synth/stages $(@D)/in/stages
 	sed -e "s|@TOP@|$*|" \
 	    -e "s|@LIBS@|$(subst $(space),$(comma) ,$(patsubst %,'%',$(TOOL_LIBS)))|" \
 	    -e "s|@CLOCKS@|$(subst $(space),$(comma) ,$(patsubst %,'%',$(EQCHECK_CLOCKS_$*)))|" \
 	    -e "s|@CONTROL_RULE@|$(if $(word 2,$(EQCHECK_CLOCKS_$*)),off,on)|" \
-	    -e "s|@GOLDEN_X@|$$(grep -qE '^(x|undriven|full_case|parallel_case) ' $(@D)/in/ref.findings && echo dont_care || echo free)|" \
+	    -e "s|@GOLDEN_X@|$$(grep -qE '^(x|undriven|full_case|parallel_case) ' $(@D)/in/rtl.findings && echo dont_care || echo free)|" \
 	    tools/eqcheck.job > $(@D)/job.yaml
 	cd "$$(realpath $(@D))" && $(EQUIVALENCE) --config job.yaml > eqcheck.log 2>&1; \
 	    status=$$?; grep -E "Verdict" eqcheck.log; exit $$status
+	@grep -q "ladder: it served" $(@D)/report.json || { echo "equivalence: the synthesis stages were left out"; exit 1; }
 	touch $@
 endef
 
