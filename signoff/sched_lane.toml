@@ -8,11 +8,30 @@ design  = "designs/sched_lane.json"
 
 [vars]
 layout = "build/sched_lane/layout/results/ihp-sg13g2/sched_lane/base"
+io     = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib"
 
 [files]
 synth = "build/sched_lane/synth.v"
 def   = "$layout/6_final.def"
 gds   = "$layout/6_final.gds"
+
+# ------------------------------------------------------------------------------
+# Corners
+# ------------------------------------------------------------------------------
+
+# The lane is tested where it stands, in the chip's bench, whose pads need
+# their Liberty at every corner
+[[corner]]
+name      = "slow_1p08V_125C"
+extra_lib = ["$io/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name      = "typ_1p20V_25C"
+extra_lib = ["$io/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name      = "fast_1p32V_m40C"
+extra_lib = ["$io/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
 # ------------------------------------------------------------------------------
 # Modes
@@ -35,6 +54,10 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# The chip's profile memory, for the bench alone
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
 # ------------------------------------------------------------------------------
 # Ports
