@@ -57,7 +57,7 @@ place-lane: $(LANE_RESULTS)/1_2_yosys.v $(LANE_RESULTS)/1_2_yosys.sdc
 # Abstract and timing views of the placed lane, one session a corner
 LANE_VIEW_SOURCE ?= 3_3_place_gp
 LANE_VIEWS        = $(LANE_RESULTS)/sched_lane.lef $(LANE_RESULTS)/sched_lane_slow.lib \
-                    $(LANE_RESULTS)/sched_lane_fast.lib
+                    $(LANE_RESULTS)/sched_lane_typ.lib $(LANE_RESULTS)/sched_lane_fast.lib
 
 .PHONY: views-lane
 views-lane: place-lane
@@ -65,7 +65,7 @@ views-lane: place-lane
 	    echo "lane views are up to date"; \
 	else \
 	    rm -f $(LANE_VIEWS); \
-	    $(foreach corner,fast slow,$(LANE_ORFS) run RUN_SCRIPT=$(LAYOUT_ROOT)/flow/scripts/lane_views.tcl \
+	    $(foreach corner,fast typ slow,$(LANE_ORFS) run RUN_SCRIPT=$(LAYOUT_ROOT)/flow/scripts/lane_views.tcl \
 	        RUN_LOG_NAME_STEM=views_$(corner) CORNERS=$(corner) VIEW_SOURCE=$(LANE_VIEW_SOURCE) > /dev/null &&) \
 	    ls $(LANE_VIEWS); \
 	fi

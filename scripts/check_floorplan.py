@@ -26,6 +26,11 @@ PADS_PER_SIDE   = 14
 SCAN_CHAINS     = 4
 CHAIN_BALANCE   = 0.10
 
+# Lane segment of each chip chain, and the only falling-edge registers,
+# which lead their chain
+CHAIN_SEGMENTS         = [("u_lane0", 0), ("u_lane0", 1), ("u_lane1", 0), ("u_lane1", 1)]
+FALLING_EDGE_REGISTERS = r"u_tx_if\.tx_(data|valid)"
+
 # The report-to-descriptor flow runs from the west pads to the east pads in
 # a band across the whole core that no macro enters
 CORRIDOR_MIN_UM = 300.0
@@ -136,8 +141,10 @@ def read_def(path):
         use = re.search(r"\+ USE (\w+)", entry)
         layers = re.findall(r"\+ LAYER (\S+)", entry)
         place = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \)", entry)
+        direction = re.search(r"\+ DIRECTION (\w+)", entry)
         pins[unescape(match.group(1))] = {
             "net": unescape(match.group(2)),
+            "direction": direction.group(1) if direction else "INPUT",
             "use": use.group(1) if use else "SIGNAL",
             "layers": layers,
             "x": int(place.group(2)) / units if place else None,
@@ -439,48 +446,117 @@ def check_layers(report, design, settings, supply_layer):
                 "signals %s to %s%s" % (bottom, top, ("; " + ", ".join(faults[:5])) if faults else ""))
 
 
-def connectivity(design):
-    sinks = {}
+# Cells that a chain may pass through, with their data input
+CHAIN_BUFFERS = [(r"sg13g2_(buf|inv|dlygate)", "A")]
+
+# Clock cells traced back from a flip-flop's clock pin to find its edge:
+# clock gates, inverters, buffers and clock muxes (functional input)
+CLOCK_CELLS = [(r"sg13g2_\w*lgcp", "CLK"), (r"sg13g2_(buf|inv|dlygate)", "A"), (r"sg13g2_mux2", "A0")]
+
+
+def connectivity(design, macros):
+    # Loads of each net, and the net of each driver pin or input port
+    loads = {}
     drivers = {}
+    outputs = {}
+    pins = {}
     for net, connections in design["nets"].items():
         for inst, pin in connections:
-            sinks.setdefault(net, []).append((inst, pin))
-            drivers[(inst, pin)] = net
-    return sinks, drivers
+            pins[(inst, pin)] = net
+            if inst == "PIN":
+                is_driver = design["pins"].get(pin, {}).get("direction") == "INPUT"
+            else:
+                master = macros.get(design["components"].get(inst, {}).get("master"), {})
+                is_driver = master.get("pins", {}).get(pin, {}).get("direction") == "OUTPUT"
+            if is_driver:
+                drivers[net] = (inst, pin)
+                outputs[(inst, pin)] = net
+            else:
+                loads.setdefault(net, []).append((inst, pin))
+    return {"loads": loads, "drivers": drivers, "outputs": outputs, "pins": pins}
 
 
-def follow_chain(design, start, end, lane):
-    # Flip-flops from one net to another through their scan data pins (SCD),
-    # through buffers, inverters and delay cells, and through a lane's own
-    # segment from its scan_in to its scan_out port; None where it breaks.
-    sinks, drivers = connectivity(design)
-    net = start
-    count = 0
+def output_net(links, inst):
+    for pin in ("X", "Y", "Q"):
+        if (inst, pin) in links["outputs"]:
+            return links["outputs"][(inst, pin)]
+    return None
+
+
+def is_falling(design, links, inst):
+    # Odd number of inverters between the clock root and the clock pin
+    net = links["pins"].get((inst, "CLK"))
+    inverted = False
+    for _ in range(32):
+        driver = links["drivers"].get(net)
+        if driver is None or driver[0] == "PIN":
+            break
+        master = design["components"][driver[0]]["master"]
+        step = next((pin for pattern, pin in CLOCK_CELLS if re.match(pattern, master)), None)
+        if step is None:
+            break
+        inverted ^= master.startswith("sg13g2_inv")
+        net = links["pins"].get((driver[0], step))
+    return inverted
+
+
+def chain_successors(design, links, net, end):
+    # Scan inputs, block segments and the chain's end reached from a net,
+    # through buffers and inverters
+    found = []
+    pending = [net]
     seen = set()
-    while net is not None and net != end:
-        if net in seen:
-            return None
-        seen.add(net)
-        step = None
-        for inst, pin in sinks.get(net, []):
+    while pending:
+        current = pending.pop()
+        if current in seen:
+            continue
+        seen.add(current)
+        if current == end:
+            found.append(("end", None, None))
+        for inst, pin in links["loads"].get(current, []):
             master = design["components"].get(inst, {}).get("master", "")
             if pin == "SCD":
-                count += 1
-                step = drivers.get((inst, "Q"))
-            elif master == "sched_lane" and pin.startswith("scan_in"):
-                out_pin = pin.replace("scan_in", "scan_out")
-                inner = follow_chain(lane, port_net(lane, pin), port_net(lane, out_pin), None) \
-                    if lane else None
-                if inner is None:
-                    return None
-                count += inner
-                step = drivers.get((inst, out_pin))
-            elif re.match(r"sg13g2_(buf|inv|dlygate)", master):
-                step = drivers.get((inst, "X")) or drivers.get((inst, "Y"))
-            if step:
-                break
-        net = step
-    return count if net == end else None
+                found.append(("flop", inst, None))
+            elif master == "sched_lane" and pin.startswith("scan_in["):
+                found.append(("segment", inst, int(pin[8:-1])))
+            elif any(re.match(pattern, master) and pin == data for pattern, data in CHAIN_BUFFERS):
+                following = output_net(links, inst)
+                if following:
+                    pending.append(following)
+    return found
+
+
+def trace_chain(design, links, start, end, lane=None, lane_links=None):
+    # Elements of one chain in shift order: ("flop", name) and ("segment",
+    # instance, index, flops of the segment); a string where it breaks
+    elements = []
+    net = start
+    visited = set()
+    while True:
+        if net is None:
+            return "no net after %s" % (elements[-1][1] if elements else "the input")
+        found = chain_successors(design, links, net, end)
+        if len(found) != 1:
+            return "%s after %s" % ("fork" if found else "break",
+                                    elements[-1][1] if elements else "the input")
+        kind, inst, index = found[0]
+        if kind == "end":
+            return elements
+        if (kind, inst, index) in visited:
+            return "loop at %s" % inst
+        visited.add((kind, inst, index))
+        if kind == "flop":
+            elements.append(("flop", inst))
+            net = links["outputs"].get((inst, "Q"))
+        else:
+            if lane is None:
+                return "segment %s/%d without the lane's placement" % (inst, index)
+            inner = trace_chain(lane, lane_links, port_net(lane, "scan_in[%d]" % index),
+                                port_net(lane, "scan_out[%d]" % index))
+            if isinstance(inner, str):
+                return "in %s segment %d: %s" % (inst, index, inner)
+            elements.append(("segment", inst, index, [e[1] for e in inner]))
+            net = links["outputs"].get((inst, "scan_out[%d]" % index))
 
 
 def port_net(design, port):
@@ -490,25 +566,85 @@ def port_net(design, port):
     return None
 
 
-def scan_flops(design):
-    return [c for c in design["components"].values() if c["master"].startswith("sg13g2_sdf")]
+def flops(design, scan):
+    # Flip-flops by name, with or without a scan input
+    return [name for name, c in design["components"].items()
+            if re.match(r"sg13g2_sdf" if scan else r"sg13g2_(df|dl)", c["master"])]
 
 
-def check_chains(report, design, starts, ends, lane=None, chains=SCAN_CHAINS):
-    total = len(scan_flops(design)) + (2 * len(scan_flops(lane)) if lane else 0)
+def check_chains(report, design, macros, starts, ends, lane=None, segments=None,
+                 falling_names=None):
+    links = connectivity(design, macros)
+    lane_links = connectivity(lane, macros) if lane else None
+    plain = flops(design, False) + (flops(lane, False) if lane else [])
+    scanned = flops(design, True)
+    total = len(scanned) + (2 * len(flops(lane, True)) if lane else 0)
+    falling = [name for name in scanned if is_falling(design, links, name)]
+
+    faults = []
+    if plain:
+        faults.append("%d flip-flops without scan (first %s)" % (len(plain), plain[0]))
+    lengths = []
+    used = []
+    leading = {}
+    for number, (start, end) in enumerate(zip(starts, ends)):
+        elements = trace_chain(design, links, start, end, lane, lane_links)
+        if isinstance(elements, str):
+            faults.append("chain %d: %s" % (number, elements))
+            continue
+        names = []
+        passed = []
+        for element in elements:
+            if element[0] == "flop":
+                names.append(element[1])
+            else:
+                passed.append((element[1], element[2]))
+                names.extend(element[3])
+        lengths.append(len(names))
+        used.extend(passed)
+
+        # Falling-edge flip-flops only at the head of the chain
+        head = 0
+        while head < len(names) and names[head] in falling:
+            head += 1
+        late = [name for name in names[head:] if name in falling]
+        if late:
+            faults.append("chain %d: falling-edge %s after a rising edge" % (number, late[0]))
+        if head:
+            leading[number] = head
+
+        # Segments as the floorplan gives them, one to a chain at the chip
+        if segments is not None and passed != [segments[number]]:
+            faults.append("chain %d passes %s" % (number, ", ".join("%s/%d" % p for p in passed)
+                                                  or "no lane segment"))
+
+        # The last flip-flop is no synchronizer's first stage
+        if names and re.search(r"\.stage(\[\d+\])?\$", names[-1]):
+            faults.append("chain %d ends on %s" % (number, names[-1]))
+
+    if falling_names is not None:
+        expected = [name for name in scanned if re.match(falling_names, name)]
+        if sorted(falling) != sorted(expected) or not falling:
+            faults.append("falling-edge flip-flops %d, registers named %s %d"
+                          % (len(falling), falling_names, len(expected)))
+    if len(lengths) == len(starts) and sum(lengths) != total:
+        faults.append("%d flip-flops in chains of %d" % (sum(lengths), total))
+    spread = (max(lengths) - min(lengths)) / min(lengths) if lengths and min(lengths) else 1.0
+    if lengths and spread > CHAIN_BALANCE:
+        faults.append("lengths differ by %.1f %%" % (100 * spread))
     if not total:
-        report.item("scan_chains", False,
-                    "not checked yet: no scan flip-flops, the chains are not stitched")
-        return
-    lengths = [follow_chain(design, start, end, lane) for start, end in zip(starts, ends)]
-    broken = [end for end, length in zip(ends, lengths) if length is None]
-    counted = [length for length in lengths if length is not None]
-    balanced = counted and max(counted) <= (1 + CHAIN_BALANCE) * min(counted)
-    report.item("scan_chains", not broken and len(counted) == chains and balanced
-                and sum(counted) == total,
-                "%d chains of %s flip-flops, %d scan flip-flops in all, balance within %.0f %%%s"
-                % (len(counted), "/".join(map(str, counted)) or "no", total, 100 * CHAIN_BALANCE,
-                   ("; broken before %s" % ", ".join(map(str, broken))) if broken else ""))
+        faults.append("no scan flip-flops")
+
+    report.item("scan_chains", not faults and len(lengths) == len(starts),
+                "%d of %d chains traced, %s flip-flops, %d scan flip-flops in all, lengths within "
+                "%.1f %% (limit %.0f %%)%s%s%s"
+                % (len(lengths), len(starts), "/".join(map(str, lengths)) or "no", total,
+                   100 * spread if lengths else 0.0, 100 * CHAIN_BALANCE,
+                   "; segments %s" % ", ".join("%s/%d" % p for p in used) if used else "",
+                   "; falling-edge first: %s" % ", ".join("%d in chain %d" % (n, c)
+                                                          for c, n in leading.items())
+                   if leading else "",
+                   "; " + "; ".join(faults[:4]) if faults else ""))
 
 
 # ------------------------------------------------------------------------------
@@ -560,8 +696,8 @@ def check_lane(report, design, macros, settings):
     memory_faces(report, design, macros, core)
     dout_registers(report, design, macros)
     check_layers(report, design, settings, LANE_SUPPLY)
-    check_chains(report, design, [port_net(design, "scan_in[%d]" % n) for n in range(2)],
-                 [port_net(design, "scan_out[%d]" % n) for n in range(2)], chains=2)
+    check_chains(report, design, macros, [port_net(design, "scan_in[%d]" % n) for n in range(2)],
+                 [port_net(design, "scan_out[%d]" % n) for n in range(2)])
 
 
 def check_chip(report, design, macros, settings, lane, interface, pad_list):
@@ -678,10 +814,10 @@ def check_chip(report, design, macros, settings, lane, interface, pad_list):
     memory_faces(report, design, macros, core)
     dout_registers(report, design, macros)
     check_layers(report, design, settings, None)
-    check_chains(report, design,
+    check_chains(report, design, macros,
                  [net_of_pad(design, "u_pad_scan_in%d" % n, "p2c") for n in range(SCAN_CHAINS)],
                  [net_of_pad(design, "u_pad_scan_out%d" % n, "c2p") for n in range(SCAN_CHAINS)],
-                 lane)
+                 lane, CHAIN_SEGMENTS, FALLING_EDGE_REGISTERS)
 
 
 def net_of_pad(design, pad, pin):

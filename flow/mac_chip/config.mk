@@ -43,13 +43,14 @@ export DONT_USE_CELLS += sg13g2_IOPad*
 # Floorplan
 # ------------------------------------------------------------------------------
 
-# Square core of 1,588 um (420 rows) at 53 % flat utilization of the
-# floorplan's cells: the top's 344,168 um2 (tie cells split, synthesis
-# buffers removed), both lanes' 2 x 128,822 um2 and all ten memories'
-# 729,777 um2. Around it lie a gap of about 40 um for the core ring and
-# the pad ring of 320 um (seal ring and bond pads 140, pad cells 180).
-export DIE_AREA  = 0 0 2308 2308
-export CORE_AREA = 360 362.88 1947.84 1950.48
+# Square core of 1,652 um (437 rows) at 53 % flat utilization of the
+# floorplan's cells: the top's 405,355 um2 (tie cells split, synthesis
+# buffers removed, scan twins in), both lanes' 2 x 154,601 um2 and all ten
+# memories' 729,777 um2. Around it lie a gap of about 40 um for the core
+# ring and the pad ring of 320 um (seal ring and bond pads 140, pad cells
+# 180).
+export DIE_AREA  = 0 0 2372 2372
+export CORE_AREA = 360 362.88 2012.16 2014.74
 
 export FOOTPRINT_TCL        = $(PROJECT_ROOT)/flow/scripts/chip_pads.tcl
 export MAKE_TRACKS          = $(PROJECT_ROOT)/flow/scripts/tracks.tcl
@@ -69,6 +70,11 @@ export MACRO_ROW_HALO       = 10
 export MACRO_ROW_MIN_WIDTH  = 20
 export PDN_TCL              = $(PROJECT_ROOT)/flow/scripts/chip_pdn.tcl
 
+# Scan flip-flops go in before the power grid, on which their replacement
+# would fail
+export POST_FLOORPLAN_TCL   = $(PROJECT_ROOT)/flow/scripts/scan_replace.tcl
+export SCAN_ENABLE          = u_pad_scan_en/p2c
+
 # ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
@@ -79,6 +85,16 @@ export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(PROJECT_ROOT)/flow/scripts/placed_report.tcl
+
+# Four chains from the scan pads, stitched by the locations of a first
+# placement. Each passes one lane segment: chains 0 and 1 the north lane's,
+# chains 2 and 3 the south lane's.
+export PRE_GLOBAL_PLACE_TCL   = $(PROJECT_ROOT)/flow/scripts/scan_stitch.tcl
+export SCAN_INPUTS            = u_pad_scan_in0/p2c u_pad_scan_in1/p2c u_pad_scan_in2/p2c \
+                                u_pad_scan_in3/p2c
+export SCAN_OUTPUTS           = u_pad_scan_out0/c2p u_pad_scan_out1/c2p u_pad_scan_out2/c2p \
+                                u_pad_scan_out3/c2p
+export SCAN_SEGMENTS          = u_lane0/0 u_lane0/1 u_lane1/0 u_lane1/1
 
 # ------------------------------------------------------------------------------
 # Later stages

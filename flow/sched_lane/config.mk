@@ -35,13 +35,14 @@ export REMOVE_ABC_BUFFERS = 1
 # Floorplan
 # ------------------------------------------------------------------------------
 
-# Strip of 1,450 x 344 um. The two-port pair sets the width. The height is
-# 89 rows, which hold the three memories (242,022 um2) and the cells at
-# 53 % outside the memories: 128,822 um2 at the floorplan, which is the
+# Strip of 1,450 x 378 um. The two-port pair sets the width. The height is
+# 98 rows, which hold the three memories (242,022 um2) and the cells at
+# 53 % outside the memories: 154,601 um2 at the floorplan, which is the
 # synthesized 115,196 um2 less 780 um2 of buffers, plus 14,421 um2 of tie
-# cells, since the floorplan gives each tied pin its own.
-export DIE_AREA  = 0 0 1450.08 343.98
-export CORE_AREA = 0.96 3.78 1449.12 340.20
+# cells, since the floorplan gives each tied pin its own, plus 25,779 um2
+# for the scan twins of the 1,775 flip-flops.
+export DIE_AREA  = 0 0 1450.08 378.00
+export CORE_AREA = 0.96 3.78 1449.12 374.22
 
 export MAKE_TRACKS          = $(PROJECT_ROOT)/flow/scripts/tracks.tcl
 export FASTROUTE_TCL        = $(PROJECT_ROOT)/flow/scripts/routing_layers.tcl
@@ -60,6 +61,11 @@ export MACRO_ROW_HALO       = 10
 export MACRO_ROW_MIN_WIDTH  = 20
 export PDN_TCL              = $(PROJECT_ROOT)/flow/scripts/lane_pdn.tcl
 
+# Scan flip-flops go in before the power grid, on which their replacement
+# would fail
+export POST_FLOORPLAN_TCL   = $(PROJECT_ROOT)/flow/scripts/scan_replace.tcl
+export SCAN_ENABLE          = scan_en
+
 # Pins 4 um apart on each layer, so that a group spreads over its stretch
 # instead of crowding the top's wires at one end of it
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/scripts/lane_pins.tcl
@@ -77,6 +83,12 @@ export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(PROJECT_ROOT)/flow/scripts/placed_report.tcl
+
+# Two chain segments, stitched by the locations of the first placement.
+# The chip joins each to one of its four chains.
+export PRE_GLOBAL_PLACE_TCL   = $(PROJECT_ROOT)/flow/scripts/scan_stitch.tcl
+export SCAN_INPUTS            = scan_in[0] scan_in[1]
+export SCAN_OUTPUTS           = scan_out[0] scan_out[1]
 
 # ------------------------------------------------------------------------------
 # Later stages

@@ -1,6 +1,6 @@
 # ==============================================================================
 # chip_regions.tcl
-# Unit regions of the middle band, and the DOUT bands
+# Unit regions of the middle band and the east pads, and the DOUT bands
 # ==============================================================================
 
 source $::env(PROJECT_FLOW_SCRIPTS)/dout_regions.tcl
@@ -53,3 +53,26 @@ set corner_width  [ord::microns_to_dbu 450.0]
 set corner_height [ord::microns_to_dbu 350.0]
 unit_region ring_and_registers {u_ring_if.* u_cfg_regs.*} \
     [list [$core xMin] [expr {$band_top - $corner_height}] [expr {[$core xMin] + $corner_width}] $band_top]
+
+# Each register that drives a transmit pad is held beside its pad. The scan
+# chain that the falling-edge output registers lead starts at the south
+# pads, and left free it drew them together about 850 um into the core,
+# which cost the transmit outputs 0.8 ns.
+set pad_reach [ord::microns_to_dbu 60.0]
+set transmit_count 0
+foreach pad [$block getInsts] {
+    if {![string match u_pad_tx_* [$pad getName]]} {
+        continue
+    }
+    set driver [[[$pad findITerm c2p] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![[[$driver getInst] getMaster] isSequential]} {
+        continue
+    }
+    set box [$pad getBBox]
+    set region [odb::dbRegion_create $block transmit_[$pad getName]]
+    odb::dbBox_create $region [expr {[$core xMax] - $pad_reach}] [$box yMin] [$core xMax] [$box yMax]
+    $region setRegionType INCLUSIVE
+    [odb::dbGroup_create $region transmit_[$pad getName]] addInst [$driver getInst]
+    incr transmit_count
+}
+puts "Transmit registers held at their pads: $transmit_count"

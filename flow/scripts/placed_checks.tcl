@@ -1,6 +1,6 @@
 # ==============================================================================
 # placed_checks.tcl
-# Constraints, macros and supplies of the placed design
+# Constraints, macros, supplies and scan enable of the placed design
 # ==============================================================================
 
 # Run after global placement. Every check writes one line to the report,
@@ -52,9 +52,27 @@ check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay -
     -generated_clocks -loops > $setup_file
 set setup_text [read [set channel [open $setup_file]]]
 close $channel
-set warnings [regexp -all -line {^Warning} $setup_text]
-check_result constraint_gaps $warnings \
-    "[join [regexp -all -inline -line {^Warning: .*$} $setup_text] { }] (list in [file tail $setup_file])"
+
+# A forwarded clock's output port is where its generated clock starts. The
+# timer lists it as an endpoint without a delay, but it carries a clock, as
+# the sign-off takes it, so such ports are left out of the count.
+set gaps {}
+foreach line [split $setup_text \n] {
+    if {[regexp {^Warning: (.*)$} $line -> heading]} {
+        continue
+    }
+    set name [string trim $line]
+    if {$name eq ""} {
+        continue
+    }
+    set port [get_ports -quiet $name]
+    if {[llength $port] == 1 && [sta::is_clock_src [sta::get_port_pin $port]]} {
+        continue
+    }
+    lappend gaps "$heading: $name"
+}
+check_result constraint_gaps [llength $gaps] \
+    "[llength $gaps] gaps [lrange $gaps 0 4] (list in [file tail $setup_file])"
 
 # ------------------------------------------------------------------------------
 # Macros
@@ -113,5 +131,60 @@ foreach net {VDD VSS} {
         -error_file $::env(REPORTS_DIR)/3_3_place_gp_grid_$net.rpt} message]
     check_result supply_grid_$net $failed [expr {$failed ? $message : "connected"}]
 }
+
+# ------------------------------------------------------------------------------
+# Scan enable
+# ------------------------------------------------------------------------------
+
+# The scan enable reaches every scan input enable (SCE of the flip-flops and
+# clock gates, a block's scan_en) through buffers and inverter pairs, and no
+# net of its tree has more loads than the kit's fanout limit
+set fanout_limit 8
+set enable_name $::env(SCAN_ENABLE)
+if {[string first / $enable_name] >= 0} {
+    lassign [split $enable_name /] enable_inst enable_pin
+    set enable_net [[[$block findInst $enable_inst] findITerm $enable_pin] getNet]
+} else {
+    set enable_net [[$block findBTerm $enable_name] getNet]
+}
+
+set enable_pins 0
+foreach inst [$block getInsts] {
+    foreach pin_name {SCE scan_en} {
+        if {[$inst findITerm $pin_name] ne "NULL"} {
+            incr enable_pins
+        }
+    }
+}
+
+set pending [list $enable_net 0]
+set reached 0
+set inverted 0
+set crowded {}
+while {[llength $pending] > 0} {
+    set pending [lassign $pending net parity]
+    set loads 0
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} {
+            continue
+        }
+        incr loads
+        set inst [$pin getInst]
+        set cell [[$inst getMaster] getName]
+        if {[regexp {^sg13g2_(buf|inv)_} $cell]} {
+            lappend pending [[$inst getFirstOutput] getNet] \
+                [expr {$parity ^ [string match sg13g2_inv_* $cell]}]
+        } elseif {[[$pin getMTerm] getName] in {SCE scan_en}} {
+            incr reached
+            incr inverted $parity
+        }
+    }
+    if {$loads > $fanout_limit} {
+        lappend crowded "[$net getName] ($loads)"
+    }
+}
+check_result scan_enable [expr {($reached != $enable_pins) + $inverted + [llength $crowded]}] \
+    "[$enable_net getName] reaches $reached of $enable_pins enable pins, $inverted inverted,\
+ [llength $crowded] nets over $fanout_limit loads [lrange $crowded 0 3]"
 
 close $::placed_checks_channel
