@@ -14,7 +14,7 @@ comma := ,
 .DELETE_ON_ERROR:
 .SECONDARY:
 .SECONDEXPANSION:
-.PHONY: all synth equivalence equivalence-placed early bench test place gds signoff clean FORCE
+.PHONY: all synth equivalence equivalence-placed early bench model-check docs-check shift test place gds signoff clean FORCE
 
 all: synth
 
@@ -80,18 +80,29 @@ endif
 # ------------------------------------------------------------------------------
 
 # One sign-off run at a time, the lane before the top
-.NOTPARALLEL: bench early signoff test
+.NOTPARALLEL:
 
+# The bench with its mutants and coverage, on RTL
 bench: $(LEVELS:%=bench-%)
 bench-%: FORCE
-	signoff run signoff/$*.toml --only lock,design,bench
+	signoff run signoff/$*.toml --only lock,design,bench,mutants,coverage -j 8 --out $(BUILD)/signoff/$*.function
 
 # Each level on the DEF that the layout flow placed, or else on its netlist
 early: $(LEVELS:%=early-%)
 early-%: $$(or $$(PLACED_DEF_$$*),$(BUILD)/$$*/synth.v)
 	signoff run signoff/$*.toml --early $<
 
-test: bench place equivalence-placed early
+# The reference model, its committed cases and the documents
+model-check: FORCE
+	python3 model/model_check.py
+	python3 model/case_gen.py --check
+
+docs-check: FORCE
+	python3 -c 'import sys, docutils.core; [docutils.core.publish_doctree(open(f).read(), settings_overrides={"halt_level": 2}) for f in sys.argv[1:]]' doc/*.rst tools/README.rst
+
+shift: $(BUILD)/mac_chip/shift/pass
+
+test: model-check docs-check bench place equivalence-placed shift early
 
 signoff: gds $(LEVELS:%=signoff-%)
 signoff-%: FORCE

@@ -97,6 +97,18 @@ set_input_delay  -clock clk -min [expr {0.05 * $core_period}] $scan_inputs
 set_output_delay -clock clk -max [expr {0.40 * $core_period}] [get_ports scan_out*]
 set_output_delay -clock clk -min 0.0                          [get_ports scan_out*]
 
+# scan_out follows the last flip-flop of its chain and carries no function in
+# this mode, and its pad alone takes about 4.5 ns into the tester's load. Its
+# setup is judged in shift mode, its hold stays checked here.
+set_false_path -setup -to [get_ports scan_out*]
+
+# Layout reads this file with scan_en free, so that the shift paths get their
+# hold repair. Their setup at the functional period means nothing, since the
+# chains shift at 25 MHz, so only hold is kept for them there.
+if {![info exists ::env(SIGNOFF_MODE)]} {
+    set_false_path -setup -from $scan_inputs
+}
+
 # ------------------------------------------------------------------------------
 # Reset
 # ------------------------------------------------------------------------------
