@@ -88,3 +88,25 @@ $(BUILD)/%/equivalence/synth/pass: $(BUILD)/%/synth.v tools/eqcheck.job tools/st
 
 $(BUILD)/%/equivalence/placed/pass: $$(PLACED_NETLIST_$$*) $(BUILD)/%/synth.v tools/eqcheck.job tools/strip_ports.py
 	$(eqcheck_run)
+
+# ------------------------------------------------------------------------------
+# Shift simulation
+# ------------------------------------------------------------------------------
+
+# Every chain of the placed chip, lanes included, is loaded with random bits
+# and shifted out at 40 ns, with cell models written from the typical Liberty.
+SHIFT_LIBS = $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+             $(KIT_LIBS)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+             $(foreach macro,2P_256x32 1P_256x32 1P_64x64, \
+                 $(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_$(macro)_c2_bm_bist_typ_1p20V_25C.lib)
+
+$(BUILD)/mac_chip/shift/pass: $(PLACED_NETLIST_mac_chip) $(PLACED_NETLIST_sched_lane) scripts/shift_sim.py
+	rm -rf $(@D)
+	python3 scripts/shift_sim.py --top mac_chip --out $(@D) \
+	    --netlist $(PLACED_NETLIST_mac_chip) --netlist $(PLACED_NETLIST_sched_lane) \
+	    $(addprefix --liberty ,$(SHIFT_LIBS))
+	$(SIMULATOR) sim -f $(@D)/files.f --top shift_bench --seed 1 --threads 4 \
+	    > $(@D)/sim.log 2>&1 || { tail -20 $(@D)/sim.log; exit 1; }
+	grep "^SHIFT" $(@D)/sim.log
+	grep -q "^SHIFT PASS" $(@D)/sim.log
+	touch $@
