@@ -382,7 +382,9 @@ def memory_faces(report, design, macros, core):
             for inst, pin in connections:
                 if inst in (name, "PIN") or inst not in design["components"]:
                     continue
-                if design["components"][inst]["master"].startswith("sg13g2_tie"):
+                # Ties, and the buffers that repair adds at global placement
+                # before any legalization, say nothing of the memory's side
+                if design["components"][inst]["master"].startswith(("sg13g2_tie", "sg13g2_buf")):
                     continue
                 partners.add(inst)
         inside = [p for p in partners
