@@ -56,6 +56,7 @@ REPORT_TO_STROBE_RX = 21           # idle rx cycles between the last report and 
 MAP_END_MARGIN      = 16
 MAP_TIMEOUT         = 4000
 SWEEP_WAIT          = 420
+WRITE_LANDED        = 180          # core cycles from a frame's last bit until its core write is done
 
 
 # Bits that a read defines; the others are not specified
@@ -123,6 +124,7 @@ class Scenario:
         self.cut = []
         self.frames = 0
         self.ring_outstanding = False
+        self.ring_landed = False
         self.map_end = None
         self.reports_since_strobe = False
         self.core_in_reset = False
@@ -179,12 +181,14 @@ class Scenario:
         if self.ring_outstanding:
             self.emit(OP_WAIT_RING_IDLE, 0, "wait for every ring reply")
             self.ring_outstanding = False
+            self.ring_landed = False
 
-    def finish_map(self):
+    def finish_map(self, margin=MAP_END_MARGIN):
         if self.map_end is not None:
             self.emit(OP_WAIT_DESC, (MAP_TIMEOUT << 32) | self.map_end,
                       "wait for the end of map (%d descriptors)" % self.map_end)
-            self.wait_core(MAP_END_MARGIN)
+            if margin:
+                self.wait_core(margin)
             self.map_end = None
 
     # --------------------------------------------------------------------------
@@ -201,6 +205,7 @@ class Scenario:
             outcome.frame_checks.append((expected & ~(DATA_MASK & ~data_mask), mask, ranged, low, high))
         self.items.append(("ring", sent, comment or "ring frame %d" % number, number))
         self.ring_outstanding = True
+        self.ring_landed = False
         if hops == 0 and not done and command == CMD_WRITE and address == mm.RING_RESET:
             core = bool(data & 1)
             if core and not self.core_in_reset:
@@ -265,9 +270,15 @@ class Scenario:
             outcome.read_state = "ok"
         return (status(STATUS_OK), full, 0, 0, 0)
 
-    def write(self, address, value, comment=""):
+    def write(self, address, value, comment="", landed=False):
+        # landed: wait only until the write is done in the core, so that a
+        # strobe may follow before its reply is back
         self.finish_map()
         self.ring(0, CMD_WRITE, address, value, comment=comment or "write 0x%02x = 0x%08x" % (address, value))
+        if landed:
+            self.emit(OP_WAIT_RING_LEFT, 0, "frame sent")
+            self.wait_core(WRITE_LANDED, "write done in the core")
+            self.ring_landed = True
 
     def read(self, addresses, comment="", masks=None):
         # Reads are taken at once in the model, so nothing may change the
@@ -291,12 +302,12 @@ class Scenario:
             self.write(mm.MEM_WDATA_HI, value >> 32)
         self.write(mm.MEM_CMD, 2)
 
-    def mem_read(self, target, index):
+    def mem_read(self, target, index, high=False):
         self.write(mm.MEM_ADDR, (target << 9) | index)
         self.write(mm.MEM_CMD, 1)
         self.sync_ring()
         addresses = [mm.MEM_RDATA_LO]
-        if target == mm.TARGET_PROFILE:
+        if target == mm.TARGET_PROFILE or high:
             addresses.append(mm.MEM_RDATA_HI)
         self.read(addresses, "memory %d:%d" % (target, index))
 
@@ -389,14 +400,16 @@ class Scenario:
     # Strobes and maps
     # --------------------------------------------------------------------------
 
-    def prepare_strobe(self):
-        self.finish_map()
-        self.sync_ring()
+    def prepare_strobe(self, end_margin=MAP_END_MARGIN):
+        self.finish_map(end_margin)
+        if not self.ring_landed:
+            self.sync_ring()
         if self.reports_since_strobe:
             self.rx_idle(REPORT_TO_STROBE_RX)
             self.reports_since_strobe = False
 
-    def strobe(self, during=(), before=None, measure=True, comment="strobe", prepare=True, straddle=None):
+    def strobe(self, during=(), before=None, measure=True, comment="strobe", prepare=True, straddle=None,
+               end_margin=MAP_END_MARGIN):
         # during: what follows the strobe while its walk or map runs, as
         # ("report", word, mode), ("ignored", comment), ("wait_core", cycles),
         # ("wait_desc", offset in the map) or ("idle", rx cycles); a bare
@@ -405,7 +418,7 @@ class Scenario:
         # rx edge; straddle: one whose first byte does, so that it follows
         # the strobe.
         if prepare:
-            self.prepare_strobe()
+            self.prepare_strobe(end_margin)
         if before is not None:
             self.apply_report(before[0], before[1])
         accepted = self.agreed(self.each(lambda model: model.strobe_begin()), "strobe acceptance")
@@ -500,6 +513,7 @@ class Scenario:
         self.emit(OP_RESET_PAD, 0, "rst_n low")
         self.wait_core(cycles)
         self.core_in_reset = False
+        self.rx_in_reset = False
         for outcome in self.outcomes:
             outcome.model.ring_reset = 0
             outcome.model.core_reset()

@@ -220,6 +220,20 @@ def case_basic():
     # Counter clear
     sc.write(mm.COUNTER_ADDRESS["GRANTS"], 0)
     sc.read([mm.COUNTER_ADDRESS["GRANTS"], mm.COUNTER_ADDRESS["MAPS"]])
+
+    # Read data is kept by writes and is 0 for the unused targets
+    sc.note("read data across writes and unused targets")
+    bank = sc.maps[-1][1]
+    require(sc.model.bank[bank][0] != 0, "basic: the history word read is 0")
+    sc.mem_read(mm.TARGET_HISTORY0 + bank, 0)
+    sc.mem_read(6, 0x1FF, high=True)
+    sc.mem_read(mm.TARGET_HISTORY0 + bank, 0)
+    sc.mem_write(mm.TARGET_QUANTA, 7, (300 << 16) | 150)
+    sc.read([mm.MEM_RDATA_LO])
+    sc.mem_read(mm.TARGET_QUANTA, 7)
+    sc.mem_write(mm.TARGET_QUANTA, 7, (200 << 16) | 100)
+    sc.read([mm.MEM_RDATA_LO])
+    sc.mem_read(7, 3, high=True)
     return sc
 
 
@@ -351,7 +365,7 @@ def case_history():
 
 def case_caps():
     sc = Scenario("caps", "request caps, saturation, refusals and the start position")
-    power_up(sc, watchdog=70000)
+    power_up(sc, watchdog=120000)
     sc.write(mm.DEFAULT_PROFILE_HI, profile_high(1, 0x0001))
     configure(sc, slots=[(15, 31), (14, 0)], quanta=(2000, 2500), caps=(4000, 5000))
     sc.set_profile(2, 16, 0x0008, 1)
@@ -383,7 +397,64 @@ def case_caps():
     sc.strobe()
     check_counters(sc, ["GRANTS", "REFUSALS", "NO_SUBCHANNEL", "POLLS"])
     require({0, 8, 16} <= sc.served, "caps: a queue limited to subchannel 0 starved")
+    subchannel_terminals(sc)
     return sc
+
+
+def subchannel_terminals(sc):
+    # Terminal r may use subchannel r alone, and its classes ask for more
+    # than a row holds. Every map then puts one grant in each row, as long
+    # as the row's longest unreserved run.
+    sc.note("one terminal per subchannel")
+    configure(sc, slots=[(index, 0) for index in range(8)], poll_interval=1, quanta=(2000, 2500),
+              caps=(4000, 5000), beacons=0xFFFFFFFF)
+    sc.strobe()
+    sc.strobe()
+    report_polled(sc, lambda queue: 60000)
+    terminals = [terminal for _, _, terminal in polled(sc)]
+    sc.strobe()
+    report_polled(sc, lambda queue: 60000)
+    terminals += [terminal for _, _, terminal in polled(sc)]
+    require(len(set(terminals)) == 16, "caps: terminals %s polled" % terminals)
+    sc.write(mm.MEM_WDATA_LO, mm.profile_word(64, 0) & 0xFFFFFFFF)
+    for row, terminal in enumerate(terminals):
+        sc.write(mm.MEM_ADDR, (mm.TARGET_PROFILE << 9) | terminal)
+        sc.write(mm.MEM_WDATA_HI, mm.profile_word(64, 1 << row) >> 32)
+        sc.write(mm.MEM_CMD, 2)
+    for index in range(8):
+        sc.write(mm.REPORT_SLOT0 + index, 0)
+
+    # Only the last n slots of each row unreserved in map n, so that each
+    # map clears one beacon bit
+    sc.note("free run at the end of every row, one beacon bit cleared per map")
+    sc.strobe()
+    for free in range(1, 33):
+        sc.write(mm.BEACON_SLOTS, (1 << (32 - free)) - 1, landed=True)
+        result = sc.strobe()
+        require(row_grants(result) == {row: [(32 - free, free)] for row in range(16)},
+                "caps: map with %d free slots per row gives %s" % (free, row_grants(result)))
+
+    # Runs that leave the end of each row free, then longer requests
+    sc.note("runs that end short of the row")
+    lengths = (16, 20, 8, 9, 4, 5, 2, 3)
+    words = []
+    for terminal in terminals:
+        queues = sorted(range(terminal * 8, terminal * 8 + 8), key=lambda queue: walk_offset(sc, queue))
+        for queue, length in zip(queues, lengths):
+            words.append(sc.report_word_for(queue, length * 64 + sc.model.charge[queue]))
+    sc.reports(words)
+    result = sc.strobe()
+    require(row_grants(result) == {row: [(0, 16), (16, 8), (24, 4), (28, 2)] for row in range(16)},
+            "caps: runs that end short give %s" % row_grants(result))
+    check_counters(sc, ["GRANTS", "REFUSALS"])
+
+
+def row_grants(result):
+    rows = {}
+    for descriptor in result["descriptors"]:
+        if not descriptor & (1 << 23):
+            rows.setdefault((descriptor >> 10) & 0xF, []).append(((descriptor >> 5) & 0x1F, (descriptor & 0x1F) + 1))
+    return {row: sorted(grants) for row, grants in rows.items()}
 
 
 # ------------------------------------------------------------------------------
@@ -421,7 +492,37 @@ def case_polling():
         sc.strobe()
     check_counters(sc, ["POLLS", "GRANTS", "REPORTS_ACCEPTED", "MAPS"])
     require({terminal * 8 + 2, terminal * 8 + 5} <= sc.served, "polling: the reported classes were not granted")
+    heard_then_silent(sc)
     return sc
+
+
+def heard_then_silent(sc):
+    # Every terminal is polled, answers once and falls silent, so its heard
+    # flag must clear at the next strobe and let it be polled again
+    sc.note("every terminal heard once, then polled again")
+    for index in range(8):
+        sc.write(mm.REPORT_SLOT0 + index, report_slot(index + 4, 3 * index))
+    sc.write(mm.DEFAULT_PROFILE_HI, profile_high(1))
+    initialize(sc)
+    heard_in = {}
+    polled_in = {terminal: [] for terminal in range(mm.TERMINALS)}
+    for number in range(17):
+        sc.strobe()
+        for _, _, terminal in polled(sc, back=1):
+            polled_in[terminal].append(number)
+        if number >= 1:
+            words = []
+            for index, parity, terminal in polled(sc):
+                if terminal not in heard_in:
+                    heard_in[terminal] = number
+                    words.append(mm.report_word(index, parity, 0, 0))
+            if words:
+                sc.reports(words)
+    again = [terminal for terminal in range(mm.TERMINALS)
+             if terminal in heard_in and any(number > heard_in[terminal] + 1 for number in polled_in[terminal])]
+    require(len(again) == mm.TERMINALS, "polling: terminals %s not polled again after a report"
+            % sorted(set(range(mm.TERMINALS)) - set(again)))
+    check_counters(sc, ["POLLS", "REPORTS_ACCEPTED"])
 
 
 # ------------------------------------------------------------------------------
@@ -495,7 +596,36 @@ def case_strobes():
     sc.strobe()
     check_counters(sc, ["STROBES_ACCEPTED", "STROBES_IGNORED", "REPORTS_ACCEPTED", "REPORTS_UNMATCHED",
                         "REPORTS_BUSY", "REPORTS_STALE", "MAPS"])
+    full_map_end(sc)
     return sc
+
+
+def full_map_end(sc):
+    # Seven report slots leave room for 249 data grants, and every
+    # backlogged queue asks for one tile
+    sc.note("full map with seven report slots")
+    sc.write(mm.CAPS, (8192 << 16) | 64)
+    for index in range(4, 7):
+        sc.write(mm.REPORT_SLOT0 + index, report_slot(2 * index, 20 + index))
+    while sum(1 for queue in range(mm.QUEUES) if sc.model.effective_backlog(queue) > 0) < 270:
+        sc.strobe()
+        report_polled(sc, lambda queue: 30000)
+
+    # The walk has long ended when the last descriptors leave. The strobes
+    # come at three phases of the descriptor bytes.
+    sc.note("strobes near the end of a full map")
+    ignored = [("wait_desc", 200), ("ignored", "strobe 56 descriptors before the end of the map"),
+               ("wait_desc", 236), ("wait_core", 2), ("ignored", "strobe 20 descriptors before the end of the map"),
+               ("wait_desc", 251), ("wait_core", 4), ("ignored", "strobe 5 descriptors before the end of the map")]
+    result = sc.strobe(during=ignored)
+    limited = [entry for entry in sc.model.walk_log if entry[3] == "refused"]
+    require(len(result["descriptors"]) == mm.MAP_LIMIT + 1 and result["grants"] == 249 and limited,
+            "strobes: map of %d descriptors, %d grants" % (len(result["descriptors"]), result["grants"]))
+    check_counters(sc, ["STROBES_ACCEPTED", "STROBES_IGNORED", "GRANTS", "REFUSALS", "POLLS", "MAPS"])
+    sc.note("strobe right after the end of a map")
+    sc.strobe()
+    sc.strobe(end_margin=0, comment="strobe right after the last end-of-map byte")
+    check_counters(sc, ["STROBES_ACCEPTED", "STROBES_IGNORED", "MAPS"])
 
 
 # ------------------------------------------------------------------------------
@@ -640,8 +770,29 @@ def case_reset_rx():
         sc.finish_map()
         sc.strobe()
         sc.reports([sc.report_word_for(sc.terminals_in_map()[0] * 8 + 6, 3000)])
+
+    # The strobe shares its rx edge with a report, so its marker waits in
+    # the FIFO while the report is looked up, and the rx reset clears the
+    # FIFO in that time. The report repeats one sent before, so it may be
+    # taken or lost.
+    for delay in (5, 7):
+        sc.note("rx reset while the strobe's marker waits, delay %d" % delay)
+        report_polled(sc, lambda queue: 2500 + queue)
+        queue = far_queue(sc, 2, 128)
+        repeated = sc.report_word_for(queue, 1700)
+        sc.reports([repeated])
+        sc.prepare_strobe()
+        sc.ring(0, bp.CMD_WRITE, mm.RING_RESET, 2, comment="RESET.RX = 1")
+        sc.emit(bp.OP_WAIT_RING_LEFT, 1, "last bit of the reset frame next")
+        sc.wait_core(delay)
+        sc.strobe(before=(repeated, "maybe"), prepare=False)
+        sc.ring(0, bp.CMD_WRITE, mm.RING_RESET, 0, comment="RESET.RX = 0")
+        sc.sync_ring()
+        sc.finish_map()
+        sc.strobe()
+        sc.reports([sc.report_word_for(terminal * 8 + 6, 3100) for terminal in sc.terminals_in_map()[:4]])
     sc.strobe()
-    check_counters(sc, ["STROBES_ACCEPTED", "REPORTS_ACCEPTED", "REPORTS_UNMATCHED", "MAPS"])
+    check_counters(sc, ["STROBES_ACCEPTED", "REPORTS_ACCEPTED", "REPORTS_UNMATCHED", "REPORTS_STALE", "MAPS"])
     return sc
 
 
@@ -695,6 +846,18 @@ def case_reset_pad():
 
     sc.note("traffic after the reset")
     sc.write(mm.BEACON_SLOTS, 1)
+    traffic_setup(sc)
+    sc.strobe()
+
+    # The pad reset clears RESET, so the core runs after it
+    sc.note("pad reset while RESET.CORE holds the core")
+    sc.finish_map()
+    sc.emit(bp.OP_TX_GUARD, 0, "tx checks off around the reset")
+    sc.ring(0, bp.CMD_WRITE, mm.RING_RESET, 3, comment="RESET = CORE and RX")
+    sc.sync_ring()
+    sc.read([mm.RING_STATUS])
+    sc.pad_reset(cycles=12)
+    sc.read([mm.RING_RESET, mm.RING_STATUS, mm.COUNTER_ADDRESS["MAPS"]])
     traffic_setup(sc)
     sc.strobe()
     return sc
