@@ -104,9 +104,12 @@ set_false_path -setup -to [get_ports scan_out*]
 
 # Layout reads this file with scan_en free, so that the shift paths get their
 # hold repair. Their setup at the functional period means nothing, since the
-# chains shift at 25 MHz, so only hold is kept for them there.
+# chains shift at 25 MHz, so only hold is kept for the scan inputs there.
+# scan_en reaches every scan flip-flop, and a bound of one functional period
+# on it makes repair build it a buffer tree rather than a chain.
 if {![info exists ::env(SIGNOFF_MODE)]} {
-    set_false_path -setup -from $scan_inputs
+    set_false_path -setup -from [get_ports scan_in*]
+    set_max_delay $core_period -from [get_ports scan_en]
 }
 
 # ------------------------------------------------------------------------------
