@@ -266,34 +266,37 @@ and lifts the block only after both have been released.
 ---------
 
 The core is square and sized for 53% utilization counted flat, that is all
-standard cells of both levels and all ten SRAMs over the core area. The
-figures of the first synthesis give the next table.
+standard cells of both levels and all ten SRAMs over the core area. The cell
+areas are those of the floorplan, from the first synthesis with the scan
+twins of every flip-flop and a tie cell for every tied pin, and with the
+synthesis buffers removed. They give the next table.
 
 ================================== ============
 Item                               Area (um2)
 ================================== ============
-Top-level cells                    344,168
-Lane cells, two copies             257,644
+Top-level cells                    405,355
+Lane cells, two copies             309,202
 SRAMs, ten macros                  729,777
-Total                              1,331,589
-Core at 53%                        2,512,432
+Total                              1,444,334
+Core at 53%                        2,725,159
 ================================== ============
 
-The core is therefore 1,587.84 by 1,587.6 um (420 rows). The kit's pad ring is
-320 um deep (seal-ring clearance, bond pad and pad cell), and a gap of 40 um
-holds the core ring, so the die is 2,308 um square. With 14 pads of 80 um on
-each side of about 1,590 um the ring is not pad-limited.
+The core is therefore 1,652.16 by 1,651.86 um (437 rows). The kit's pad ring
+is 320 um deep (seal-ring clearance, bond pad and pad cell), and a gap of
+about 40 um holds the core ring, so the die is 2,372 um square. With 14 pads
+of 80 um on each side the ring is not pad-limited.
 
 9.2 Lane
 --------
 
-The lane is a strip of 1,450.08 by 343.98 um. Its two two-port SRAMs stand
-side by side along the outer edge and set the width. The single-port rate SRAM
-stands on the inner edge at the east end, mirrored so that its pins face the
-two-port pair across the logic. The strip's height holds the SRAMs and the
-lane's cells at 53% of the area outside the SRAMs. All lane pins are on the
-inner edge. Bands of rows in front of each SRAM's pin edge hold its DOUT
-registers, so that no register lies more than about 35 um from its pin.
+The lane is a strip of 1,450.08 by 378.0 um (98 rows). Its two two-port SRAMs
+stand side by side along the outer edge and set the width. The single-port
+rate SRAM stands on the inner edge at the east end, mirrored so that its pins
+face the two-port pair across the logic. The strip's height holds the three
+SRAMs (242,022 um2) and the lane's 154,601 um2 of cells at 53% of the area
+outside the SRAMs. All lane pins are on the inner edge. Bands of rows in
+front of each SRAM's pin edge hold its DOUT registers, so that no register
+lies more than about 35 um from its pin.
 
 9.3 Chip
 --------
