@@ -409,7 +409,7 @@ class Scenario:
             self.reports_since_strobe = False
 
     def strobe(self, during=(), before=None, measure=True, comment="strobe", prepare=True, straddle=None,
-               end_margin=MAP_END_MARGIN):
+               end_margin=MAP_END_MARGIN, landing=None):
         # during: what follows the strobe while its walk or map runs, as
         # ("report", word, mode), ("ignored", comment), ("wait_core", cycles),
         # ("wait_desc", offset in the map) or ("idle", rx cycles); a bare
@@ -417,6 +417,9 @@ class Scenario:
         # before: a report word and mode whose last byte shares the strobe's
         # rx edge; straddle: one whose first byte does, so that it follows
         # the strobe.
+        # landing: (send, bits) where send() queues ring frames that land
+        # during the walk; the strobe goes out when 'bits' ring bits are
+        # left to send, and their effect on the model follows the walk.
         if prepare:
             self.prepare_strobe(end_margin)
         if before is not None:
@@ -443,6 +446,11 @@ class Scenario:
             if not descriptor & (1 << 23):
                 self.served.add((descriptor >> 14) & 0x1FF)
         end = start + lengths - 1
+
+        if landing is not None:
+            send, bits = landing
+            send()
+            self.emit(OP_WAIT_RING_LEFT, bits, "%d ring bits left when the strobe goes out" % bits)
 
         flags = RX_ACCEPTED
         first_granted = all(result["first_granted"] for result in results)

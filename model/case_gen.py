@@ -126,6 +126,30 @@ def named_queues(sc, count, klass, back=2):
     return [terminal * 8 + klass for terminal in sc.terminals_in_map(back)[:count]]
 
 
+def fill_words(sc, target, indices, value):
+    sc.write(mm.MEM_WDATA_LO, value)
+    for index in indices:
+        sc.write(mm.MEM_ADDR, (target << 9) | index)
+        sc.write(mm.MEM_CMD, 2)
+
+
+def read_words(sc, words):
+    # Each access ends well inside a frame, so the read of MEM_RDATA_LO that
+    # follows its command finds it done without waiting for a reply
+    sc.finish_map()
+    sc.sync_ring()
+    for target, index in words:
+        sc.write(mm.MEM_ADDR, (target << 9) | index)
+        sc.write(mm.MEM_CMD, 1)
+        sc.ring(0, bp.CMD_READ, mm.MEM_RDATA_LO, comment="read 0x%02x memory %d:%d" % (mm.MEM_RDATA_LO, target, index))
+        sc.ring(0, bp.CMD_FETCH, mm.MEM_RDATA_LO, comment="fetch 0x%02x" % mm.MEM_RDATA_LO)
+    sc.sync_ring()
+
+
+def queue_words(queues):
+    return [(target, queue) for queue in queues for target in (mm.TARGET_BACKLOG, mm.TARGET_CREDIT)]
+
+
 def check_counters(sc, names=None):
     sc.read_counters(names)
 
@@ -141,7 +165,7 @@ def require(condition, message):
 
 def case_workload():
     sc = Scenario("workload", "sustained oversubscribed traffic over full maps")
-    power_up(sc, watchdog=70000)
+    power_up(sc, watchdog=90000)
     slots = [(2 * index, 5 + 3 * index) for index in range(8)]
     configure(sc, slots=slots, poll_interval=1, quanta=(40, 64), caps=(100, 300), beacons=0)
 
@@ -175,7 +199,32 @@ def case_workload():
     require(full == 4, "workload: the sustained maps are not full")
     require(len(sc.served) == mm.QUEUES,
             "workload: %d queues not served in the full maps" % (mm.QUEUES - len(sc.served)))
+    init_during_walk(sc)
     return sc
+
+
+def init_during_walk(sc):
+    # CONTROL.INIT lands early in the walk of a full map, and STATUS is read
+    # later in that walk: the lanes stay busy until their sweeps end, and the
+    # walk's write-backs do not outlive the sweep.
+    sc.note("CONTROL.INIT during a walk")
+
+    def send():
+        sc.ring(0, bp.CMD_WRITE, mm.CONTROL, 3, comment="CONTROL.INIT during the walk")
+        sc.set_sweeping(True)
+        sc.ring(0, bp.CMD_READ, mm.STATUS, comment="read STATUS while the lanes wait for the walk")
+        sc.ring(0, bp.CMD_FETCH, mm.STATUS, comment="fetch STATUS (lanes busy, next map)", data_mask=0xFF03)
+
+    # The strobe goes out 12 ring bits before the INIT frame ends
+    result = sc.strobe(landing=(send, 112))
+    require(len(result["descriptors"]) == mm.MAP_LIMIT + 1, "workload: the map under INIT is not full")
+    sc.finish_map()
+    sc.end_sweep()
+    sc.read([mm.STATUS])
+    queues = [base + offset for base in (0, 256) for offset in (8, 9, 10, 11)]
+    require(all(outcome.model.effective_backlog(queue) == 0 for queue in queues for outcome in sc.outcomes),
+            "workload: backlog left after INIT")
+    read_words(sc, queue_words(queues))
 
 
 # ------------------------------------------------------------------------------
@@ -184,7 +233,7 @@ def case_workload():
 
 def case_basic():
     sc = Scenario("basic", "reset values, configuration, memory access and plain maps")
-    power_up(sc, watchdog=70000)
+    power_up(sc, watchdog=160000)
     sc.read([mm.ID, mm.CONTROL, mm.STATUS, mm.DEFAULT_QUANTA, mm.CAPS, mm.DEFAULT_PROFILE_LO,
              mm.DEFAULT_PROFILE_HI, mm.BEACON_SLOTS], "reset values")
 
@@ -234,7 +283,45 @@ def case_basic():
     sc.mem_write(mm.TARGET_QUANTA, 7, (200 << 16) | 100)
     sc.read([mm.MEM_RDATA_LO])
     sc.mem_read(7, 3, high=True)
+    large_grants(sc)
+    memory_patterns(sc)
     return sc
+
+
+def large_grants(sc):
+    # Every queue below reaches the odd token cap, so its grant is 12345
+    # bytes: 25 tiles of 511 bytes, or a run of 31 tiles of 64 bytes
+    sc.note("large grants at an odd token cap")
+    sc.write(mm.CAPS, (12345 << 16) | 16000)
+    for terminal in (1, 33):
+        sc.set_profile(terminal, 511, ALL_SUBCHANNELS)
+    queues = [base + offset for base in (0, 256) for offset in (1, 7, 11)]
+    fill_words(sc, mm.TARGET_QUANTA, queues, (15000 << 16) | 15000)
+    fill_words(sc, mm.TARGET_BACKLOG, queues, (1 << 16) | 40000)
+    fill_words(sc, mm.TARGET_CREDIT, queues, 0)
+    sc.strobe()
+    model = sc.model
+    for queue in queues:
+        require(model.tokens[queue] + model.charge[queue] == 12345 and model.charge[queue] > 0,
+                "basic: queue %d placed %d bytes" % (queue, model.charge[queue]))
+    require(model.charge[11] == 12345 and model.charge[267] == 12345, "basic: no grant of 25 tiles of 511 bytes")
+    read_words(sc, queue_words(queues))
+
+
+def memory_patterns(sc):
+    # Every data bit of the three lane memories is written and read back at
+    # 0 and at 1, in both lanes, and one walk uses the last words
+    sc.note("complementary bit patterns through the lane memories")
+    words = [(target, queue) for queue in (5, 300) for target in (mm.TARGET_QUANTA, mm.TARGET_BACKLOG,
+                                                                    mm.TARGET_CREDIT)]
+    for pattern in (0x3CA55AC3, 0xC35AA53C):
+        sc.write(mm.MEM_WDATA_LO, pattern)
+        for target, queue in words:
+            sc.write(mm.MEM_ADDR, (target << 9) | queue)
+            sc.write(mm.MEM_CMD, 2)
+        read_words(sc, words)
+    sc.strobe()
+    read_words(sc, queue_words((5, 300)))
 
 
 # ------------------------------------------------------------------------------
@@ -294,7 +381,30 @@ def case_report_race():
     sc.strobe()
     check_counters(sc, ["REPORTS_ACCEPTED", "REPORTS_UNMATCHED", "REPORTS_STALE", "GRANTS", "RX_OVERFLOW"])
     require(len(sc.outcomes) == 8, "report_race: expected eight outcomes, got %d" % len(sc.outcomes))
+    report_stream(sc)
     return sc
+
+
+def report_stream(sc):
+    # Reports for one queue at the full rate through a whole walk, so that
+    # some meet it between its read and its write-back. The queue walked
+    # just before it in its lane is granted and has no report, so its
+    # write-back sets BACKLOG to E - PLACED whatever its neighbour receives.
+    sc.note("reports for one queue through a walk")
+    named = sc.terminals_in_map(1)
+    candidates = []
+    for terminal in named:
+        queue = terminal * 8
+        before = queue - 1
+        if terminal % 2 == 1 and queue < 256 and sc.model.effective_backlog(before) > 0:
+            candidates.append((abs(walk_offset(sc, queue) - 200), queue))
+    require(candidates, "report_race: no queue for the report stream")
+    queue = min(candidates)[1]
+    before = queue - 1
+    word = sc.report_word_for(queue, 28000, back=1)
+    sc.strobe(during=[(word, "equivalent")] * 64)
+    require(sc.model.charge[before] > 0, "report_race: queue %d not granted in the stream's walk" % before)
+    read_words(sc, [(mm.TARGET_BACKLOG, before)])
 
 
 # ------------------------------------------------------------------------------

@@ -259,7 +259,7 @@ class MacModel:
         if address == ID:
             return ID_VALUE
         if address == STATUS:
-            return (self.map_number & 0xFF) << 8
+            return ((self.map_number & 0xFF) << 8) | (3 if self.sweeping else 0)
         if address == START_POSITION:
             return self.start_position
         if address == MEM_CMD:
