@@ -160,6 +160,29 @@ check-floorplan-bad:
 	@echo "check-floorplan-bad: the bad placement failed $(FLOORPLAN_BAD_ITEMS)"
 
 # ------------------------------------------------------------------------------
+# Bus report
+# ------------------------------------------------------------------------------
+
+# Length, delay and layers of the chip's long buses on the placed chip, with
+# the slow corner's timing views of cells, pads, memories and the lane
+BUS_WORK = $(LAYOUT_ROOT)/build/buses
+SRAM_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+BUS_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+           $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+           $(foreach m,2P_256x32 1P_256x32 1P_64x64,$(SRAM_LIB)/RM_IHPSG13_$(m)_c2_bm_bist_slow_1p08V_125C.lib) \
+           $(LANE_RESULTS)/sched_lane_slow.lib
+
+.PHONY: bus-report
+bus-report: views-lane place-chip
+	@mkdir -p $(BUS_WORK)
+	LEF_FILES="$(LAYOUT_LEFS)" LIB_FILES="$(BUS_LIBS)" DEF_FILE=$(CHIP_RESULTS)/3_3_place_gp.def \
+	    SDC_FILE=$(CHIP_RESULTS)/1_2_yosys.sdc RC_FILE=$(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl \
+	    REPORT_FILE=$(BUS_WORK)/bus_report.rpt \
+	    openroad -no_init -no_splash -exit $(LAYOUT_ROOT)/scripts/bus_report.tcl \
+	    > $(BUS_WORK)/bus_report.log 2>&1 || { tail -20 $(BUS_WORK)/bus_report.log; exit 1; }
+	@head -4 $(BUS_WORK)/bus_report.rpt
+
+# ------------------------------------------------------------------------------
 # Pictures
 # ------------------------------------------------------------------------------
 

@@ -6,7 +6,7 @@
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-# Usable stretch of the inner edge
+# Usable stretch of the inner edge, west of the rate memory
 foreach inst [$block getInsts] {
     if {[string match u_rate_ram?u_macro [$inst getName]]} {
         set rate_ram $inst
@@ -14,19 +14,32 @@ foreach inst [$block getInsts] {
 }
 
 set edge_margin 20.0
-set edge_begin  $edge_margin
 set edge_end    [expr {[[$rate_ram getBBox] xMin] / double($dbu) - $edge_margin}]
 
-# Groups from west to east, in the order of the top units that they serve:
-# configuration and reports from the west, the walk and its requests and
-# verdicts toward the centre of the chip.
+# Walk, requests and verdicts
+# The chip leaves a gap in the memory rows of its band in front of these
+# pins and takes the gap's place from them, so that lane_merge sits straight
+# across from both lanes. The stretch lies west of the lane's middle because
+# the chip's profile memory, 784 um wide, stands east of the gap.
+set merge_begin 525.0
+set merge_end   665.0
+if {$merge_end > $edge_end} {
+    error "lane_pins: the merge pins reach past the usable edge ($edge_end um)"
+}
+
+set_io_pin_constraint \
+    -pin_names [get_ports {walk_start walk_first_step* walk_parity walk_busy walk_active req_* vrd_*}] \
+    -region [format "bottom:%.2f-%.2f" $merge_begin $merge_end]
+
+# West groups from west to east: configuration and reports toward the chip's
+# west units, then the defaults from the configuration registers, then
+# clock, reset and scan. Each gets a share of the stretch in proportion to
+# its ports.
 set port_groups {
     {cfg_*}
     {rpt_*}
-    {walk_init walk_quantum* walk_rate* walk_deficit_cap* walk_token_cap* walk_busy}
+    {walk_init walk_quantum* walk_rate* walk_deficit_cap* walk_token_cap*}
     {clk rst_n test_mode scan_en scan_in* scan_out*}
-    {walk_start walk_first_step* walk_parity walk_active}
-    {req_* vrd_*}
 }
 
 set total_ports 0
@@ -36,10 +49,11 @@ foreach patterns $port_groups {
     incr total_ports [llength $ports]
 }
 
-# Each group gets a share of the edge in proportion to its ports
-set group_begin $edge_begin
+set west_begin  $edge_margin
+set west_end    [expr {$merge_begin - $edge_margin}]
+set group_begin $west_begin
 foreach ports $group_ports {
-    set share [expr {($edge_end - $edge_begin) * [llength $ports] / double($total_ports)}]
+    set share [expr {($west_end - $west_begin) * [llength $ports] / double($total_ports)}]
     set group_end [expr {$group_begin + $share}]
     set_io_pin_constraint -pin_names $ports \
         -region [format "bottom:%.2f-%.2f" $group_begin $group_end]
