@@ -303,7 +303,7 @@ lies more than about 35 um from its pin.
 
 ``u_lane0`` fills the north strip of the core in R0 and ``u_lane1`` the south
 strip in MX, both with their pin edges toward the centre. A channel of about
-60 um at each end of each lane carries the north and south pad signals into
+100 um at each end of each lane carries the north and south pad signals into
 the middle band, because no top-level signal crosses a lane.
 
 The middle band carries the report-to-descriptor flow from west to east.
@@ -312,8 +312,18 @@ The middle band carries the report-to-descriptor flow from west to east.
 history SRAMs between the packer and the report receiver, and ``desc_fmt``,
 ``u_desc_ram`` and ``tx_if`` at the east pads. ``ring_if`` and ``cfg_regs``
 sit in the north-west corner of the band. Every SRAM faces its pin edge toward
-its logic, and a corridor from the west pads to the east pads is kept free of
-SRAMs.
+its logic, and a corridor 444 um high from the west pads to the east pads is
+kept free of SRAMs.
+
+The band's SRAMs stand 98.28 um from the lanes' pin edges. Over an SRAM only
+Metal5 runs, so the 234 pins of a lane are reached through this channel. Its
+height follows from the pin count and the router's free tracks: Metal3 keeps
+50% and Metal5 85% of their tracks at a pitch of 0.42 um, 3.21 tracks a
+micron, and a channel filled to 75% needs 26 rows. The row of SRAMs leaves a
+gap opposite the lane pins that serve the merge. Along the lane's inner edge
+the pins run from west to east in the order of the units they serve:
+configuration, reports, default values and caps, the clock, reset and scan
+pins, then walk, request and verdict pins opposite the merge.
 
 10 Power
 ========

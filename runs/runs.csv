@@ -1,0 +1,6 @@
+run,date,commit,level,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow_tracks,drc_count,design_area_um2,note
+001,2026-12-22,82991b3,sched_lane,synthesis,,,,,,115196,4664 cells
+001,2026-12-22,82991b3,mac_chip,synthesis,,,,,,,22988 cells with lanes as black boxes
+002,2026-12-22,9595dbf,mac_chip,global placement,-1.19,-10.95,-0.42,3500,,1769324,first floorplan; clk -0.29; tx_clk ideal
+002,2026-12-22,56bef3c,mac_chip,global placement,-1.19,-11.18,-0.13,1260,,1769324,lane channel; clk -0.16; tx_clk ideal
+002,2026-12-22,56bef3c,sched_lane,global placement,1.18,0.00,-0.44,,,404940,
