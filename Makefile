@@ -14,7 +14,7 @@ comma := ,
 .DELETE_ON_ERROR:
 .SECONDARY:
 .SECONDEXPANSION:
-.PHONY: all synth equivalence equivalence-placed early bench model-check docs-check shift test place gds signoff clean FORCE
+.PHONY: all synth equivalence equivalence-placed early bench model-check docs-check shift four-state test place gds signoff clean FORCE
 
 all: synth
 
@@ -102,7 +102,9 @@ docs-check: FORCE
 
 shift: $(BUILD)/mac_chip/shift/pass
 
-test: model-check docs-check bench place equivalence-placed shift early
+four-state: $(BUILD)/mac_chip/four_state/rtl/pass $(BUILD)/mac_chip/four_state/placed/pass
+
+test: model-check docs-check bench place equivalence-placed shift four-state early
 
 signoff: gds $(LEVELS:%=signoff-%)
 signoff-%: FORCE
