@@ -100,7 +100,7 @@ SHIFT_LIBS = $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
              $(foreach macro,2P_256x32 1P_256x32 1P_64x64, \
                  $(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_$(macro)_c2_bm_bist_typ_1p20V_25C.lib)
 
-$(BUILD)/mac_chip/shift/pass: $(PLACED_NETLIST_mac_chip) $(PLACED_NETLIST_sched_lane) scripts/shift_sim.py
+$(BUILD)/mac_chip/shift/pass: $$(PLACED_NETLIST_mac_chip) $$(PLACED_NETLIST_sched_lane) scripts/shift_sim.py
 	rm -rf $(@D)
 	python3 scripts/shift_sim.py --top mac_chip --out $(@D) \
 	    --netlist $(PLACED_NETLIST_mac_chip) --netlist $(PLACED_NETLIST_sched_lane) \
@@ -110,3 +110,35 @@ $(BUILD)/mac_chip/shift/pass: $(PLACED_NETLIST_mac_chip) $(PLACED_NETLIST_sched_
 	grep "^SHIFT" $(@D)/sim.log
 	grep -q "^SHIFT PASS" $(@D)/sim.log
 	touch $@
+
+# ------------------------------------------------------------------------------
+# Four-state simulation
+# ------------------------------------------------------------------------------
+
+# The chip starts with every register and memory word unknown, is reset at
+# its pad and then carries one ring read and one map. Every control output
+# at the pads must stay known. RTL and the placed chip run on the same
+# bench, with cell models written from the typical Liberty and the kit's
+# own memory models. FOUR_STATE_RTL may name other sources.
+FOUR_STATE_RTL  ?= $(call design_files,mac_chip)
+FOUR_STATE_LIBS  = $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                   $(KIT_LIBS)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
+FOUR_STATE_DEPS  = scripts/four_state.py scripts/four_state_tb.sv scripts/shift_sim.py
+
+define four_state_run
+	rm -rf $(@D)
+	python3 scripts/four_state.py --out $(@D) --bench scripts/four_state_tb.sv \
+	    --memory-models $(KIT_LIBS)/sg13g2_sram/verilog \
+	    $(addprefix --liberty ,$(FOUR_STATE_LIBS)) $(addprefix --design ,$(1))
+	$(SIMULATOR) sim -f $(@D)/files.f -D FUNCTIONAL --top four_state_tb --seed 1 --threads 4 \
+	    > $(@D)/sim.log 2>&1 || { tail -20 $(@D)/sim.log; exit 1; }
+	grep "^FOUR-STATE" $(@D)/sim.log
+	grep -q "^FOUR-STATE PASS" $(@D)/sim.log
+	touch $@
+endef
+
+$(BUILD)/mac_chip/four_state/rtl/pass: $$(FOUR_STATE_RTL) $(FOUR_STATE_DEPS)
+	$(call four_state_run,$(FOUR_STATE_RTL))
+
+$(BUILD)/mac_chip/four_state/placed/pass: $$(PLACED_NETLIST_mac_chip) $$(PLACED_NETLIST_sched_lane) $(FOUR_STATE_DEPS)
+	$(call four_state_run,$(PLACED_NETLIST_mac_chip) $(PLACED_NETLIST_sched_lane))
