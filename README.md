@@ -50,7 +50,10 @@ documents, runs the testbench with coverage and mutants at both levels,
 synthesizes both levels, runs the layout flow through global placement with
 its own checks (constraints, macros, supplies, floorplan and scan targets),
 proves the placed netlists equal to the RTL, simulates the shift of every
-scan chain and runs the sign-off command's early checks of the constraints.
+scan chain, checks in a four-state simulation of the RTL and of the placed
+netlist that no control output is unknown after reset, and runs the sign-off
+command's early checks of the constraints. On a clean checkout it took about
+10 minutes on 15 cores.
 `make signoff` runs the whole sign-off of both levels, lane first.
 
 The project needs the installed sign-off command `signoff`, the IHP SG13G2
