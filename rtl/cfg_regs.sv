@@ -93,6 +93,12 @@ module cfg_regs (
     logic [63:0]  mem_result;
     logic [63:0]  mem_rdata;
     logic         rdata_clk;
+    logic         request_taken;
+    logic         capture;
+    logic         field_clk;
+    logic         field_write;
+    logic [6:0]   field_address;
+    logic [31:0]  field_wdata;
     logic [15:0]  counter [12];
     logic [1:0]   counter_increment [12];
 
@@ -100,8 +106,11 @@ module cfg_regs (
     // Ring handshake, core half
     // ------------------------------------------------------------------------
 
-    // One access per request. The acknowledge follows the synchronized
-    // request, so the access cycle is the first cycle that sees it.
+    // One access per request. The ring's held fields are taken into flops of
+    // this domain in the first cycle that sees the synchronized request, with
+    // no logic on the crossing, and the access follows a cycle later. Decoding
+    // them straight from the ring's flops put the whole read multiplexer
+    // inside the crossing's bound of one period.
     sync_2ff u_request_sync (
         .clk      (clk),
         .rst_n    (rst_n),
@@ -111,23 +120,46 @@ module cfg_regs (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            acknowledge <= 1'b0;
+            request_taken <= 1'b0;
+            acknowledge   <= 1'b0;
         end else begin
-            acknowledge <= request_seen;
+            request_taken <= request_seen;
+            acknowledge   <= request_taken;
         end
     end
 
-    assign access       = request_seen & ~acknowledge;
-    assign write_access = access & request_write;
+    assign capture = request_seen & ~request_taken;
+
+    clock_gate u_field_gate (
+        .clk       (clk),
+        .enable    (capture),
+        .scan_en   (scan_en),
+        .gated_clk (field_clk)
+    );
+
+    always_ff @(posedge field_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            field_write   <= 1'b0;
+            field_address <= 7'd0;
+            field_wdata   <= 32'd0;
+        end else begin
+            field_write   <= request_write;
+            field_address <= request_address;
+            field_wdata   <= request_wdata;
+        end
+    end
+
+    assign access       = request_taken & ~acknowledge;
+    assign write_access = access & field_write;
 
     always_comb begin
         write_select = '0;
-        write_select[request_address] = write_access;
+        write_select[field_address] = write_access;
     end
 
     clock_gate u_response_gate (
         .clk       (clk),
-        .enable    (access & ~request_write),
+        .enable    (access & ~field_write),
         .scan_en   (scan_en),
         .gated_clk (response_clk)
     );
@@ -150,9 +182,9 @@ module cfg_regs (
             init_request <= 1'b0;
         end else begin
             if (write_select[7'h01]) begin
-                sched_enable <= request_wdata[0];
+                sched_enable <= field_wdata[0];
             end
-            init_request <= write_select[7'h01] & request_wdata[1];
+            init_request <= write_select[7'h01] & field_wdata[1];
         end
     end
 
@@ -161,7 +193,7 @@ module cfg_regs (
         .rst_n   (rst_n),
         .scan_en (scan_en),
         .write   (write_select[7'h03]),
-        .wdata   (request_wdata),
+        .wdata   (field_wdata),
         .value   (quanta)
     );
 
@@ -170,7 +202,7 @@ module cfg_regs (
         .rst_n   (rst_n),
         .scan_en (scan_en),
         .write   (write_select[7'h04]),
-        .wdata   (request_wdata),
+        .wdata   (field_wdata),
         .value   (caps)
     );
 
@@ -179,7 +211,7 @@ module cfg_regs (
         .rst_n   (rst_n),
         .scan_en (scan_en),
         .write   (write_select[7'h05]),
-        .wdata   (request_wdata),
+        .wdata   (field_wdata),
         .value   (default_profile[31:0])
     );
 
@@ -188,7 +220,7 @@ module cfg_regs (
         .rst_n   (rst_n),
         .scan_en (scan_en),
         .write   (write_select[7'h06]),
-        .wdata   (request_wdata),
+        .wdata   (field_wdata),
         .value   (default_profile[63:32])
     );
 
@@ -197,7 +229,7 @@ module cfg_regs (
         .rst_n   (rst_n),
         .scan_en (scan_en),
         .write   (write_select[7'h07]),
-        .wdata   (request_wdata),
+        .wdata   (field_wdata),
         .value   (beacon_slots)
     );
 
@@ -207,7 +239,7 @@ module cfg_regs (
             .rst_n   (rst_n),
             .scan_en (scan_en),
             .write   (write_select[7'h08 + k]),
-            .wdata   (request_wdata[9:0]),
+            .wdata   (field_wdata[9:0]),
             .value   (report_slots[k * 10 +: 10])
         );
     end
@@ -226,7 +258,7 @@ module cfg_regs (
         .rst_n   (rst_n),
         .scan_en (scan_en),
         .write   (write_select[7'h10]),
-        .wdata   (request_wdata[11:0]),
+        .wdata   (field_wdata[11:0]),
         .value   (mem_address[11:0])
     );
 
@@ -235,7 +267,7 @@ module cfg_regs (
         .rst_n   (rst_n),
         .scan_en (scan_en),
         .write   (write_select[7'h11]),
-        .wdata   (request_wdata),
+        .wdata   (field_wdata),
         .value   (mem_wdata)
     );
 
@@ -244,7 +276,7 @@ module cfg_regs (
         .rst_n   (rst_n),
         .scan_en (scan_en),
         .write   (write_select[7'h12]),
-        .wdata   (request_wdata),
+        .wdata   (field_wdata),
         .value   (mem_wdata_high)
     );
 
@@ -260,7 +292,7 @@ module cfg_regs (
 
     // Targets 4 and 5 are read only, and 6 and 7 hold no memory. Such an
     // access completes at once, and a read returns 0.
-    assign mem_start    = write_select[7'h13] & ~mem_pending & (request_wdata[1:0] != 2'd0) & (request_wdata[1:0] != 2'd3);
+    assign mem_start    = write_select[7'h13] & ~mem_pending & (field_wdata[1:0] != 2'd0) & (field_wdata[1:0] != 2'd3);
     assign mem_pending  = (mem_state != MEM_IDLE);
     assign mem_taken    = (mem_unit[2] ? history_ready : (mem_unit[1:0] == 2'd3 ? pcfg_ready : lane_cfg_ready[mem_lane]));
     assign mem_returned = (mem_unit[2] ? history_rvalid : (mem_unit[1:0] == 2'd3 ? pcfg_rvalid : lane_cfg_rvalid[mem_lane]));
@@ -285,8 +317,8 @@ module cfg_regs (
             case (mem_state)
                 MEM_IDLE: begin
                     if (mem_start) begin
-                        mem_write <= request_wdata[1];
-                        if (mem_unit[2:1] == 2'b11 || (mem_unit[2] && request_wdata[1])) begin
+                        mem_write <= field_wdata[1];
+                        if (mem_unit[2:1] == 2'b11 || (mem_unit[2] && field_wdata[1])) begin
                             mem_state <= MEM_IDLE;
                         end else begin
                             mem_state <= MEM_REQUEST;
@@ -321,7 +353,7 @@ module cfg_regs (
     // Read data
     assign mem_reading  = (mem_state == MEM_WAIT) | ((mem_state == MEM_REQUEST) & mem_taken & ~mem_write);
     assign mem_complete = (mem_reading & mem_returned)
-                        | (mem_start & ~request_wdata[1] & (mem_unit[2:1] == 2'b11));
+                        | (mem_start & ~field_wdata[1] & (mem_unit[2:1] == 2'b11));
 
     clock_gate u_rdata_gate (
         .clk       (clk),
@@ -372,7 +404,7 @@ module cfg_regs (
 
     always_comb begin
         read_value = 32'd0;
-        case (request_address)
+        case (field_address)
             7'h00: read_value = CHIP_ID;
             7'h01: read_value = {31'd0, sched_enable};
             7'h02: read_value = {16'd0, map_number + 8'd1, 2'd0, mem_pending, map_active, walk_active, profile_busy, lane_busy};
@@ -388,11 +420,11 @@ module cfg_regs (
             7'h15: read_value = mem_rdata[63:32];
             7'h16: read_value = {23'd0, start_position};
             default: begin
-                if (request_address[6:3] == 4'h1) begin
-                    read_value = {22'd0, report_slots[request_address[2:0] * 10 +: 10]};
-                end else if (request_address[6:4] == 3'h2) begin
+                if (field_address[6:3] == 4'h1) begin
+                    read_value = {22'd0, report_slots[field_address[2:0] * 10 +: 10]};
+                end else if (field_address[6:4] == 3'h2) begin
                     for (int index = 0; index < 12; index++) begin
-                        if (request_address[3:0] == 4'(index)) begin
+                        if (field_address[3:0] == 4'(index)) begin
                             read_value = {16'd0, counter[index]};
                         end
                     end
