@@ -1,6 +1,6 @@
 # ==============================================================================
 # flow.mk
-# Layout of both levels through global placement
+# Layout of both levels, the lane through GDS
 # ==============================================================================
 
 ifndef ROUTER_EXE
@@ -70,6 +70,45 @@ views-lane: place-lane
 	    ls $(LANE_VIEWS); \
 	fi
 
+# Clock tree, routing, fill and GDS, each stage saved as the flow's database
+.PHONY: cts-lane route-lane gds-lane
+cts-lane: place-lane
+	$(LANE_ORFS) $(LANE_RESULTS)/4_cts.odb
+
+route-lane: cts-lane
+	$(LANE_ORFS) $(LANE_RESULTS)/5_route.odb
+
+gds-lane: route-lane
+	$(LANE_ORFS) finish
+
+# Views of the finished lane, from its routed and extracted database, one
+# session a corner, in a folder of their own. The chip takes them with
+# LANE_VIEW_STAGE=final, and the placed lane's views otherwise.
+LANE_FINAL_DIR   = $(LANE_WORK)/views
+LANE_FINAL_VIEWS = $(LANE_FINAL_DIR)/sched_lane.lef $(LANE_FINAL_DIR)/sched_lane_slow.lib \
+                   $(LANE_FINAL_DIR)/sched_lane_typ.lib $(LANE_FINAL_DIR)/sched_lane_fast.lib
+
+.PHONY: views-lane-final
+views-lane-final: gds-lane
+	@if $(foreach view,$(LANE_FINAL_VIEWS),test $(view) -nt $(LANE_RESULTS)/6_final.odb &&) true; then \
+	    echo "final lane views are up to date"; \
+	else \
+	    mkdir -p $(LANE_FINAL_DIR); rm -f $(LANE_FINAL_VIEWS); \
+	    $(foreach corner,fast typ slow,$(LANE_ORFS) run RUN_SCRIPT=$(LAYOUT_ROOT)/flow/scripts/lane_views.tcl \
+	        RUN_LOG_NAME_STEM=views_final_$(corner) CORNERS=$(corner) VIEW_SOURCE=6_final \
+	        VIEW_DIR=$(LANE_FINAL_DIR) > /dev/null &&) \
+	    ls $(LANE_FINAL_VIEWS); \
+	fi
+
+LANE_VIEW_STAGE ?= placed
+ifeq ($(LANE_VIEW_STAGE),final)
+LANE_VIEW_DIR    = $(LANE_FINAL_DIR)
+LANE_VIEW_TARGET = views-lane-final
+else
+LANE_VIEW_DIR    = $(LANE_RESULTS)
+LANE_VIEW_TARGET = views-lane
+endif
+
 # ------------------------------------------------------------------------------
 # Chip
 # ------------------------------------------------------------------------------
@@ -82,7 +121,7 @@ CHIP_SDC     ?= constraints/mac_chip_func.sdc
 
 CHIP_ORFS = $(ORFS) DESIGN_CONFIG=$(CHIP_CONFIG) WORK_HOME=$(CHIP_WORK) \
             SYNTH_NETLIST_FILES=$(abspath $(CHIP_NETLIST)) SDC_FILE=$(abspath $(CHIP_SDC)) \
-            LANE_VIEWS=$(LANE_RESULTS) \
+            LANE_VIEWS=$(LANE_VIEW_DIR) \
             -o $(CHIP_RESULTS)/1_2_yosys.v -o $(CHIP_RESULTS)/1_2_yosys.sdc
 
 $(CHIP_RESULTS)/1_2_yosys.v: layout-inputs $(CHIP_NETLIST)
@@ -92,7 +131,7 @@ $(CHIP_RESULTS)/1_2_yosys.sdc: layout-inputs $(CHIP_SDC)
 	$(call layout_input,$(CHIP_SDC) $(CHIP_CONFIG) $(LAYOUT_SCRIPTS))
 
 .PHONY: place-chip
-place-chip: views-lane $(CHIP_RESULTS)/1_2_yosys.v $(CHIP_RESULTS)/1_2_yosys.sdc
+place-chip: $(LANE_VIEW_TARGET) $(CHIP_RESULTS)/1_2_yosys.v $(CHIP_RESULTS)/1_2_yosys.sdc
 	$(CHIP_ORFS) $(CHIP_RESULTS)/3_3_place_gp.odb
 
 # ------------------------------------------------------------------------------
@@ -127,13 +166,13 @@ SRAM_LEF    = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
 LAYOUT_LEFS = $(KIT_LEF)/sg13g2_tech.lef $(KIT_LEF)/sg13g2_stdcell.lef $(KIT_LEF)/sg13g2_io.lef \
               $(KIT_LEF)/bondpad_70x70.lef \
               $(foreach m,2P_256x32 1P_256x32 1P_64x64,$(SRAM_LEF)/RM_IHPSG13_$(m)_c2_bm_bist.lef) \
-              $(LANE_RESULTS)/sched_lane.lef
+              $(LANE_VIEW_DIR)/sched_lane.lef
 
 FLOORPLAN_CHECK = python3 $(LAYOUT_ROOT)/scripts/check_floorplan.py $(addprefix --lef ,$(LAYOUT_LEFS))
 
 # Both levels are checked, and the target fails if either fails
 .PHONY: check-floorplan
-check-floorplan: views-lane place-chip
+check-floorplan: $(LANE_VIEW_TARGET) place-chip
 	@status=0; \
 	$(FLOORPLAN_CHECK) sched_lane --def $(LANE_RESULTS)/3_3_place_gp.def \
 	    --config $(LANE_CONFIG) || status=1; \
@@ -170,10 +209,10 @@ SRAM_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 BUS_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
            $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
            $(foreach m,2P_256x32 1P_256x32 1P_64x64,$(SRAM_LIB)/RM_IHPSG13_$(m)_c2_bm_bist_slow_1p08V_125C.lib) \
-           $(LANE_RESULTS)/sched_lane_slow.lib
+           $(LANE_VIEW_DIR)/sched_lane_slow.lib
 
 .PHONY: bus-report
-bus-report: views-lane place-chip
+bus-report: $(LANE_VIEW_TARGET) place-chip
 	@mkdir -p $(BUS_WORK)
 	LEF_FILES="$(LAYOUT_LEFS)" LIB_FILES="$(BUS_LIBS)" DEF_FILE=$(CHIP_RESULTS)/3_3_place_gp.def \
 	    SDC_FILE=$(CHIP_RESULTS)/1_2_yosys.sdc RC_FILE=$(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl \
@@ -190,7 +229,7 @@ LAYOUT_PICTURE = QT_QPA_PLATFORM=offscreen LEF_FILES="$(LAYOUT_LEFS)" openroad -
                  -gui $(LAYOUT_ROOT)/scripts/layout_picture.tcl
 
 .PHONY: pictures
-pictures: views-lane place-chip
+pictures: $(LANE_VIEW_TARGET) place-chip
 	DEF_FILE=$(LANE_RESULTS)/3_3_place_gp.def IMAGE_FILE=$(LANE_WORK)/sched_lane_placed.png \
 	    IMAGE_WIDTH=1600 $(LAYOUT_PICTURE) > $(LANE_WORK)/picture.log 2>&1
 	DEF_FILE=$(CHIP_RESULTS)/3_3_place_gp.def IMAGE_FILE=$(CHIP_WORK)/mac_chip_placed.png \
@@ -201,8 +240,10 @@ pictures: views-lane place-chip
 # Names for the Makefile
 # ------------------------------------------------------------------------------
 
-# CI runs the flow through global placement and its checks
+# CI runs the flow through global placement and its checks. Only the lane
+# goes on to GDS so far.
 FLOW_PLACE = checks-lane checks-chip check-floorplan check-floorplan-bad
+FLOW_GDS   = gds-lane views-lane-final
 
 PLACED_DEF_sched_lane     = $(LANE_RESULTS)/3_3_place_gp.def
 PLACED_DEF_mac_chip       = $(CHIP_RESULTS)/3_3_place_gp.def

@@ -1,6 +1,6 @@
 # ==============================================================================
 # config.mk
-# Chip layout settings, synthesis to global placement
+# Chip layout settings, synthesis to GDS
 # ==============================================================================
 
 export DESIGN_NAME     = mac_chip
@@ -96,9 +96,38 @@ export SCAN_OUTPUTS           = u_pad_scan_out0/c2p u_pad_scan_out1/c2p u_pad_sc
                                 u_pad_scan_out3/c2p
 export SCAN_SEGMENTS          = u_lane0/0 u_lane0/1 u_lane1/0 u_lane1/1
 
+# The legalizer gives each site to one region, so the unit regions give up
+# the memories' DOUT bands first
+export PRE_DETAIL_PLACE_TCL   = $(PROJECT_ROOT)/flow/scripts/chip_dout_room.tcl
+
 # ------------------------------------------------------------------------------
-# Later stages
+# Clock tree
 # ------------------------------------------------------------------------------
 
-export FILL_CELLS        = sg13g2_fill_1 sg13g2_fill_2
+# The kit's fanout limit of 8 holds on clock nets too, at the leaves and
+# along the trunks across the 1,652 um core. The tree builder takes no
+# distance under 40 rows.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 160
+
+# Port delays count from the registers' mean clock arrival, which exists
+# only once the tree stands, so timing is repaired in the hook after the
+# constraints are read again
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/scripts/chip_clock_tree.tcl
+export CHIP_TREE_SDC          = $(SDC_FILE)
+
+# The memories' inputs need this much hold at the fast corner
 export HOLD_SLACK_MARGIN = 0.1
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL         = $(PROJECT_ROOT)/flow/scripts/chip_lane_antennas.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# Decap cells break the kit's rule M1.b, so the rows are filled with plain
+# filler cells
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

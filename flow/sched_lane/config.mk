@@ -1,6 +1,6 @@
 # ==============================================================================
 # config.mk
-# Scheduler lane layout settings, synthesis to global placement
+# Scheduler lane layout settings, synthesis to GDS
 # ==============================================================================
 
 export DESIGN_NAME     = sched_lane
@@ -77,8 +77,9 @@ export PLACE_PINS_ARGS      = -min_distance 4
 # Placement
 # ------------------------------------------------------------------------------
 
-# Every port has its own register at the edge, so no port buffers
-export DONT_BUFFER_PORTS      = 1
+# Every port has its own register at the edge, and a buffer between the two
+# as well, which the sign-off asks of every switching port
+export DONT_BUFFER_PORTS      = 0
 export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
@@ -91,8 +92,40 @@ export SCAN_INPUTS            = scan_in[0] scan_in[1]
 export SCAN_OUTPUTS           = scan_out[0] scan_out[1]
 
 # ------------------------------------------------------------------------------
-# Later stages
+# Clock tree
 # ------------------------------------------------------------------------------
 
-export FILL_CELLS        = sg13g2_fill_1 sg13g2_fill_2
+# The kit's fanout limit of 8 holds on clock nets too, at the leaves and
+# along the trunk across the 1,450 um strip
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+
+# Port delays count from the registers' mean clock arrival, which exists
+# only once the tree stands, so timing is repaired in the hook after the
+# constraints are read again
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/scripts/cts_repair.tcl
+export CLOCK_TREE_SDC         = $(SDC_FILE)
+
+# The memories' inputs need this much hold at the fast corner
 export HOLD_SLACK_MARGIN = 0.1
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# Decap cells break the kit's rule M1.b, so the rows are filled with plain
+# filler cells
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# ------------------------------------------------------------------------------
+# Finishing
+# ------------------------------------------------------------------------------
+
+# The lane carries its own metal fill, up to TopMetal1; the chip adds its own
+# around and over it
+export USE_FILL             = 1
+export PRE_DENSITY_FILL_TCL = $(PROJECT_ROOT)/flow/scripts/lane_fill.tcl

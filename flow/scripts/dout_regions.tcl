@@ -45,10 +45,12 @@ foreach memory [$block getInsts] {
         }
     }
 
+    # A stretch keeps its full width past the memory's end, where the edge
+    # would leave less room than a scan flip-flop takes
     set prefix "dout_[string map {. _ / _ [ _ ] _} [$memory getName]]"
     dict for {stretch registers} $stretches {
         set left  [expr {[$box xMin] + $stretch * $stretch_width}]
-        set right [expr {min($left + $stretch_width, [$box xMax])}]
+        set right [expr {$left + $stretch_width}]
 
         set region [odb::dbRegion_create $block ${prefix}_$stretch]
         odb::dbBox_create $region $left $band_bottom $right $band_top

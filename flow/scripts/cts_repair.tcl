@@ -1,0 +1,27 @@
+# ==============================================================================
+# cts_repair.tcl
+# Timing repair against the built clock tree
+# ==============================================================================
+
+# Port delays count from the registers' mean clock arrival, which the
+# constraints find only once the tree is marked as built. The flow has
+# unset SDC_FILE by this step, so the path comes under a name of its own.
+set ::clock_tree_built 1
+read_sdc $::env(CLOCK_TREE_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Setup and hold
+repair_timing_helper
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# Slack after repair, setup at the slow corner and hold at the fast one
+set summary [open $::env(REPORTS_DIR)/4_cts_repair.rpt w]
+puts $summary "setup_wns_ns [format %.3f [expr {1e9 * [sta::worst_slack_cmd max]}]]"
+puts $summary "setup_tns_ns [format %.3f [expr {1e9 * [sta::total_negative_slack_cmd max]}]]"
+puts $summary "hold_wns_ns  [format %.3f [expr {1e9 * [sta::worst_slack_cmd min]}]]"
+close $summary
+report_clock_skew >> $::env(REPORTS_DIR)/4_cts_repair.rpt
