@@ -756,22 +756,23 @@ module sched_lane (
     // Assertions
     // ==========================================================================
 
-    // The two-port macros have no same-address handling
+    // The two-port macros have no same-address handling. Every check holds
+    // only out of reset, since a state from before the reset means nothing.
     always_ff @(posedge clk) begin
-        if (backlog_read & backlog_write) begin
+        if (rst_n & backlog_read & backlog_write) begin
             assert (memory_read_address != backlog_write_address);
         end
-        if (credit_read & credit_write) begin
+        if (rst_n & credit_read & credit_write) begin
             assert (memory_read_address != credit_write_address);
         end
     end
 
     // A start during a walk would be lost, and a verdict needs a request
     always_ff @(posedge clk) begin
-        if (start_in) begin
+        if (rst_n & start_in) begin
             assert (!walk_active);
         end
-        if (verdict_in) begin
+        if (rst_n & verdict_in) begin
             assert (verdict_address != output_address);
         end
     end

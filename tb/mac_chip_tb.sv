@@ -747,10 +747,16 @@ module mac_chip_tb;
             fail($sformatf("case file %s is missing or empty", case_path));
         end
 
-        // Power up for three ring cycles before the first reset, so that it
-        // gives every asynchronous reset a falling edge even in a two-state
-        // simulation that starts from zeros.
-        #(3.0 * RING_PERIOD_NS);
+        // Power-on reset, pulsed before the first clock edge, so that a
+        // random start state is cleared before it is clocked. rst_n then rises
+        // for the rest of three ring cycles before the first reset of the
+        // case, which gives every asynchronous reset a falling edge even in a
+        // two-state simulation that starts from zeros.
+        #0.5;
+        rst_n = 1'b0;
+        #30.0;
+        rst_n = 1'b1;
+        #(3.0 * RING_PERIOD_NS - 30.5);
         run_program();
 
         // Everything expected has arrived
