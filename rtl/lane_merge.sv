@@ -216,9 +216,11 @@ module lane_merge #(
         assign head_bytes[l] = queue_empty[l] ? req_bytes[l] : entry_bytes[read_pointer];
         assign head_grant[l] = head_valid[l] & (head_bytes[l] != 16'd0);
 
-        // A full queue must never receive a request it cannot keep, checked
-        // out of reset only
-        always_ff @(posedge clk) begin
+        // A full queue must never receive a request it cannot keep. Checked
+        // out of reset at the falling edge, on the values that the next
+        // rising edge takes, since a reset that a random start state leaves
+        // high until the first rising edge has acted by then.
+        always_ff @(negedge clk) begin
             if (rst_n) begin
                 assert (count_next <= COUNT_BITS'(QUEUE_ENTRIES));
             end

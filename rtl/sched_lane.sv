@@ -758,7 +758,10 @@ module sched_lane (
 
     // The two-port macros have no same-address handling. Every check holds
     // only out of reset, since a state from before the reset means nothing.
-    always_ff @(posedge clk) begin
+    // The checks run at the falling edge, on the values that the next rising
+    // edge takes, since a reset that a random start state leaves high until
+    // the first rising edge has acted by then.
+    always_ff @(negedge clk) begin
         if (rst_n & backlog_read & backlog_write) begin
             assert (memory_read_address != backlog_write_address);
         end
@@ -768,7 +771,7 @@ module sched_lane (
     end
 
     // A start during a walk would be lost, and a verdict needs a request
-    always_ff @(posedge clk) begin
+    always_ff @(negedge clk) begin
         if (rst_n & start_in) begin
             assert (!walk_active);
         end

@@ -54,13 +54,15 @@ module mac_chip_tb;
     // Pads
     // ==========================================================================
 
-    logic        clk;
+    // The clocks start low, so that a random start state gives them no edge
+    // at time zero
+    logic        clk      = 1'b0;
     logic        rst_n;
-    logic        rx_clk;
+    logic        rx_clk   = 1'b0;
     logic [7:0]  rx_data;
     logic        rx_valid;
     logic        rx_strobe;
-    logic        ring_clk;
+    logic        ring_clk = 1'b0;
     logic        ring_din;
     logic        scan_en;
     logic        test_mode;
@@ -126,6 +128,7 @@ module mac_chip_tb;
     longint      watchdog_limit = 200000;
     bit          tx_guard       = 1'b0;
     bit          reset_seen     = 1'b0;
+    bit          power_on_done  = 1'b0;
     bit          failed         = 1'b0;
     bit          keep_going;
     int          errors         = 0;
@@ -429,7 +432,7 @@ module mac_chip_tb;
             byte_time = $realtime - 2.0 * period_ns + period_ns / 2.0;
         end
 
-        if (tx_valid === 1'b1) begin
+        if (tx_valid === 1'b1 && power_on_done) begin
             byte_shift = {byte_shift[15:0], tx_data};
             byte_count = byte_count + 1;
             if (byte_count == 3) begin
@@ -747,15 +750,24 @@ module mac_chip_tb;
             fail($sformatf("case file %s is missing or empty", case_path));
         end
 
-        // Power-on reset, pulsed before the first clock edge, so that a
-        // random start state is cleared before it is clocked. rst_n then rises
-        // for the rest of three ring cycles before the first reset of the
-        // case, which gives every asynchronous reset a falling edge even in a
-        // two-state simulation that starts from zeros.
+        // Power-on reset, pulsed twice. The first pulse comes before the
+        // first clock edge and clears a random start state before it is
+        // clocked. It gives no falling edge to an internal reset whose
+        // synchronizer starts low, though, and registers behind closed clock
+        // gates then keep their random values (a descriptor left the chip
+        // before the case began). After 800 ns (110 core, 55 receive and 16
+        // ring cycles, so the clocks keep their phases) every synchronizer
+        // has released, and the second pulse gives each internal reset its
+        // falling edge.
         #0.5;
         rst_n = 1'b0;
         #30.0;
         rst_n = 1'b1;
+        #(16.0 * RING_PERIOD_NS - 30.0);
+        rst_n = 1'b0;
+        #30.0;
+        rst_n = 1'b1;
+        power_on_done = 1'b1;
         #(3.0 * RING_PERIOD_NS - 30.5);
         run_program();
 
