@@ -10,6 +10,7 @@ endif
 LAYOUT_THREADS ?= 4
 LAYOUT_ROOT    := $(CURDIR)
 LAYOUT_SCRIPTS := $(wildcard $(LAYOUT_ROOT)/flow/scripts/*.tcl)
+LANE_SCRIPTS   := $(filter-out $(LAYOUT_ROOT)/flow/scripts/chip_%,$(LAYOUT_SCRIPTS))
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        OPENROAD_EXE=$(ROUTER_EXE) NUM_CORES=$(LAYOUT_THREADS)
@@ -18,7 +19,9 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # constraints go in as its results, which it is told (-o) not to remake. A
 # changed input therefore also removes the first database, and the flow
 # reruns from there. The constraints carry a checksum of the settings and
-# hook scripts, so that a change of either reruns the flow too. Netlists
+# hook scripts, so that a change of either reruns the flow too. The lane's
+# checksum leaves out the chip's own scripts, since a rebuilt lane gets a new
+# GDS (its header holds the time), which its sign-off run no longer covers. Netlists
 # and constraints are named from the project's root, as the synthesis
 # rules name them.
 define layout_input
@@ -48,7 +51,7 @@ $(LANE_RESULTS)/1_2_yosys.v: layout-inputs $(LANE_NETLIST)
 	$(call layout_input,$(LANE_NETLIST))
 
 $(LANE_RESULTS)/1_2_yosys.sdc: layout-inputs $(LANE_SDC)
-	$(call layout_input,$(LANE_SDC) $(LANE_CONFIG) $(LAYOUT_SCRIPTS))
+	$(call layout_input,$(LANE_SDC) $(LANE_CONFIG) $(LANE_SCRIPTS))
 
 .PHONY: place-lane
 place-lane: $(LANE_RESULTS)/1_2_yosys.v $(LANE_RESULTS)/1_2_yosys.sdc
@@ -82,8 +85,8 @@ gds-lane: route-lane
 	$(LANE_ORFS) finish
 
 # Views of the finished lane, from its routed and extracted database, one
-# session a corner, in a folder of their own. The chip takes them with
-# LANE_VIEW_STAGE=final, and the placed lane's views otherwise.
+# session a corner, in a folder of their own. The chip takes them, or the
+# placed lane's views with LANE_VIEW_STAGE=placed.
 LANE_FINAL_DIR   = $(LANE_WORK)/views
 LANE_FINAL_VIEWS = $(LANE_FINAL_DIR)/sched_lane.lef $(LANE_FINAL_DIR)/sched_lane_slow.lib \
                    $(LANE_FINAL_DIR)/sched_lane_typ.lib $(LANE_FINAL_DIR)/sched_lane_fast.lib
@@ -100,7 +103,7 @@ views-lane-final: gds-lane
 	    ls $(LANE_FINAL_VIEWS); \
 	fi
 
-LANE_VIEW_STAGE ?= placed
+LANE_VIEW_STAGE ?= final
 ifeq ($(LANE_VIEW_STAGE),final)
 LANE_VIEW_DIR    = $(LANE_FINAL_DIR)
 LANE_VIEW_TARGET = views-lane-final
@@ -133,6 +136,20 @@ $(CHIP_RESULTS)/1_2_yosys.sdc: layout-inputs $(CHIP_SDC)
 .PHONY: place-chip
 place-chip: $(LANE_VIEW_TARGET) $(CHIP_RESULTS)/1_2_yosys.v $(CHIP_RESULTS)/1_2_yosys.sdc
 	$(CHIP_ORFS) $(CHIP_RESULTS)/3_3_place_gp.odb
+
+# Clock tree, routing, fill and GDS of the chip, on the finished lane's views
+.PHONY: cts-chip route-chip grt-chip gds-chip
+cts-chip: place-chip
+	$(CHIP_ORFS) $(CHIP_RESULTS)/4_cts.odb
+
+grt-chip: cts-chip
+	$(CHIP_ORFS) $(CHIP_RESULTS)/5_1_grt.odb
+
+route-chip: grt-chip
+	$(CHIP_ORFS) $(CHIP_RESULTS)/5_route.odb
+
+gds-chip: route-chip
+	$(CHIP_ORFS) finish
 
 # ------------------------------------------------------------------------------
 # Checks of the placed levels
@@ -240,10 +257,10 @@ pictures: $(LANE_VIEW_TARGET) place-chip
 # Names for the Makefile
 # ------------------------------------------------------------------------------
 
-# CI runs the flow through global placement and its checks. Only the lane
-# goes on to GDS so far.
+# CI runs the lane to GDS and the chip through global placement, with their
+# checks. make gds takes both levels to GDS, the chip with seal ring and fill.
 FLOW_PLACE = checks-lane checks-chip check-floorplan check-floorplan-bad
-FLOW_GDS   = gds-lane views-lane-final
+FLOW_GDS   = gds-lane views-lane-final gds-chip chip-gds
 
 PLACED_DEF_sched_lane     = $(LANE_RESULTS)/3_3_place_gp.def
 PLACED_DEF_mac_chip       = $(CHIP_RESULTS)/3_3_place_gp.def

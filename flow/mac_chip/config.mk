@@ -11,7 +11,8 @@ PROJECT_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
 SRAM_VIEWS   ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 CHIP_SRAMS    = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist \
                 RM_IHPSG13_1P_64x64_c2_bm_bist
-LANE_VIEWS   ?= $(PROJECT_ROOT)/build/sched_lane/layout/results/ihp-sg13g2/sched_lane/base
+LANE_VIEWS   ?= $(PROJECT_ROOT)/build/sched_lane/layout/views
+LANE_GDS     ?= $(PROJECT_ROOT)/build/sched_lane/layout/results/ihp-sg13g2/sched_lane/base/6_final.gds
 
 # ------------------------------------------------------------------------------
 # Netlist, constraints and views
@@ -27,7 +28,7 @@ export ADDITIONAL_SLOW_LIBS = $(foreach m,$(CHIP_SRAMS),$(SRAM_VIEWS)/lib/$(m)_s
 export ADDITIONAL_FAST_LIBS = $(foreach m,$(CHIP_SRAMS),$(SRAM_VIEWS)/lib/$(m)_fast_1p32V_m55C.lib) \
                               $(LANE_VIEWS)/sched_lane_fast.lib
 export ADDITIONAL_TYP_LIBS  = $(foreach m,$(CHIP_SRAMS),$(SRAM_VIEWS)/lib/$(m)_typ_1p20V_25C.lib)
-export ADDITIONAL_GDS       = $(foreach m,$(CHIP_SRAMS),$(SRAM_VIEWS)/gds/$(m).gds)
+export ADDITIONAL_GDS       = $(foreach m,$(CHIP_SRAMS),$(SRAM_VIEWS)/gds/$(m).gds) $(LANE_GDS)
 
 export CORNERS = slow fast
 
@@ -69,6 +70,7 @@ export TAPCELL_TCL          = $(PROJECT_ROOT)/flow/scripts/macro_rows.tcl
 export MACRO_ROW_HALO       = 10
 export MACRO_ROW_MIN_WIDTH  = 20
 export PDN_TCL              = $(PROJECT_ROOT)/flow/scripts/chip_pdn.tcl
+export POST_PDN_TCL         = $(PROJECT_ROOT)/flow/scripts/chip_channel_room.tcl
 
 # Scan flip-flops go in before the power grid, on which their replacement
 # would fail
@@ -96,9 +98,16 @@ export SCAN_OUTPUTS           = u_pad_scan_out0/c2p u_pad_scan_out1/c2p u_pad_sc
                                 u_pad_scan_out3/c2p
 export SCAN_SEGMENTS          = u_lane0/0 u_lane0/1 u_lane1/0 u_lane1/1
 
+# The core reset and scan enable each reach about 3,500 pins across the
+# core, and placement strings their buffers along one Steiner tree. Both get
+# a tree clustered by location before repair.
+export PRE_RESIZE_TCL         = $(PROJECT_ROOT)/flow/scripts/chip_control_trees.tcl
+export CONTROL_TREE_DRIVERS   = u_reset_ctrl.u_core_reset.u_output_mux/X u_pad_scan_en/p2c
+
 # The legalizer gives each site to one region, so the unit regions give up
 # the memories' DOUT bands first
 export PRE_DETAIL_PLACE_TCL   = $(PROJECT_ROOT)/flow/scripts/chip_dout_room.tcl
+export POST_DETAIL_PLACE_TCL  = $(PROJECT_ROOT)/flow/scripts/chip_free_regions.tcl
 
 # ------------------------------------------------------------------------------
 # Clock tree
@@ -120,6 +129,12 @@ export CHIP_TREE_SDC          = $(SDC_FILE)
 # The memories' inputs need this much hold at the fast corner
 export HOLD_SLACK_MARGIN = 0.1
 
+# Sign-off extracts the slow corner with 1.12 times the nominal capacitance,
+# which put a few long nets of the first routed chip over the kit's slew and
+# capacitance limits. Repair keeps that much room.
+export SLEW_MARGIN = 15
+export CAP_MARGIN  = 15
+
 # ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
@@ -131,3 +146,7 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # Decap cells break the kit's rule M1.b, so the rows are filled with plain
 # filler cells
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# Metal fill by the platform's rules, in the flow's database, so that the
+# routing checks see it
+export USE_FILL = 1

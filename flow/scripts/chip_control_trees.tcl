@@ -8,7 +8,6 @@
 # through 55 buffers in series, 7.5 ns after the clock, and missed recovery
 # by 0.83 ns. Each net is built again here as a tree of at most eight loads
 # a driver, clustered by location, before repair sizes the rest.
-set block     [ord::get_db_block]
 set tree_fanout 8
 
 # Buffers and inverters of a net's standing tree, and its loads beyond them
@@ -24,12 +23,13 @@ proc tree_cells_and_loads {net} {
             }
             set inst   [$term getInst]
             set master [[$inst getMaster] getName]
-            if {[regexp {^sg13g2_(buf|inv)_[0-9]+$} $master -> kind]} {
+            if {[regexp {^sg13g2_(buf|inv|dlygate4sd[0-9])_[0-9]+$} $master -> kind]} {
                 lappend cells $inst
-                set output [lindex [lmap pin [$inst getITerms] {
-                    expr {[$pin isOutputSignal] ? $pin : [continue]}
-                }] 0]
-                lappend pending [$output getNet] [expr {$inversions + ($kind eq "inv")}]
+                foreach pin [$inst getITerms] {
+                    if {[$pin isOutputSignal]} {
+                        lappend pending [$pin getNet] [expr {$inversions + ($kind eq "inv")}]
+                    }
+                }
             } elseif {$inversions % 2 == 0} {
                 lappend loads $term
             } else {
@@ -98,11 +98,11 @@ proc rebuild_tree {driver_name} {
         foreach group [cluster_points $points $::tree_fanout] {
             set name ${prefix}_tree_${level}_[incr index]
             set buffer [odb::dbInst_create $block $master $name]
-            set x [expr {round([tcl::mathfunc::avg {*}[lmap point $group {lindex $point 1}]])}]
-            set y [expr {round([tcl::mathfunc::avg {*}[lmap point $group {lindex $point 2}]])}]
+            set x [expr {round([tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / double([llength $group]))}]
+            set y [expr {round([tcl::mathop::+ {*}[lmap point $group {lindex $point 2}]] / double([llength $group]))}]
             $buffer setLocation $x $y
             $buffer setPlacementStatus PLACED
-            set net [odb::dbNet_create $block $name]
+            set net [odb::dbNet_create $block ${name}_net]
             [$buffer findITerm X] connect $net
             foreach point $group {
                 [lindex $point 0] connect $net

@@ -9,6 +9,15 @@
 # found no site. Every other region gives up the bands before legalization.
 set block [ord::get_db_block]
 
+# The channels' density limits shape global placement only. The legalizer
+# takes them as full blockages, which held the transmit registers in the
+# east channels off their pads, so they go before legalization.
+foreach blockage [$block getBlockages] {
+    if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
+        odb::dbBlockage_destroy $blockage
+    }
+}
+
 set bands {}
 foreach region [$block getRegions] {
     if {[string match dout_* [$region getName]]} {

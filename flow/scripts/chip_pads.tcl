@@ -88,4 +88,30 @@ connect_by_abutment
 
 place_bondpad -bond bondpad_70x70 u_pad_* -offset {5.0 -70.0}
 
+# Signal ports stand on the bond pads' Metal5, since no signal may use a
+# layer above Metal5. The bond pad joins its own layers, and the supply
+# ports stay on TopMetal2.
+set metal5 [[[ord::get_db] getTech] findLayer Metal5]
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    foreach bpin [$bterm getBPins] {
+        set shapes [lmap box [$bpin getBoxes] {
+            list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        }]
+        set status [$bpin getPlacementStatus]
+        odb::dbBPin_destroy $bpin
+        set pin [odb::dbBPin_create $bterm]
+        foreach shape $shapes {
+            lassign $shape layer left bottom right top
+            if {[$layer getRoutingLevel] > [$metal5 getRoutingLevel]} {
+                set layer $metal5
+            }
+            odb::dbBox_create $pin $layer $left $bottom $right $top
+        }
+        $pin setPlacementStatus $status
+    }
+}
+
 remove_io_rows
