@@ -25,10 +25,11 @@ set_clock_uncertainty -hold  0.05 [all_clocks]
 # ------------------------------------------------------------------------------
 
 # test_mode is a strap, 0 in functional mode. The sign-off holds scan_en at 0
-# too, while layout leaves it free so that the shift paths get hold repair.
+# too, and the scan inputs, which the board ties low in this mode. Layout
+# leaves them free so that the shift paths get hold repair.
 set_case_analysis 0 [get_ports test_mode]
 if {[info exists ::env(SIGNOFF_MODE)]} {
-    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports {scan_en scan_in*}]
 }
 
 # ------------------------------------------------------------------------------

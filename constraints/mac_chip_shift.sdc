@@ -49,9 +49,12 @@ set_load 10.0 [get_ports scan_out*]
 
 # Against the clock at its pad, the tester drives every input between 5% and
 # 40% of the period after the edge and strobes every output 40% of the
-# period before the next one.
+# period before the next one. The transmit registers launch at the falling
+# edge, so their pads are strobed 10% of the period before the next edge.
 set tester_inputs [get_ports {scan_in* ring_din rx_data* rx_valid rx_strobe}]
+set transmit_outputs [get_ports {tx_data* tx_valid}]
 set_input_delay  -clock clk -max [expr {0.40 * $shift_period}] $tester_inputs
 set_input_delay  -clock clk -min [expr {0.05 * $shift_period}] $tester_inputs
 set_output_delay -clock clk -max [expr {0.40 * $shift_period}] [all_outputs]
+set_output_delay -clock clk -max [expr {0.10 * $shift_period}] $transmit_outputs
 set_output_delay -clock clk -min 0.0                          [all_outputs]

@@ -60,6 +60,22 @@ ring_din                        ring_clk   input delay 2 ns min, 22 ns max
 ring_dout                       ring_clk   12 ns clock-to-out, 2 ns hold, 10 pF load
 =============================== ========== ==========================================
 
+In scan shift mode every port is timed against ``clk`` at its pad, at the
+40 ns shift period. The tester budgets are given in the next table.
+
+=============================== ==========================================================
+Ports                           Budget in shift mode
+=============================== ==========================================================
+scan_in, rx_data, rx_valid,     driven between 5 % and 40 % of the period after the edge
+rx_strobe, ring_din
+scan_out, ring_dout             strobed 40 % of the period before the next edge, 10 pF load
+tx_data, tx_valid               strobed 10 % of the period before the next edge, 8 pF load
+=============================== ==========================================================
+
+The transmit registers launch at the falling edge of ``clk`` in every mode,
+so their pads are strobed late in the shift cycle. In functional mode the
+board ties ``scan_in`` low and holds ``scan_en`` and ``test_mode`` at 0.
+
 3 Report input
 ==============
 

@@ -9,12 +9,13 @@ design  = "designs/mac_chip.json"
 [vars]
 layout = "build/mac_chip/layout/results/ihp-sg13g2/mac_chip/base"
 lane   = "build/sched_lane/layout/results/ihp-sg13g2/sched_lane/base"
+views  = "build/sched_lane/layout/views"
 io     = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib"
 
 [files]
 synth = "build/mac_chip/synth.v"
 def   = "$layout/6_final.def"
-gds   = "$layout/6_final.gds"
+gds   = "build/mac_chip/mac_chip.gds"
 
 # ------------------------------------------------------------------------------
 # Corners
@@ -49,6 +50,14 @@ sdc  = ["constraints/mac_chip_shift.sdc"]
 # Macros
 # ------------------------------------------------------------------------------
 
+# The pad ring's cells and bond pads come with the kit's technology and cell
+# views, as the layout flow reads them
+[platform]
+lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef",
+       "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
+       "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef",
+       "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
+
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
@@ -60,9 +69,9 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
 [[macro]]
 name = "sched_lane"
-lef  = "$lane/sched_lane.lef"
+lef  = "$views/sched_lane.lef"
 gds  = "$lane/6_final.gds"
-lib  = { slow = "$lane/sched_lane_slow.lib", typical = "$lane/sched_lane_typ.lib", fast = "$lane/sched_lane_fast.lib" }
+lib  = { slow = "$views/sched_lane_slow.lib", typical = "$views/sched_lane_typ.lib", fast = "$views/sched_lane_fast.lib" }
 
 # ------------------------------------------------------------------------------
 # Ports
@@ -88,6 +97,13 @@ name       = ["scan_out*"]
 output_pct = [0, 40]
 load_ff    = 10000
 
+# The transmit registers launch at the falling edge, so in shift mode the
+# tester strobes their pads 10% of the period before the next rising edge
+[[timing.port]]
+name       = ["tx_data*", "tx_valid"]
+modes      = ["shift"]
+output_pct = [0, 10]
+
 # In shift mode the tester drives and strobes every other port alike
 [[timing.port]]
 name       = ["*"]
@@ -106,10 +122,10 @@ reason = "board and tester loads of 8 to 10 pF, inside the pad's tables but abov
 # ------------------------------------------------------------------------------
 
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, "sched_lane/scan_in*" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "the chains are stitched after global placement, and the RTL ties scan_out low"
+reason = "the chains are stitched after global placement through each lane's segments, and the RTL ties scan_out and the lanes' scan inputs low"
 
 # ------------------------------------------------------------------------------
 # Crossings
@@ -154,9 +170,3 @@ scheme = "reset"
 from   = ["rst_n", "u_reset_ctrl.u_core_reset.release_n", "u_reset_ctrl.rx_clear"]
 modes  = ["func"]
 reason = "pad reset, and the core reset that clears both halves of the report FIFO and the ring's handshake"
-
-[[crossing]]
-scheme = "other"
-from   = ["rst_n"]
-modes  = ["shift"]
-reason = "the tester holds the reset inactive while the chains shift"
