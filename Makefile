@@ -14,7 +14,7 @@ comma := ,
 .DELETE_ON_ERROR:
 .SECONDARY:
 .SECONDEXPANSION:
-.PHONY: all synth equivalence equivalence-placed early bench model-check docs-check shift four-state test place gds signoff clean FORCE
+.PHONY: all synth equivalence equivalence-placed early bench model-check docs-check shift four-state test place gds signoff handoff clean FORCE
 
 all: synth
 
@@ -106,9 +106,12 @@ four-state: $(BUILD)/mac_chip/four_state/rtl/pass $(BUILD)/mac_chip/four_state/p
 
 test: model-check docs-check bench place equivalence-placed shift four-state early
 
-signoff: gds $(LEVELS:%=signoff-%)
+# Every level to GDS, the whole sign-off of each, then the project's own
+# checks: flat timing across the hierarchy, the shift and four-state
+# simulations
+signoff: gds $(LEVELS:%=signoff-%) flat-timing shift four-state
 signoff-%: FORCE
-	signoff run signoff/$*.toml
+	signoff run signoff/$*.toml -j 8
 
 clean:
 	rm -rf $(LEVELS:%=$(BUILD)/%) $(BUILD)/signoff

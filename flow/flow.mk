@@ -7,9 +7,10 @@ ifndef ROUTER_EXE
 include tools/tools.mk
 endif
 
-LAYOUT_THREADS ?= 4
+LAYOUT_THREADS ?= 8
 LAYOUT_ROOT    := $(CURDIR)
-LAYOUT_SCRIPTS := $(wildcard $(LAYOUT_ROOT)/flow/scripts/*.tcl)
+# The ECO's script runs after the flow and stays out of its checksums
+LAYOUT_SCRIPTS := $(filter-out %/chip_eco.tcl,$(wildcard $(LAYOUT_ROOT)/flow/scripts/*.tcl))
 LANE_SCRIPTS   := $(filter-out $(LAYOUT_ROOT)/flow/scripts/chip_%,$(LAYOUT_SCRIPTS))
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -253,14 +254,23 @@ pictures: $(LANE_VIEW_TARGET) place-chip
 	    IMAGE_WIDTH=800 $(LAYOUT_PICTURE) > $(CHIP_WORK)/picture.log 2>&1
 	ls $(LANE_WORK)/sched_lane_placed.png $(CHIP_WORK)/mac_chip_placed.png
 
+.PHONY: pictures-routed
+pictures-routed: gds-chip
+	DEF_FILE=$(LANE_RESULTS)/6_final.def IMAGE_FILE=$(LANE_WORK)/sched_lane_routed.png \
+	    IMAGE_WIDTH=1600 $(LAYOUT_PICTURE) > $(LANE_WORK)/picture_routed.log 2>&1
+	DEF_FILE=$(CHIP_RESULTS)/6_final.def IMAGE_FILE=$(CHIP_WORK)/mac_chip_routed.png \
+	    IMAGE_WIDTH=800 $(LAYOUT_PICTURE) > $(CHIP_WORK)/picture_routed.log 2>&1
+	ls $(LANE_WORK)/sched_lane_routed.png $(CHIP_WORK)/mac_chip_routed.png
+
 # ------------------------------------------------------------------------------
 # Names for the Makefile
 # ------------------------------------------------------------------------------
 
 # CI runs the lane to GDS and the chip through global placement, with their
-# checks. make gds takes both levels to GDS, the chip with seal ring and fill.
+# checks. make gds takes both levels to GDS, the chip through its timing ECO
+# and with seal ring and fill.
 FLOW_PLACE = checks-lane checks-chip check-floorplan check-floorplan-bad
-FLOW_GDS   = gds-lane views-lane-final gds-chip chip-gds
+FLOW_GDS   = gds-lane views-lane-final gds-chip eco-chip chip-gds
 
 PLACED_DEF_sched_lane     = $(LANE_RESULTS)/3_3_place_gp.def
 PLACED_DEF_mac_chip       = $(CHIP_RESULTS)/3_3_place_gp.def

@@ -4,8 +4,9 @@
 # ==============================================================================
 
 # Inputs come from the environment: LEF_FILES, LIB_FILES, DEF_FILE, SDC_FILE,
-# RC_FILE and REPORT_FILE. Clocks are ideal, since no tree is built before
-# this point of the flow.
+# REPORT_FILE, and RC_FILE for a placed DEF or SPEF_FILE for a routed one. A
+# placed chip has ideal clocks, since no tree is built before that point of
+# the flow. A routed chip has its tree, so its clocks are propagated.
 set_thread_count 4
 
 proc fail {message} {
@@ -13,7 +14,8 @@ proc fail {message} {
     exit 1
 }
 
-foreach variable {LEF_FILES LIB_FILES DEF_FILE SDC_FILE RC_FILE REPORT_FILE} {
+set routed [expr {[info exists ::env(SPEF_FILE)] && $::env(SPEF_FILE) ne ""}]
+foreach variable [list LEF_FILES LIB_FILES DEF_FILE SDC_FILE REPORT_FILE [expr {$routed ? "SPEF_FILE" : "RC_FILE"}]] {
     if {![info exists ::env($variable)]} {
         fail "$variable is not set"
     }
@@ -32,8 +34,21 @@ foreach lib $::env(LIB_FILES) {
 read_def $::env(DEF_FILE)
 read_sdc $::env(SDC_FILE)
 
-source $::env(RC_FILE)
-estimate_parasitics -placement
+if {$routed} {
+    read_spef $::env(SPEF_FILE)
+    set_propagated_clock [all_clocks]
+
+    sta::redirect_string_begin
+    report_parasitic_annotation
+    set annotation [sta::redirect_string_end]
+    if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+        || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+        fail "cannot read the parasitic annotation report"
+    }
+} else {
+    source $::env(RC_FILE)
+    estimate_parasitics -placement
+}
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -64,6 +79,27 @@ foreach inst [$block getInsts] {
     lappend macros [list $name $kind $inst \
         [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
         [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+}
+
+# Clock arrivals at every register, memory and lane clock pin of a routed
+# chip. They are read before any search with -from or -through, because
+# such a search leaves arrivals that a later query recomputes, and the
+# paths already found then point at freed data.
+set clock_arrivals [dict create]
+if {$routed} {
+    set clock_pins [all_registers -clock_pins]
+    foreach macro $macros {
+        set inst [lindex $macro 2]
+        foreach pin [get_pins -quiet -of_objects [get_cells [$inst getName]]] {
+            if {[get_property $pin direction] eq "input" && [llength [get_property $pin clocks]] > 0} {
+                lappend clock_pins $pin
+            }
+        }
+    }
+    foreach pin $clock_pins {
+        dict set clock_arrivals [get_full_name $pin] \
+            [list [get_property $pin arrival_max_rise] [get_property $pin arrival_max_fall]]
+    }
 }
 
 # ------------------------------------------------------------------------------
@@ -160,6 +196,63 @@ proc route_class {x1 y1 x2 y2} {
     return $best
 }
 
+# Clock arrival, rising and falling, at the clock pin of the register,
+# memory or lane that drives a path's first pin
+proc launch_clock_arrival {pin} {
+    set found {}
+    foreach other [get_pins -of_objects [get_cells -of_objects $pin]] {
+        if {[dict exists $::clock_arrivals [get_full_name $other]]
+            && [llength [get_timing_edges -from $other -to $pin]] > 0} {
+            lappend found [dict get $::clock_arrivals [get_full_name $other]]
+        }
+    }
+    if {[llength $found] != 1} {
+        fail "[get_full_name $pin] has [llength $found] clock pins"
+    }
+    return [lindex $found 0]
+}
+
+# Routed length of the nets of a timed path on each layer, in microns,
+# walked along each wire
+proc path_layers {path} {
+    set nets {}
+    foreach point [get_property $path points] {
+        set net [get_nets -quiet -of_objects [get_property $point pin]]
+        if {[llength $net] > 0} {
+            lappend nets [sta::sta_to_db_net $net]
+        }
+    }
+
+    set lengths [dict create]
+    foreach net [lsort -unique $nets] {
+        if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+            continue
+        }
+        set decoder [odb::dbWireDecoder]
+        $decoder begin [$net getWire]
+        set previous {}
+        while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+            if {$opcode in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION \
+                                $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]} {
+                set previous {}
+            } elseif {$opcode in [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT]} {
+                lassign [$decoder getPoint] x y
+                if {$previous ne ""} {
+                    lassign $previous x0 y0
+                    set layer [[$decoder getLayer] getName]
+                    set length [expr {(abs($x - $x0) + abs($y - $y0)) / double($::dbu)}]
+                    if {[dict exists $lengths $layer]} {
+                        set length [expr {$length + [dict get $lengths $layer]}]
+                    }
+                    dict set lengths $layer $length
+                }
+                set previous [list $x $y]
+            }
+        }
+    }
+    return $lengths
+}
+
 # Figures of one timed path: launch (clock to output), wire, repeaters
 # (buffer and inverter cells), logic (other cells), the total from the
 # launching edge, the repeater count and the driver and receiver pins
@@ -173,11 +266,18 @@ proc path_figures {path} {
         set edge_time [get_property [lindex $points 0] arrival]
     } else {
         set tag [[[$path path] start_path] tag]
-        if {![regexp { (\S+) ([v^]) clk_src } $tag -> clock_name edge]} {
+        if {![regexp { [v^](?:max|min) (\S+) ([v^]) } $tag -> clock_name edge]} {
             fail "no launching clock in the tag of [get_full_name $first]"
         }
         lassign [[get_clocks $clock_name] waveform] rise fall
         set edge_time [expr {1e9 * ($edge eq "^" ? $rise : $fall)}]
+
+        # A propagated clock reaches the launching clock pin later, by the
+        # latency of its tree
+        if {$::routed} {
+            lassign [launch_clock_arrival $first] rise_arrival fall_arrival
+            set edge_time [expr {$edge eq "^" ? $rise_arrival : $fall_arrival}]
+        }
     }
 
     set launch 0.0
@@ -270,6 +370,7 @@ proc measure_leg {bus leg bits period first_grant args} {
         if {$delay > $worst_delay} {
             set worst_delay $delay
             set worst $figures
+            set worst_path $path
         }
         set worst_wire [expr {max($worst_wire, $wire)}]
         set worst_slack [expr {min($worst_slack, [get_property $path slack])}]
@@ -310,6 +411,26 @@ proc measure_leg {bus leg bits period first_grant args} {
         append layers " [join $route_names ,]"
     }
 
+    # A routed chip gives the worst path's own wires, in percent of their
+    # length on each layer
+    set routed_length -
+    if {$::routed} {
+        set lengths [path_layers $worst_path]
+        set routed_length 0.0
+        dict for {layer length} $lengths {
+            set routed_length [expr {$routed_length + $length}]
+        }
+        set layers {}
+        foreach layer [lsort [dict keys $lengths]] {
+            set percent [expr {$routed_length > 0.0 ? 100.0 * [dict get $lengths $layer] / $routed_length : 0.0}]
+            if {$percent >= 0.5} {
+                lappend layers [string map {Metal M TopMetal TM} $layer] [format %.0f $percent]
+            }
+        }
+        set layers [join $layers " "]
+        set routed_length [format %.0f $routed_length]
+    }
+
     lassign $worst launch wire repeat logic delay repeaters source sink
     lappend ::rows [list $bus $leg $bits [llength [lsort -unique $endpoints]] \
         [format %.0f $longest] [format %.2f $launch] [format %.2f $wire] [format %.2f $repeat] \
@@ -318,7 +439,7 @@ proc measure_leg {bus leg bits period first_grant args} {
         $slack $repeaters [format %.2f $worst_wire] \
         [expr {$period > 0 ? [format %.1f [expr {100.0 * $wire_share}]] : "-"}] \
         $layers $station $watch \
-        [list [get_full_name $source] [get_full_name $sink]] $longest_ends]
+        [list [get_full_name $source] [get_full_name $sink]] $longest_ends $routed_length]
 }
 
 # ------------------------------------------------------------------------------
@@ -501,7 +622,7 @@ measure_leg $bus "core reset release to every flip-flop" 1 $core_period 0 \
 
 # Next scan sink on a net: a flip-flop's SCD, a lane's scan_in or the
 # chain's scan-out pad, found through the buffers and inverters that
-# placement inserted
+# placement inserted and the delay cells of hold repair
 proc next_scan_sink {term out_pad} {
     set drivers [list $term]
     for {set depth 0} {$depth < 16 && [llength $drivers] > 0} {incr depth} {
@@ -523,7 +644,7 @@ proc next_scan_sink {term out_pad} {
                     || ([$inst getName] eq $out_pad && $pin eq "c2p")} {
                     return $sink
                 }
-                if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+                if {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
                     lappend next_drivers [$inst findITerm [expr {[string match *inv* $master] ? "Y" : "X"}]]
                 }
             }
@@ -717,16 +838,31 @@ out "Bus report of $::env(DEF_FILE), written [clock format [file mtime $::env(DE
 out [format "Core %.2f x %.2f um, half core %.0f um. Period %.4f ns (clk), %.1f ns (shift). Station where the wire takes over %.0f%% of the period, watch where the path does." \
     [expr {([$core xMax] - [$core xMin]) / double($dbu)}] [expr {([$core yMax] - [$core yMin]) / double($dbu)}] \
     $half_core $core_period $shift_period [expr {100.0 * $station_share}]]
-out "Delays from estimate_parasitics -placement at the slow corner with ideal clocks, in ns."
+if {$routed} {
+    out "Delays from $::env(SPEF_FILE) at the slow corner with propagated clocks, in ns. Drivers without parasitics: $unannotated, in part: $partial."
+    out "Route is the routed length of the nets of the worst path, and Layers their share of it on each layer (%)."
+} else {
+    out "Delays from estimate_parasitics -placement at the slow corner with ideal clocks, in ns."
+}
 out [format "Worst slack from tx_if to the tx pads with propagated clocks: %.2f ns" $tx_propagated_slack]
 out ""
 
-set format "%-26s %-44s %4s %5s %6s %6s %5s %5s %5s %5s %4s %6s %3s %6s %5s  %-38s %-20s %s"
-out [format $format Bus Leg Bits Ends "Len" "Launch" "Wire" "Rptr" "Logic" "Path" "%T" "Slack" "N" \
-    "Wmax" "%W" Layers Station Watch]
-out $rule
-foreach row $rows {
-    out [format $format {*}[lrange $row 0 17]]
+if {$routed} {
+    set format "%-26s %-44s %4s %5s %6s %6s %6s %5s %5s %5s %5s %4s %6s %3s %6s %5s  %-38s %-20s %s"
+    out [format $format Bus Leg Bits Ends "Len" "Route" "Launch" "Wire" "Rptr" "Logic" "Path" "%T" "Slack" "N" \
+        "Wmax" "%W" Layers Station Watch]
+    out $rule
+    foreach row $rows {
+        out [format $format {*}[lrange $row 0 4] [lindex $row 20] {*}[lrange $row 5 17]]
+    }
+} else {
+    set format "%-26s %-44s %4s %5s %6s %6s %5s %5s %5s %5s %4s %6s %3s %6s %5s  %-38s %-20s %s"
+    out [format $format Bus Leg Bits Ends "Len" "Launch" "Wire" "Rptr" "Logic" "Path" "%T" "Slack" "N" \
+        "Wmax" "%W" Layers Station Watch]
+    out $rule
+    foreach row $rows {
+        out [format $format {*}[lrange $row 0 17]]
+    }
 }
 out ""
 

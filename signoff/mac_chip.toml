@@ -7,7 +7,7 @@ include = "signoff/mac_chip.limits.toml"
 design  = "designs/mac_chip.json"
 
 [vars]
-layout = "build/mac_chip/layout/results/ihp-sg13g2/mac_chip/base"
+layout = "build/mac_chip/layout/results/ihp-sg13g2/mac_chip/eco"
 lane   = "build/sched_lane/layout/results/ihp-sg13g2/sched_lane/base"
 views  = "build/sched_lane/layout/views"
 io     = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib"

@@ -1,0 +1,43 @@
+# ==============================================================================
+# chip_eco.mk
+# Timing ECO of the routed chip as a flow variant
+# ==============================================================================
+
+# The chip's layout folders, as flow.mk names them, which is read after
+# this file
+ECO_VARIANT      ?= eco
+ECO_WORK         := $(CURDIR)/build/mac_chip/layout
+ECO_BASE         := $(ECO_WORK)/results/ihp-sg13g2/mac_chip/base
+ECO_RESULTS      := $(ECO_WORK)/results/ihp-sg13g2/mac_chip/$(ECO_VARIANT)
+ECO_REPORTS      := $(ECO_WORK)/reports/ihp-sg13g2/mac_chip/$(ECO_VARIANT)
+ECO_SETUP_MARGIN ?= 0.05
+ECO_HOLD_MARGIN  ?= 0.05
+
+ECO_SDCS = constraints/mac_chip_func.sdc constraints/mac_chip_shift.sdc
+
+ECO_ORFS = $(CHIP_ORFS) FLOW_VARIANT=$(ECO_VARIANT)
+
+.PHONY: eco-chip
+eco-chip: $(ECO_RESULTS)/6_final.gds
+	@cat $(ECO_REPORTS)/eco.rpt
+
+# The ECO starts from the routed chip and writes the variant's routed
+# database, from which the flow's own steps add metal fill and write the
+# final views and GDS
+$(ECO_RESULTS)/6_final.gds: $(ECO_BASE)/5_route.odb flow/scripts/chip_eco.tcl $(ECO_SDCS)
+	@mkdir -p $(ECO_RESULTS)
+	rm -f $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/6_*
+	cp $(ECO_BASE)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	$(ECO_ORFS) run RUN_SCRIPT=$(LAYOUT_ROOT)/flow/scripts/chip_eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	    ECO_SOURCE=$(ECO_BASE) \
+	    ECO_SDC_func=$(abspath constraints/mac_chip_func.sdc) \
+	    ECO_SDC_shift=$(abspath constraints/mac_chip_shift.sdc) \
+	    ECO_LANE_TYP_LIB=$(LANE_VIEW_DIR)/sched_lane_typ.lib \
+	    ECO_RCX_RULES=$(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules \
+	    ECO_DIODE_CELL=sg13g2_antennanp \
+	    ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) > /dev/null
+	$(ECO_ORFS) do-finish do-gds > /dev/null
+	@test -s $@
+
+$(ECO_BASE)/5_route.odb:
+	@echo "eco-chip: $@ is missing; the chip's layout flow writes it (make route-chip)" >&2; exit 1

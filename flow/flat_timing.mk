@@ -1,0 +1,150 @@
+# ==============================================================================
+# flat_timing.mk
+# Flat timing of the chip and its lanes, routed bus delays
+# ==============================================================================
+
+ifndef ROUTER_EXE
+include tools/tools.mk
+endif
+
+FLAT_WORK := build/flat
+
+# ------------------------------------------------------------------------------
+# Inputs
+# ------------------------------------------------------------------------------
+
+# Both levels as sign-off leaves them after a whole run
+FLAT_TOP_DIR      ?= build/signoff/mac_chip
+FLAT_LANE_DIR     ?= build/signoff/sched_lane
+FLAT_TOP_NETLIST  ?= $(FLAT_TOP_DIR)/layout/final.v
+FLAT_LANE_NETLIST ?= $(FLAT_LANE_DIR)/layout/final.v
+FLAT_LANE_COPIES  := u_lane0 u_lane1
+
+FLAT_MODES   := func shift
+FLAT_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+FLAT_SDC_func  := constraints/mac_chip_func.sdc
+FLAT_SDC_shift := constraints/mac_chip_shift.sdc
+
+FLAT_TOP_SPEF_slow_1p08V_125C  ?= $(FLAT_TOP_DIR)/parasitics/slow_1p08V_125C.spef
+FLAT_TOP_SPEF_fast_1p32V_m40C  ?= $(FLAT_TOP_DIR)/parasitics/fast_1p32V_m40C.spef
+FLAT_LANE_SPEF_slow_1p08V_125C ?= $(FLAT_LANE_DIR)/parasitics/slow_1p08V_125C.spef
+FLAT_LANE_SPEF_fast_1p32V_m40C ?= $(FLAT_LANE_DIR)/parasitics/fast_1p32V_m40C.spef
+
+# Standard cells take the flow platform's Liberty, which sign-off reads, and
+# not the kit's later revision. The kit's memories have no fast view at
+# -40 C, so the fast corner takes the one at -55 C, as sign-off does.
+FLAT_SRAMS    := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+FLAT_CELL_LIB  = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+FLAT_IO_LIB    = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib
+FLAT_SRAM_LIB  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+
+FLAT_LIBS_slow_1p08V_125C = $(FLAT_CELL_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib \
+                            $(FLAT_IO_LIB)/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+                            $(foreach m,$(FLAT_SRAMS),$(FLAT_SRAM_LIB)/$(m)_slow_1p08V_125C.lib)
+FLAT_LIBS_fast_1p32V_m40C = $(FLAT_CELL_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                            $(FLAT_IO_LIB)/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+                            $(foreach m,$(FLAT_SRAMS),$(FLAT_SRAM_LIB)/$(m)_fast_1p32V_m55C.lib)
+
+# Drivers left without parasitics before a run fails. Nets without a load,
+# and nets that only join a port to its pad, are not counted.
+FLAT_UNANNOTATED_LIMIT ?= 10
+
+# ------------------------------------------------------------------------------
+# Flat timing
+# ------------------------------------------------------------------------------
+
+# One session of the router for one mode at one corner: mode, corner, lane
+# copies with their SPEF files, report
+define flat_session
+DESIGN=mac_chip MODE=$(1) CORNER=$(2) LIB_FILES="$(FLAT_LIBS_$(2))" \
+    TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF_$(2)) \
+    BLOCK_NETLIST=$(FLAT_LANE_NETLIST) BLOCK_SPEFS="$(3)" SDC_FILE=$(FLAT_SDC_$(1)) \
+    REPORT_FILE=$(4) UNANNOTATED_LIMIT=$(FLAT_UNANNOTATED_LIMIT) \
+    $(ROUTER_EXE) -no_splash -exit scripts/flat_timing.tcl > $(basename $(4)).log 2>&1
+endef
+
+flat_copies = $(foreach copy,$(FLAT_LANE_COPIES),$(copy) $(FLAT_LANE_SPEF_$(1)))
+FLAT_REPORTS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_WORK)/$(mode)_$(corner).rpt))
+
+# Every session runs, and the target fails if any of them failed or left no
+# report that ends in a verdict
+.PHONY: flat-timing
+flat-timing:
+	@mkdir -p $(FLAT_WORK)
+	@rm -f $(FLAT_REPORTS) $(FLAT_WORK)/summary.rpt
+	@status=0; \
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS), \
+	    echo "flat timing: $(mode) at $(corner)"; \
+	    $(call flat_session,$(mode),$(corner),$(call flat_copies,$(corner)),$(FLAT_WORK)/$(mode)_$(corner).rpt) \
+	        || { status=1; tail -3 $(FLAT_WORK)/$(mode)_$(corner).log; };)) \
+	{ echo "Flat timing of $(FLAT_TOP_NETLIST) with $(FLAT_LANE_NETLIST) in $(FLAT_LANE_COPIES)"; \
+	  printf '%-6s %-16s %8s %10s %6s %8s %10s %6s %6s %6s  %s\n' Mode Corner Setup TNS Fail \
+	      Hold TNS Fail Unann Uncon Verdict; \
+	  for report in $(FLAT_REPORTS); do \
+	      if [ -s $$report ] && tail -1 $$report | grep -q "^FLAT "; then head -1 $$report; \
+	      else echo "no report: $$report"; status=1; fi; \
+	  done; } > $(FLAT_WORK)/summary.rpt; \
+	cat $(FLAT_WORK)/summary.rpt; \
+	exit $$status
+
+# The south lane's capacitances scaled tenfold must fail the session, on
+# more setup endpoints inside that lane than the same session finds with
+# its real parasitics
+FLAT_BAD_WORK      := $(FLAT_WORK)/bad
+FLAT_BAD_SPEF      := $(FLAT_BAD_WORK)/sched_lane_scaled.spef
+FLAT_BAD_REPORT    := $(FLAT_BAD_WORK)/func_slow_1p08V_125C.rpt
+FLAT_BAD_REFERENCE := $(FLAT_BAD_WORK)/reference_func_slow_1p08V_125C.rpt
+FLAT_BAD_COPIES     = u_lane0 $(FLAT_LANE_SPEF_slow_1p08V_125C) u_lane1 $(FLAT_BAD_SPEF)
+
+lane1_setup_failures = awk '/^setup / && match($$0, /, u_lane1 [0-9]+/) { print substr($$0, RSTART + 10) + 0; found = 1 } \
+                            END { exit !found }' $(1)
+
+.PHONY: flat-timing-bad
+flat-timing-bad:
+	@mkdir -p $(FLAT_BAD_WORK)
+	@rm -f $(FLAT_BAD_REPORT) $(FLAT_BAD_REFERENCE)
+	@awk '/^\*C_UNIT / { $$2 = $$2 * 10; scaled = 1 } { print } END { exit !scaled }' \
+	    $(FLAT_LANE_SPEF_slow_1p08V_125C) > $(FLAT_BAD_SPEF) || { echo "flat-timing-bad: no C_UNIT to scale"; exit 1; }
+	@$(call flat_session,func,slow_1p08V_125C,$(call flat_copies,slow_1p08V_125C),$(FLAT_BAD_REFERENCE)) || true
+	@if $(call flat_session,func,slow_1p08V_125C,$(FLAT_BAD_COPIES),$(FLAT_BAD_REPORT)); then \
+	    echo "flat-timing-bad: the scaled lane passed"; exit 1; fi
+	@test -s $(FLAT_BAD_REPORT) || { tail -3 $(basename $(FLAT_BAD_REPORT)).log; \
+	    echo "flat-timing-bad: the scaled run left no report"; exit 1; }
+	@head -1 $(FLAT_BAD_REPORT)
+	@reference=$$($(call lane1_setup_failures,$(FLAT_BAD_REFERENCE))) || { \
+	    echo "flat-timing-bad: no reference run with the real parasitics"; exit 1; }; \
+	bad=$$($(call lane1_setup_failures,$(FLAT_BAD_REPORT))) || { \
+	    echo "flat-timing-bad: no setup row in $(FLAT_BAD_REPORT)"; exit 1; }; \
+	if [ $$bad -le $$reference ]; then \
+	    echo "flat-timing-bad: $$bad setup failures in u_lane1, against $$reference with real parasitics"; exit 1; fi; \
+	echo "flat-timing-bad: the scaled lane failed on $$bad setup endpoints in u_lane1, against $$reference with real parasitics"
+
+# ------------------------------------------------------------------------------
+# Routed bus delays
+# ------------------------------------------------------------------------------
+
+# The bus report of the routed chip, with its extracted parasitics and
+# propagated clocks. It takes the flow's last results as they stand and
+# starts no layout step. The flow extracts at nominal RC, so the slow SPEF
+# of a sign-off run can be given instead for max RC.
+#
+# The router runs it, not OpenROAD. The router's SPEF names the nodes of a
+# net by the net's name, and the control trees give a buffer and its net
+# the same name, so OpenROAD takes those nodes for pins of the buffer and
+# leaves about 900 drivers of the scan enable and reset trees in part
+# without parasitics.
+BUS_ROUTED_DEF  ?= $(CHIP_RESULTS)/6_final.def
+BUS_ROUTED_SPEF ?= $(CHIP_RESULTS)/6_final.spef
+BUS_ROUTED_SDC  ?= $(CHIP_RESULTS)/1_2_yosys.sdc
+BUS_ROUTED_WORK ?= $(BUS_WORK)
+
+.PHONY: bus-report-routed
+bus-report-routed:
+	@for file in $(BUS_ROUTED_DEF) $(BUS_ROUTED_SPEF) $(BUS_ROUTED_SDC) $(LAYOUT_LEFS) $(BUS_LIBS); do \
+	    test -s $$file || { echo "bus-report-routed: missing $$file"; exit 1; }; done
+	@mkdir -p $(BUS_ROUTED_WORK)
+	LEF_FILES="$(LAYOUT_LEFS)" LIB_FILES="$(BUS_LIBS)" DEF_FILE=$(BUS_ROUTED_DEF) SPEF_FILE=$(BUS_ROUTED_SPEF) \
+	    SDC_FILE=$(BUS_ROUTED_SDC) REPORT_FILE=$(BUS_ROUTED_WORK)/bus_report_routed.rpt \
+	    $(ROUTER_EXE) -no_splash -exit $(LAYOUT_ROOT)/scripts/bus_report.tcl \
+	    > $(BUS_ROUTED_WORK)/bus_report_routed.log 2>&1 || { tail -20 $(BUS_ROUTED_WORK)/bus_report_routed.log; exit 1; }
+	@head -5 $(BUS_ROUTED_WORK)/bus_report_routed.rpt
