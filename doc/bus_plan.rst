@@ -17,8 +17,8 @@ The delays are estimates at global placement. They come from the chip's
 placement written at 06:50:03 UTC on 22 December 2026 (``3_3_place_gp.def`` of
 the chip), with the lane's abstract and slow-corner timing model written at
 06:49:21 UTC for the lane's placement of the same run. That run is the first
-with the lane channels of section 3.2. The routed delay of each leg will come
-with the first routed run of the chip and will replace the figures here.
+with the lane channels of section 3.2. The routed delay of each leg, from the
+first routed chip, is given in section 13.
 
 The placed core is 1,652.16 by 1,651.86 um, so half the core is 826 um.
 
@@ -489,3 +489,77 @@ renamed.
 Not yet run are the clock tree, routing, extraction, the fast corner and hold
 of the buses, and the timing inside the lanes, which enters only through the
 lane's model. The lane model was made from the placed lane and is an estimate.
+
+13 Routed delays
+================
+
+The first routed chip gives the delay of every leg on its extracted wires.
+The figures come from ``make bus-report-routed``, which reads the DEF and
+SPEF of the chip after its timing ECO (flow variant ``eco``, the layout of
+commit 96cf2c4) with the same libraries and constraints as section 2, and
+with propagated clocks. Path is the worst path of the leg from the launching
+clock pin, clock latency included, and Slack its slack at the slow corner
+with the SPEF's nominal capacitance. Pins gives the distance between the
+placed pins and Route the routed length of the worst path's nets. The legs
+are listed in the next table.
+
+=========================================== ==== ======= ======== ======= ======= ======== ==========================
+Leg                                         Bits Pins um Route um Wire ns Path ns Slack ns Layers (%)
+=========================================== ==== ======= ======== ======= ======= ======== ==========================
+report_rx to u_lane0 rpt\_                  26   947     1584     0.04    1.79    3.95     M2 9, M3 1, M4 47, M5 42
+u_lane0 rpt\_ to report_rx, cfg_regs        2    633     2192     0.12    7.42    0.46     M2 5, M3 7, M4 37, M5 51
+report_rx to u_lane1 rpt\_                  26   758     784      0.02    1.46    4.27     M2 4, M3 6, M4 59, M5 31
+u_lane1 rpt\_ to report_rx, cfg_regs        2    1048    3271     0.17    7.57    0.42     M2 3, M3 4, M4 52, M5 41
+report_rx to history SRAMs                  10   553     954      0.01    3.37    3.36     M2 29, M3 33, M4 38
+desc_fmt history to report_rx               44   302     800      0.01    4.04    2.65     M2 10, M3 58, M4 13, M5 18
+report_rx heard\_, swap to poll_ctrl        8    1443    1975     0.03    4.39    1.94     M2 18, M3 17, M4 9, M5 57
+u_lane0 req\_ to lane_merge                 17   950     1581     0.03    7.33    0.79     M2 16, M3 16, M4 22, M5 45
+lane_merge to u_lane0 req_ready, vrd\_      18   384     1751     0.01    3.69    2.04     M2 7, M3 19, M4 54, M5 20
+lane_merge to u_lane0 walk\_ step, parity   9    317     598      0.01    2.69    3.10     M2 19, M3 22, M4 37, M5 22
+u_lane0 walk_busy, walk_active              2    995     1372     0.02    4.67    3.30     M2 1, M3 17, M4 34, M5 47
+u_lane1 req\_ to lane_merge                 17   1090    2040     0.04    7.34    0.88     M2 18, M3 15, M4 37, M5 30
+lane_merge to u_lane1 req_ready, vrd\_      18   610     1233     0.02    3.14    2.54     M2 6, M3 28, M4 66, M5 1
+lane_merge to u_lane1 walk\_ step, parity   9    685     840      0.02    1.44    4.25     M2 1, M3 17, M4 81, M5 1
+u_lane1 walk_busy, walk_active              2    1128    1361     0.03    4.73    3.49     M2 2, M3 14, M4 47, M5 37
+strobe sync to u_lane0 walk_start           1    999     1487     0.03    2.27    3.55     M2 8, M3 10, M4 37, M5 45
+strobe sync to u_lane1 walk_start           1    1052    2653     0.06    3.28    2.40     M2 5, M3 8, M4 40, M5 47
+strobe sync to tile_conv, frame_packer      1    974     2022     0.03    4.32    2.13     M2 10, M3 14, M4 29, M5 47
+strobe sync to merge, poll, desc_fmt, tx_if 1    904     2548     0.04    3.29    3.34     M2 5, M3 15, M4 34, M5 47
+merge walk_done, strobe gate to poll_ctrl   2    848     2605     0.03    4.96    1.27     M2 13, M3 22, M4 22, M5 43
+cfg_regs to u_lane0 cfg\_                   44   602     1179     0.03    3.83    1.83     M2 6, M3 19, M4 41, M5 34
+u_lane0 cfg\_ to cfg_regs                   34   544     2733     0.11    6.69    1.28     M2 16, M3 22, M4 27, M5 35
+cfg_regs to u_lane0 walk\_ defaults         65   681     2198     0.10    2.53    3.22     M2 24, M3 13, M4 29, M5 34
+cfg_regs to u_lane1 cfg\_                   44   958     1268     0.03    3.80    1.81     M2 15, M3 18, M4 38, M5 29
+u_lane1 cfg\_ to cfg_regs                   34   920     2714     0.11    6.53    1.55     M2 9, M3 15, M4 40, M5 36
+cfg_regs to u_lane1 walk\_ defaults         65   1271    2740     0.14    3.49    2.22     M2 21, M3 10, M4 37, M5 31
+cfg_regs to tile_conv pcfg\_, profile       137  1535    2057     0.03    3.89    1.91     M2 9, M3 38, M4 32, M5 21
+tile_conv pcfg\_ to cfg_regs                67   937     1542     0.04    5.45    0.69     M2 15, M3 22, M4 27, M5 36
+cfg_regs to desc_fmt history read           10   771     2681     0.02    4.07    2.88     M2 8, M3 9, M4 45, M5 38
+desc_fmt history read to cfg_regs           26   586     2477     0.08    4.72    1.67     M2 9, M3 23, M4 40, M5 28
+tile_conv poll_interval\_ to poll_ctrl      11   848     2582     0.05    5.36    0.93     M2 18, M3 34, M4 11, M5 36
+cfg_regs to packer, poll, merge             113  1355    1966     0.04    5.64    0.71     M2 10, M3 31, M4 33, M5 26
+unit status to cfg_regs                     29   863     1058     0.01    5.56    0.66     M2 12, M3 31, M4 28, M5 30
+lane_merge conv\_ to tile_conv              20   669     2345     0.04    5.91    0.47     M2 7, M3 11, M4 17, M5 65
+tile_conv conv\_ results to lane_merge      25   654     910      0.01    4.00    2.33     M2 22, M3 28, M4 26, M5 24
+tile_conv place\_, row_runs to frame_packer 119  799     1082     0.01    6.10    0.42     M2 19, M3 20, M4 22, M5 39
+frame_packer result\_ to merge, tile_conv   11   681     625      0.00    5.21    1.19     M2 21, M3 37, M4 2, M5 40
+merge, packer grant_desc to desc_fmt        25   864     2220     0.01    4.81    1.49     M2 9, M3 34, M4 32, M5 24
+poll_ctrl opportunities to desc_fmt         26   532     1676     0.02    3.92    2.56     M2 10, M3 57, M4 22, M5 11
+desc_fmt to history SRAMs                   44   1435    907      0.01    2.62    3.55     M2 14, M3 31, M4 55
+desc_fmt tx_desc to tx_if output registers  25   1020    899      0.02    1.74    2.14     M2 12, M3 7, M4 52, M5 30
+tx_if take to desc_fmt                      1    1433    1928     0.01    3.93    2.52     M2 5, M3 61, M4 23, M5 12
+tx_if to east pads                          9    107     83       0.00    10.55   1.69     M2 26, M3 74
+scan_en pad to every scan enable            1    2388    4796     0.12    7.55    -        M2 3, M3 16, M4 43, M5 37
+core reset release to every flip-flop       1    1980    3325     0.06    3.30    1.78     M2 7, M3 13, M4 37, M5 44
+=========================================== ==== ======= ======== ======= ======= ======== ==========================
+
+No leg needs a station. The largest wire delay of a leg is 0.17 ns, and the
+longest legs cross the core within one cycle. The legs with least slack come
+back from the lanes' report ports into ``report_rx`` and ``cfg_regs`` (+0.42
+and +0.46 ns) and from ``tile_conv`` into the packer (+0.42 ns). Their paths
+are logic after a lane's registered output, not wire. On the routed chip
+before the ECO, a run of the same report with 1.12 times the capacitance, the
+sign-off's slow-corner extraction, lowered the slack of those legs by 0.1 to
+0.4 ns, which brought the report legs from ``u_lane1`` near zero. The sign-off's own timing of the
+chip is the judge of these paths.
+

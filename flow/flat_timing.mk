@@ -133,8 +133,8 @@ flat-timing-bad:
 # the same name, so OpenROAD takes those nodes for pins of the buffer and
 # leaves about 900 drivers of the scan enable and reset trees in part
 # without parasitics.
-BUS_ROUTED_DEF  ?= $(CHIP_RESULTS)/6_final.def
-BUS_ROUTED_SPEF ?= $(CHIP_RESULTS)/6_final.spef
+BUS_ROUTED_DEF  ?= $(ECO_RESULTS)/6_final.def
+BUS_ROUTED_SPEF ?= $(ECO_RESULTS)/6_final.spef
 BUS_ROUTED_SDC  ?= $(CHIP_RESULTS)/1_2_yosys.sdc
 BUS_ROUTED_WORK ?= $(BUS_WORK)
 
