@@ -82,8 +82,17 @@ cts-lane: place-lane
 route-lane: cts-lane
 	$(LANE_ORFS) $(LANE_RESULTS)/5_route.odb
 
+# The flow merges the GDS again on every call, and each merge writes a new
+# file, which the lane's sign-off run would no longer cover. The lane is
+# finished only once after each routing.
 gds-lane: route-lane
-	$(LANE_ORFS) finish
+	@if [ -s $(LANE_RESULTS)/6_final.gds ] && [ $(LANE_RESULTS)/6_final.gds -nt $(LANE_RESULTS)/5_route.odb ]; then \
+	    echo "lane GDS is up to date"; \
+	else \
+	    $(LANE_ORFS) finish && \
+	    $(KLAYOUT_PYTHON) scripts/gds_prefix_vias.py $(LANE_RESULTS)/6_1_merged.gds && \
+	    cp $(LANE_RESULTS)/6_1_merged.gds $(LANE_RESULTS)/6_final.gds; \
+	fi
 
 # Views of the finished lane, from its routed and extracted database, one
 # session a corner, in a folder of their own. The chip takes them, or the

@@ -6,6 +6,9 @@
 include = "signoff/mac_chip.limits.toml"
 design  = "designs/mac_chip.json"
 
+# The decks on a 2.4 mm die run far longer than on the lane
+patience = 3
+
 [vars]
 layout = "build/mac_chip/layout/results/ihp-sg13g2/mac_chip/eco"
 lane   = "build/sched_lane/layout/results/ihp-sg13g2/sched_lane/base"

@@ -26,7 +26,11 @@ add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths 10.0 -spacing
 
 add_pdn_stripe -grid core_grid -layer Metal1    -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6 -extend_to_core_ring
-add_pdn_stripe -grid core_grid -layer TopMetal2 -width 4.0 -pitch 40.0 -offset 10.0 -extend_to_core_ring
+
+# The TopMetal2 straps start 20 um into the core. At 10 um the last one ran
+# 4.86 um from the north ring, under the kit's 5 um spacing for wide
+# TopMetal2 (TM2.bR).
+add_pdn_stripe -grid core_grid -layer TopMetal2 -width 4.0 -pitch 40.0 -offset 20.0 -extend_to_core_ring
 
 add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
