@@ -155,3 +155,27 @@ The findings, their fixes and their coverage are listed in the next table.
        synchronizer, then both halves are cleared, and the block is lifted
        after both are released.
      - ``reset_rx``
+   * - P1
+     - From a random start state with a reset synchronizer already low,
+       the power-on reset gave the core reset no falling edge, and
+       registers behind closed clock gates kept their values until the
+       case reset (a descriptor left the chip before the case began).
+     - minor
+     - The testbench pulses the reset again once every synchronizer has
+       released, and the RTL assertions sample at the falling edge. The
+       silicon reset is level-sensitive, so the RTL was not changed.
+     - Gate-level runs from four start states at both levels (run 004)
+   * - P2
+     - The last TopMetal2 strap of the core grid ran 4.86 um from the north
+       core ring, under the kit's 5 um spacing for wide TopMetal2.
+     - minor
+     - The straps start 20 um into the core instead of 10 um.
+     - DRC of the chip (run 005)
+   * - P3
+     - In shift mode the transmit pads could not meet a strobe 40 % of the
+       period before the next edge, since their registers launch at the
+       falling edge.
+     - minor
+     - The tester strobes them 10 % of the period before the next edge, as
+       the interface specification now states.
+     - Shift-mode output slack at every corner (run 005)

@@ -12,6 +12,8 @@ ECO_RESULTS      := $(ECO_WORK)/results/ihp-sg13g2/mac_chip/$(ECO_VARIANT)
 ECO_REPORTS      := $(ECO_WORK)/reports/ihp-sg13g2/mac_chip/$(ECO_VARIANT)
 ECO_SETUP_MARGIN ?= 0.05
 ECO_HOLD_MARGIN  ?= 0.05
+ECO_SLEW_MARGIN  ?= 10
+ECO_CAP_MARGIN   ?= 10
 
 ECO_SDCS = constraints/mac_chip_func.sdc constraints/mac_chip_shift.sdc
 
@@ -35,7 +37,8 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_BASE)/5_route.odb flow/scripts/chip_eco.tcl $(
 	    ECO_LANE_TYP_LIB=$(LANE_VIEW_DIR)/sched_lane_typ.lib \
 	    ECO_RCX_RULES=$(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules \
 	    ECO_DIODE_CELL=sg13g2_antennanp \
-	    ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) > /dev/null
+	    ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	    ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) > /dev/null
 	$(ECO_ORFS) do-finish do-gds > /dev/null
 	@test -s $@
 

@@ -264,10 +264,10 @@ pictures: $(LANE_VIEW_TARGET) place-chip
 	ls $(LANE_WORK)/sched_lane_placed.png $(CHIP_WORK)/mac_chip_placed.png
 
 .PHONY: pictures-routed
-pictures-routed: gds-chip
+pictures-routed: eco-chip
 	DEF_FILE=$(LANE_RESULTS)/6_final.def IMAGE_FILE=$(LANE_WORK)/sched_lane_routed.png \
 	    IMAGE_WIDTH=1600 $(LAYOUT_PICTURE) > $(LANE_WORK)/picture_routed.log 2>&1
-	DEF_FILE=$(CHIP_RESULTS)/6_final.def IMAGE_FILE=$(CHIP_WORK)/mac_chip_routed.png \
+	DEF_FILE=$(ECO_RESULTS)/6_final.def IMAGE_FILE=$(CHIP_WORK)/mac_chip_routed.png \
 	    IMAGE_WIDTH=800 $(LAYOUT_PICTURE) > $(CHIP_WORK)/picture_routed.log 2>&1
 	ls $(LANE_WORK)/sched_lane_routed.png $(CHIP_WORK)/mac_chip_routed.png
 

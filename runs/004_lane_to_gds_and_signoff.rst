@@ -53,7 +53,16 @@ and the RTL assertions sample at the falling edge (commit 65b792a). All
 twelve runs then passed on RTL from ten random starts, from zeros and from
 ones, and gatesim passed 24 of 24 in this run.
 
-4 Not checked here
+4 Second run
+============
+
+The lane's via cells were later renamed after the lane (commit c32977b),
+since the chip's sign-off merged them with the chip's own via cells of the
+same names. The lane was run again by the whole sign-off on that GDS at
+commit c32977b, with SIGNOFF PASS and the same figures as above. The
+placement, routing and netlist did not change (the DEF kept its checksum).
+
+5 Not checked here
 ==================
 
 Density is not judged at the lane, which the chip fills around. Flat timing

@@ -120,6 +120,10 @@ set cells_before  [llength [[ord::get_db_block] getInsts]]
 
 global_route -start_incremental
 
+# Slew and capacitance first, on the extracted wires. A detour in routing
+# left a 1 mm net behind a small gate 0.29 ns over the kit's slew limit.
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+
 # Each repair sees every mode and corner at once, so that it keeps the
 # other scenes' slack
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_cell_moves -skip_last_gasp
