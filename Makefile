@@ -107,9 +107,10 @@ four-state: $(BUILD)/mac_chip/four_state/rtl/pass $(BUILD)/mac_chip/four_state/p
 test: model-check docs-check bench place equivalence-placed shift four-state early
 
 # Every level to GDS, the whole sign-off of each, then the project's own
-# checks: flat timing across the hierarchy, the shift and four-state
+# checks: flat timing across the hierarchy, the stricter antenna deck, the
+# areas under the decks' minimum-area markers, and the shift and four-state
 # simulations
-signoff: gds $(LEVELS:%=signoff-%) flat-timing shift four-state
+signoff: gds $(LEVELS:%=signoff-%) flat-timing antenna-strict marker-areas shift four-state
 signoff-%: FORCE
 	signoff run signoff/$*.toml -j 8
 

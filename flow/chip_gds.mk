@@ -23,3 +23,45 @@ $(CHIP_GDS): $(CHIP_FLOW_GDS) scripts/chip_gds.py
 
 $(CHIP_FLOW_GDS):
 	@echo "chip-gds: $@ is missing; the chip's layout flow writes it (make gds-chip)" >&2; exit 1
+
+# ------------------------------------------------------------------------------
+# Antennas at the lanes' edges
+# ------------------------------------------------------------------------------
+
+# The kit's antenna deck counts a driver that only a higher metal joins, so
+# it passes most nets across a hardened block's edge. A run-time copy of the
+# deck, made stricter by removing that credit, judges the chip's GDS, and
+# any marker fails the target.
+ANTENNA_DECKS  = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_WORK   = $(BUILD)/mac_chip/antenna
+
+.PHONY: antenna-strict
+antenna-strict: $(CHIP_GDS)
+	@mkdir -p $(ANTENNA_WORK)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	    -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(ANTENNA_WORK)/strict.drc
+	klayout -b -r $(ANTENNA_WORK)/strict.drc -rd input=$(abspath $(CHIP_GDS)) -rd topcell=mac_chip \
+	    -rd report=$(abspath $(ANTENNA_WORK))/antenna.lyrdb > $(ANTENNA_WORK)/antenna.log 2>&1
+	@markers=$$(grep -c '<item>' $(ANTENNA_WORK)/antenna.lyrdb); \
+	echo "antenna-strict: $$markers markers in $(ANTENNA_WORK)/antenna.lyrdb"; \
+	test "$$markers" -eq 0
+
+# ------------------------------------------------------------------------------
+# Minimum-area markers of the sign-off's decks
+# ------------------------------------------------------------------------------
+
+# The sign-off's merged layout lacks the Metal4 pads of the lanes' pin vias
+# and marks the pieces left as under minimum area. The chip's own GDS is read
+# at each marker; the sign-off's merged layout is the bad input, which the
+# check must fail.
+MARKER_REPORT = $(BUILD)/signoff/mac_chip/drc/extra5.lyrdb
+MARKER_BAD    = $(BUILD)/signoff/mac_chip/drc/checked.gds
+
+.PHONY: marker-areas marker-areas-bad
+marker-areas: $(CHIP_GDS)
+	$(KLAYOUT_PYTHON) scripts/marker_areas.py $(CHIP_GDS) $(MARKER_REPORT) 2>/dev/null
+
+marker-areas-bad:
+	@if $(KLAYOUT_PYTHON) scripts/marker_areas.py $(MARKER_BAD) $(MARKER_REPORT) 2>/dev/null; then \
+	    echo "marker-areas-bad: the sign-off's merged layout passed"; exit 1; fi
+	@echo "marker-areas-bad: the sign-off's merged layout failed, as it must"
