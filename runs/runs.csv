@@ -4,3 +4,6 @@ run,date,commit,level,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow_track
 002,2026-12-22,9595dbf,mac_chip,global placement,-1.19,-10.95,-0.42,3500,,1769324,first floorplan; clk -0.29; tx_clk ideal
 002,2026-12-22,56bef3c,mac_chip,global placement,-1.19,-11.18,-0.13,1260,,1769324,lane channel; clk -0.16; tx_clk ideal
 002,2026-12-22,56bef3c,sched_lane,global placement,1.18,0.00,-0.44,,,404940,
+004,2026-12-22,c32977b,sched_lane,sign-off,0.534,0.00,0.085,,0,167124,SIGNOFF PASS; 4.44 mW; IR 0.055 %
+005,2026-12-22,2eb6f43,mac_chip,timing ECO,0.227,0.00,0.053,,0,,ECO timing of the routed chip; 24 cells added
+005,2026-12-22,2eb6f43,mac_chip,sign-off,0.369,0.00,0.031,,4,,all checks passed up to the decks; 4 M4.d markers in the sign-off's merged layout
