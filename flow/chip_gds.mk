@@ -35,16 +35,31 @@ $(CHIP_FLOW_GDS):
 ANTENNA_DECKS  = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 ANTENNA_WORK   = $(BUILD)/mac_chip/antenna
 
-.PHONY: antenna-strict
-antenna-strict: $(CHIP_GDS)
+ANTENNA_BAD    = $(ANTENNA_WORK)/bad/antenna_bad.gds
+
+$(ANTENNA_WORK)/strict.drc: $(ANTENNA_DECKS)/antenna.drc
 	@mkdir -p $(ANTENNA_WORK)
 	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
-	    -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(ANTENNA_WORK)/strict.drc
-	klayout -b -r $(ANTENNA_WORK)/strict.drc -rd input=$(abspath $(CHIP_GDS)) -rd topcell=mac_chip \
-	    -rd report=$(abspath $(ANTENNA_WORK))/antenna.lyrdb > $(ANTENNA_WORK)/antenna.log 2>&1
-	@markers=$$(grep -c '<item>' $(ANTENNA_WORK)/antenna.lyrdb); \
+	    -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $< > $@
+
+# antenna_markers(GDS,TOP,REPORT): runs the stricter deck and counts markers
+antenna_markers = klayout -b -r $(ANTENNA_WORK)/strict.drc -rd input=$(abspath $(1)) -rd topcell=$(2) \
+	    -rd report=$(abspath $(3)) > $(3:.lyrdb=.log) 2>&1 && test -s $(3) && grep -c '<item>' $(3)
+
+.PHONY: antenna-strict antenna-strict-bad
+antenna-strict: $(CHIP_GDS) $(ANTENNA_WORK)/strict.drc
+	@markers=$$($(call antenna_markers,$(CHIP_GDS),mac_chip,$(ANTENNA_WORK)/antenna.lyrdb)); \
+	if [ -z "$$markers" ]; then echo "antenna-strict: the deck gave no report" >&2; exit 1; fi; \
 	echo "antenna-strict: $$markers markers in $(ANTENNA_WORK)/antenna.lyrdb"; \
-	test "$$markers" -eq 0
+	test "$$markers" = 0
+
+# A gate on a long Metal1 wire with no diode must give markers
+antenna-strict-bad: $(ANTENNA_WORK)/strict.drc scripts/antenna_bad_gds.py
+	@mkdir -p $(dir $(ANTENNA_BAD))
+	$(KLAYOUT_PYTHON) scripts/antenna_bad_gds.py $(ANTENNA_BAD) antenna_bad
+	@markers=$$($(call antenna_markers,$(ANTENNA_BAD),antenna_bad,$(ANTENNA_BAD:.gds=.lyrdb))); \
+	if [ -n "$$markers" ] && [ "$$markers" -gt 0 ]; then echo "antenna-strict-bad: $$markers markers, as there must be"; \
+	else echo "antenna-strict-bad: the bad layout gave no marker"; exit 1; fi
 
 # ------------------------------------------------------------------------------
 # Minimum-area markers of the sign-off's decks
