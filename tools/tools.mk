@@ -111,6 +111,24 @@ $(BUILD)/mac_chip/shift/pass: $$(PLACED_NETLIST_mac_chip) $$(PLACED_NETLIST_sche
 	grep -q "^SHIFT PASS" $(@D)/sim.log
 	touch $@
 
+# One flip-flop of the chip loses its scan enable, so it takes its data input
+# while the chain shifts, and the bench must report the bits it corrupts
+SHIFT_BAD = $(BUILD)/mac_chip/shift_bad
+
+.PHONY: shift-bad
+shift-bad: $$(PLACED_NETLIST_mac_chip) $$(PLACED_NETLIST_sched_lane) scripts/shift_sim.py
+	rm -rf $(SHIFT_BAD)
+	mkdir -p $(SHIFT_BAD)
+	sed "0,/\.SCE(/s/\.SCE([^)]*)/.SCE(1'b0)/" $(PLACED_NETLIST_mac_chip) > $(SHIFT_BAD)/mac_chip.v
+	! cmp -s $(PLACED_NETLIST_mac_chip) $(SHIFT_BAD)/mac_chip.v
+	python3 scripts/shift_sim.py --top mac_chip --out $(SHIFT_BAD) \
+	    --netlist $(SHIFT_BAD)/mac_chip.v --netlist $(PLACED_NETLIST_sched_lane) \
+	    $(addprefix --liberty ,$(SHIFT_LIBS))
+	-$(SIMULATOR) sim -f $(SHIFT_BAD)/files.f --top shift_bench --seed 1 --threads 4 > $(SHIFT_BAD)/sim.log 2>&1
+	@grep "SHIFT" $(SHIFT_BAD)/sim.log | grep -v "^chain" || true
+	@grep -q "SHIFT FAIL" $(SHIFT_BAD)/sim.log || { echo "shift-bad: the broken chain was not reported" >&2; exit 1; }
+	@echo "shift-bad: the broken chain failed, as it must"
+
 # ------------------------------------------------------------------------------
 # Four-state simulation
 # ------------------------------------------------------------------------------
@@ -142,3 +160,22 @@ $(BUILD)/mac_chip/four_state/rtl/pass: $$(FOUR_STATE_RTL) $(FOUR_STATE_DEPS)
 
 $(BUILD)/mac_chip/four_state/placed/pass: $$(PLACED_NETLIST_mac_chip) $$(PLACED_NETLIST_sched_lane) $(FOUR_STATE_DEPS)
 	$(call four_state_run,$(PLACED_NETLIST_mac_chip) $(PLACED_NETLIST_sched_lane))
+
+# tx_data loses its reset, so the pads carry unknown data until the first
+# byte, and the bench must report it
+FOUR_STATE_BAD = $(BUILD)/mac_chip/four_state_bad
+
+.PHONY: four-state-bad
+four-state-bad: $(FOUR_STATE_DEPS) rtl/tx_if.sv
+	rm -rf $(FOUR_STATE_BAD)
+	mkdir -p $(FOUR_STATE_BAD)
+	sed "/tx_data  *<= 8'd0;/d" rtl/tx_if.sv > $(FOUR_STATE_BAD)/tx_if.sv
+	! cmp -s rtl/tx_if.sv $(FOUR_STATE_BAD)/tx_if.sv
+	python3 scripts/four_state.py --out $(FOUR_STATE_BAD) --bench scripts/four_state_tb.sv \
+	    --memory-models $(KIT_LIBS)/sg13g2_sram/verilog $(addprefix --liberty ,$(FOUR_STATE_LIBS)) \
+	    $(addprefix --design ,$(patsubst rtl/tx_if.sv,$(FOUR_STATE_BAD)/tx_if.sv,$(FOUR_STATE_RTL)))
+	-$(SIMULATOR) sim -f $(FOUR_STATE_BAD)/files.f -D FUNCTIONAL --top four_state_tb --seed 1 --threads 4 \
+	    > $(FOUR_STATE_BAD)/sim.log 2>&1
+	@grep "^FOUR-STATE" $(FOUR_STATE_BAD)/sim.log || true
+	@grep -q "^FOUR-STATE FAIL" $(FOUR_STATE_BAD)/sim.log || { echo "four-state-bad: the unreset register was not reported" >&2; exit 1; }
+	@echo "four-state-bad: the unreset register failed, as it must"
