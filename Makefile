@@ -14,7 +14,7 @@ comma := ,
 .DELETE_ON_ERROR:
 .SECONDARY:
 .SECONDEXPANSION:
-.PHONY: all synth equivalence equivalence-placed early bench model-check docs-check shift four-state test place gds signoff handoff clean FORCE
+.PHONY: all synth equivalence equivalence-placed early bench model-check docs-check shift shift-bad four-state four-state-bad test place gds signoff handoff clean FORCE
 
 all: synth
 
@@ -104,7 +104,7 @@ shift: $(BUILD)/mac_chip/shift/pass
 
 four-state: $(BUILD)/mac_chip/four_state/rtl/pass $(BUILD)/mac_chip/four_state/placed/pass
 
-test: model-check docs-check bench place equivalence-placed shift four-state early antenna-strict-bad
+test: model-check docs-check bench place equivalence-placed shift shift-bad four-state four-state-bad early antenna-strict-bad
 
 # Every level to GDS, the whole sign-off of each, then the project's own
 # checks: flat timing across the hierarchy, the stricter antenna deck, the

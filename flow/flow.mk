@@ -225,6 +225,28 @@ check-floorplan-bad:
 	    echo "check-floorplan-bad: $$item was not failed"; exit 1; }; done
 	@echo "check-floorplan-bad: the bad placement failed $(FLOORPLAN_BAD_ITEMS)"
 
+# A copy of the placed chip with one history memory taken out and the clock
+# pad moved to the west side must fail the flat utilization and the pads
+FLOORPLAN_CHIP_BAD       = $(LAYOUT_ROOT)/build/mac_chip/floorplan_bad
+FLOORPLAN_CHIP_BAD_ITEMS = utilization pad_sides
+
+.PHONY: check-floorplan-chip-bad
+check-floorplan-chip-bad: $(LANE_VIEW_TARGET) place-chip
+	@mkdir -p $(FLOORPLAN_CHIP_BAD)
+	sed -e '/- u_desc_fmt.u_history_ram1.u_macro /d' \
+	    -e 's/\(- u_pad_clk .* FIXED \)( [0-9]* [0-9]* ) [A-Z]*/\1( 140000 1000000 ) FW/' \
+	    $(CHIP_RESULTS)/3_3_place_gp.def > $(FLOORPLAN_CHIP_BAD)/mac_chip.def
+	@test $$(diff $(CHIP_RESULTS)/3_3_place_gp.def $(FLOORPLAN_CHIP_BAD)/mac_chip.def | grep -c '^[<>]') -eq 3
+	@if $(FLOORPLAN_CHECK) mac_chip --def $(FLOORPLAN_CHIP_BAD)/mac_chip.def --config $(CHIP_CONFIG) \
+	    --lane-def $(LANE_RESULTS)/3_3_place_gp.def > $(FLOORPLAN_CHIP_BAD)/check.rpt; then \
+	    cat $(FLOORPLAN_CHIP_BAD)/check.rpt; \
+	    echo "check-floorplan-chip-bad: the check passed a bad placement"; exit 1; fi
+	@for item in $(FLOORPLAN_CHIP_BAD_ITEMS); do \
+	    grep "FAIL $$item " $(FLOORPLAN_CHIP_BAD)/check.rpt || { \
+	    cat $(FLOORPLAN_CHIP_BAD)/check.rpt; \
+	    echo "check-floorplan-chip-bad: $$item was not failed"; exit 1; }; done
+	@echo "check-floorplan-chip-bad: the bad placement failed $(FLOORPLAN_CHIP_BAD_ITEMS)"
+
 # ------------------------------------------------------------------------------
 # Bus report
 # ------------------------------------------------------------------------------
@@ -278,7 +300,7 @@ pictures-routed: eco-chip
 # CI runs the lane to GDS and the chip through global placement, with their
 # checks. make gds takes both levels to GDS, the chip through its timing ECO
 # and with seal ring and fill.
-FLOW_PLACE = checks-lane checks-chip check-floorplan check-floorplan-bad
+FLOW_PLACE = checks-lane checks-chip check-floorplan check-floorplan-bad check-floorplan-chip-bad
 FLOW_GDS   = gds-lane views-lane-final gds-chip eco-chip chip-gds
 
 PLACED_DEF_sched_lane     = $(LANE_RESULTS)/3_3_place_gp.def
