@@ -44,3 +44,20 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_BASE)/5_route.odb flow/scripts/chip_eco.tcl $(
 
 $(ECO_BASE)/5_route.odb:
 	@echo "eco-chip: $@ is missing; the chip's layout flow writes it (make route-chip)" >&2; exit 1
+
+# The guard must fail an ECO whose routed source holds a short that no
+# routing can repair. The source is written as a flow variant of its own.
+ECO_BAD_SOURCE = $(ECO_WORK)/results/ihp-sg13g2/mac_chip/eco_bad_source
+ECO_BAD_LOG    = $(ECO_WORK)/logs/ihp-sg13g2/mac_chip/eco_bad/5_4_eco.log
+
+.PHONY: eco-chip-bad
+eco-chip-bad: $(ECO_BASE)/5_route.odb flow/scripts/eco_bad_source.tcl
+	@mkdir -p $(ECO_BAD_SOURCE)
+	cp $(ECO_BASE)/5_route.sdc $(ECO_BAD_SOURCE)/5_route.sdc
+	$(CHIP_ORFS) FLOW_VARIANT=eco_bad_source run RUN_SCRIPT=$(LAYOUT_ROOT)/flow/scripts/eco_bad_source.tcl \
+	    RUN_LOG_NAME_STEM=eco_bad_source ECO_SOURCE=$(ECO_BASE) > /dev/null
+	@if $(MAKE) --no-print-directory ECO_VARIANT=eco_bad ECO_BASE=$(ECO_BAD_SOURCE) \
+	    $(ECO_WORK)/results/ihp-sg13g2/mac_chip/eco_bad/6_final.gds > /dev/null 2>&1; then \
+	    echo "eco-chip-bad: the ECO passed a source with a supply short"; exit 1; fi
+	@grep "ECO left" $(ECO_BAD_LOG) || { echo "eco-chip-bad: the ECO failed, but not at its guard" >&2; exit 1; }
+	@echo "eco-chip-bad: the guard failed the ECO, as it must"
