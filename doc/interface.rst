@@ -549,3 +549,12 @@ In scan shift mode ``test_mode`` and ``scan_en`` are 1 and ``clk`` runs at
 25 MHz. Every flip-flop of the chip is on one of the four chains, from
 ``scan_in[n]`` to ``scan_out[n]``. In functional mode both inputs are 0, and
 ``scan_out`` follows the last flip-flop of its chain and carries no meaning.
+
+While ``test_mode`` is 1, ``clk`` also clocks the rx and ring domains, and
+the reset of every domain follows ``rst_n`` alone. A pulse on ``rst_n`` that
+falls between two rising edges of ``clk`` therefore still resets the core and
+abandons the map in progress, so no descriptor follows it. When ``test_mode``
+falls, the core leaves reset on the second rising edge of ``clk`` after
+``rst_n`` rose, as in functional mode. This holds even where ``test_mode``
+falls before the first of those edges, and ``tx_clk`` then stays low on both
+of them.

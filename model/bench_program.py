@@ -30,12 +30,16 @@ OP_NOTE           = 0x11
 OP_WINDOW         = 0x12
 OP_WATCHDOG       = 0x13
 OP_TX_LOW         = 0x14
+OP_TEST_MODE      = 0x15
 
 RX_VALID          = 1 << 8
 RX_STROBE         = 1 << 9
 RX_FIRST          = 1 << 10
 RX_FULL           = 1 << 11
 RX_ACCEPTED       = 1 << 12
+
+RESET_PULSE       = 1 << 1         # rst_n low for a quarter clk period, between two rising edges
+TX_IDLE           = 1 << 32        # OP_TX_LOW checks tx_valid alone
 
 CMD_WRITE         = 0
 CMD_READ          = 1
@@ -520,6 +524,13 @@ class Scenario:
         self.emit(OP_TX_GUARD, 0, "tx checks off")
         self.emit(OP_RESET_PAD, 0, "rst_n low")
         self.wait_core(cycles)
+        self.reset_by_pad()
+        self.emit(OP_RESET_PAD, 1, "rst_n high")
+        self.emit(OP_TX_GUARD, 1, "tx checks on")
+        if sweep:
+            self.wait_core(SWEEP_WAIT, "initialization sweep")
+
+    def reset_by_pad(self):
         self.core_in_reset = False
         self.rx_in_reset = False
         for outcome in self.outcomes:
@@ -529,10 +540,6 @@ class Scenario:
             outcome.held = (0, 0)
         self.ring_outstanding = False
         self.map_end = None
-        self.emit(OP_RESET_PAD, 1, "rst_n high")
-        self.emit(OP_TX_GUARD, 1, "tx checks on")
-        if sweep:
-            self.wait_core(SWEEP_WAIT, "initialization sweep")
 
     # --------------------------------------------------------------------------
     # Output

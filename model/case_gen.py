@@ -911,7 +911,7 @@ def case_reset_rx():
 # ------------------------------------------------------------------------------
 
 def case_reset_pad():
-    sc = Scenario("reset_pad", "chip reset in mid-traffic and accesses at its release")
+    sc = Scenario("reset_pad", "chip reset in mid-traffic, in test mode and accesses at its release")
     power_up(sc, watchdog=90000)
     traffic_setup(sc)
 
@@ -970,7 +970,59 @@ def case_reset_pad():
     sc.read([mm.RING_RESET, mm.RING_STATUS, mm.COUNTER_ADDRESS["MAPS"]])
     traffic_setup(sc)
     sc.strobe()
+    test_mode_resets(sc)
     return sc
+
+
+# Core cycles from the strobe time of an empty map to the cycle in which its
+# end-of-map descriptor is formatted, taken from an RTL simulation. The
+# pulses below cover one cycle on either side.
+EMPTY_MAP_END = 271
+
+
+def test_mode_resets(sc):
+    # The core must stay in reset for two clk edges after the pad rises, also
+    # when test_mode falls before the first of them
+    sc.note("pad reset in test mode, left as the pad rises")
+    sc.finish_map()
+    sc.sync_ring()
+    sc.emit(bp.OP_TX_GUARD, 0, "tx checks off")
+    sc.emit(bp.OP_RESET_PAD, 0, "rst_n low")
+    sc.emit(bp.OP_TEST_MODE, 1, "test_mode high")
+    sc.wait_core(12)
+    sc.reset_by_pad()
+    sc.emit(bp.OP_RESET_PAD, 1, "rst_n high")
+    sc.emit(bp.OP_TEST_MODE, 0, "test_mode low before the next clk edge")
+    sc.emit(bp.OP_TX_LOW, 2, "tx pads low for two clk edges")
+    sc.emit(bp.OP_TX_GUARD, 1, "tx checks on")
+    sc.wait_core(bp.SWEEP_WAIT, "initialization sweep")
+
+    # In test mode a pulse between two clk edges resets the core. One at the
+    # end of an empty map abandons it, and no descriptor may follow.
+    for offset in (-1, 0, 1):
+        cycles = EMPTY_MAP_END + offset
+        sc.note("pad reset pulse in test mode, %d core cycles after the strobe" % cycles)
+        sc.prepare_strobe()
+        sc.mark_map_start()
+        # The strobe is driven after the next rx edge, so that the wait
+        # below counts clk edges from its strobe time
+        sc.wait_rx(2)
+        sc.strobe(prepare=False)
+        sc.wait_rx(1)
+        sc.wait_core(cycles - 8)
+        sc.emit(bp.OP_TX_GUARD, 0, "tx checks off")
+        sc.emit(bp.OP_TEST_MODE, 1, "test_mode high")
+        sc.wait_core(8)
+        sc.cut_map()
+        sc.emit(bp.OP_RESET_PAD, bp.RESET_PULSE, "rst_n pulse")
+        sc.emit(bp.OP_CUT, 0, "map abandoned")
+        sc.reset_by_pad()
+        sc.emit(bp.OP_TX_LOW, bp.TX_IDLE | 8, "no descriptor after the pulse")
+        sc.emit(bp.OP_TEST_MODE, 0, "test_mode low")
+        sc.emit(bp.OP_TX_LOW, bp.TX_IDLE | 40, "none after test mode either")
+        sc.emit(bp.OP_TX_GUARD, 1, "tx checks on")
+        sc.wait_core(bp.SWEEP_WAIT, "initialization sweep")
+    sc.strobe()
 
 
 # ------------------------------------------------------------------------------

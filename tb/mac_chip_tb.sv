@@ -49,6 +49,7 @@ module mac_chip_tb;
     localparam logic [7:0] OP_WINDOW         = 8'h12;
     localparam logic [7:0] OP_WATCHDOG       = 8'h13;
     localparam logic [7:0] OP_TX_LOW         = 8'h14;
+    localparam logic [7:0] OP_TEST_MODE      = 8'h15;
 
     // ==========================================================================
     // Pads
@@ -550,6 +551,15 @@ module mac_chip_tb;
         end
     endtask
 
+    task automatic check_tx_idle(input int cycles);
+        repeat (cycles) begin
+            @(negedge clk);
+            if (tx_valid !== 1'b0) begin
+                fail($sformatf("tx_valid is %b with no map in progress", tx_valid));
+            end
+        end
+    endtask
+
     // ==========================================================================
     // Case file
     // ==========================================================================
@@ -689,6 +699,17 @@ module mac_chip_tb;
                 OP_RESET_PAD: begin
                     @(negedge clk);
                     rst_n = entry[0];
+                    // Pulse that ends before the next rising clk edge
+                    if (entry[1]) begin
+                        #(period_ns / 4.0);
+                        rst_n = 1'b1;
+                    end
+                end
+                OP_TEST_MODE: begin
+                    // A quarter period after the last command, so that after
+                    // OP_RESET_PAD it comes before the next rising clk edge
+                    #(period_ns / 4.0);
+                    test_mode = entry[0];
                 end
                 OP_TX_GUARD: begin
                     tx_guard = entry[0];
@@ -710,7 +731,11 @@ module mac_chip_tb;
                     watchdog_limit = longint'(entry[31:0]);
                 end
                 OP_TX_LOW: begin
-                    check_tx_low(int'(entry[31:0]));
+                    if (entry[32]) begin
+                        check_tx_idle(int'(entry[31:0]));
+                    end else begin
+                        check_tx_low(int'(entry[31:0]));
+                    end
                 end
                 OP_CHECK_EXPECT, OP_CHECK_MASK, OP_CHECK_RANGE: begin
                     fail($sformatf("reply check without a frame at word %0d", pc - 1));
