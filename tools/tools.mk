@@ -179,3 +179,35 @@ four-state-bad: $(FOUR_STATE_DEPS) rtl/tx_if.sv
 	@grep "^FOUR-STATE" $(FOUR_STATE_BAD)/sim.log || true
 	@grep -q "^FOUR-STATE FAIL" $(FOUR_STATE_BAD)/sim.log || { echo "four-state-bad: the unreset register was not reported" >&2; exit 1; }
 	@echo "four-state-bad: the unreset register failed, as it must"
+
+# ------------------------------------------------------------------------------
+# Two-port SRAM wrapper
+# ------------------------------------------------------------------------------
+
+# Random reads and writes on the wrapper and the kit's memory model. The
+# read register must be clocked only after a read, which no run of the
+# chip's bench can see at the pins. The bad run holds read_done at 1.
+SRAM_UNIT     = $(BUILD)/sram_unit
+SRAM_UNIT_RTL = rtl/clock_gate.sv rtl/sram_2p_256x32.sv
+
+define sram_unit_run
+	rm -rf $(1)
+	python3 scripts/four_state.py --out $(1) --bench tb/sram_2p_256x32_tb.sv \
+	    --memory-models $(KIT_LIBS)/sg13g2_sram/verilog \
+	    --liberty $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(addprefix --design ,$(2))
+	-$(SIMULATOR) sim -f $(1)/files.f --top sram_2p_256x32_tb --seed 1 --threads 4 > $(1)/sim.log 2>&1
+	@grep "^SRAM-UNIT" $(1)/sim.log | tail -3
+endef
+
+.PHONY: sram-unit sram-unit-bad
+sram-unit: $(SRAM_UNIT_RTL) tb/sram_2p_256x32_tb.sv scripts/four_state.py
+	$(call sram_unit_run,$(SRAM_UNIT)/rtl,$(SRAM_UNIT_RTL))
+	@grep -q "^SRAM-UNIT PASS" $(SRAM_UNIT)/rtl/sim.log
+
+sram-unit-bad: $(SRAM_UNIT_RTL) tb/sram_2p_256x32_tb.sv scripts/four_state.py
+	@mkdir -p $(SRAM_UNIT)
+	sed "s/read_done <= a_read;/read_done <= 1'b1;/" rtl/sram_2p_256x32.sv > $(SRAM_UNIT)/sram_2p_256x32.sv
+	! cmp -s rtl/sram_2p_256x32.sv $(SRAM_UNIT)/sram_2p_256x32.sv
+	$(call sram_unit_run,$(SRAM_UNIT)/bad,rtl/clock_gate.sv $(SRAM_UNIT)/sram_2p_256x32.sv)
+	@grep -q "^SRAM-UNIT FAIL" $(SRAM_UNIT)/bad/sim.log || { echo "sram-unit-bad: read_done held at 1 passed" >&2; exit 1; }
+	@echo "sram-unit-bad: read_done held at 1 failed, as it must"
