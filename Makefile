@@ -104,7 +104,7 @@ shift: $(BUILD)/mac_chip/shift/pass
 
 four-state: $(BUILD)/mac_chip/four_state/rtl/pass $(BUILD)/mac_chip/four_state/placed/pass
 
-test: model-check docs-check bench place equivalence-placed shift shift-bad four-state four-state-bad early antenna-strict-bad
+test: model-check docs-check bench sram-unit sram-unit-bad place equivalence-placed shift shift-bad four-state four-state-bad early antenna-strict-bad
 
 # Every level to GDS, the whole sign-off of each, then the project's own
 # checks: flat timing across the hierarchy, the stricter antenna deck, the
