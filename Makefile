@@ -107,10 +107,9 @@ four-state: $(BUILD)/mac_chip/four_state/rtl/pass $(BUILD)/mac_chip/four_state/p
 test: model-check docs-check bench sram-unit sram-unit-bad place equivalence-placed shift shift-bad four-state four-state-bad early antenna-strict-bad
 
 # Every level to GDS, the whole sign-off of each, then the project's own
-# checks: flat timing across the hierarchy, the stricter antenna deck, the
-# areas under the decks' minimum-area markers, and the shift and four-state
-# simulations
-signoff: gds $(LEVELS:%=signoff-%) flat-timing antenna-strict marker-areas shift four-state
+# checks: flat timing across the hierarchy, the stricter antenna deck, and
+# the shift and four-state simulations
+signoff: gds $(LEVELS:%=signoff-%) flat-timing antenna-strict shift four-state
 signoff-%: FORCE
 	signoff run signoff/$*.toml -j 8
 

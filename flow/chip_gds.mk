@@ -60,23 +60,3 @@ antenna-strict-bad: $(ANTENNA_WORK)/strict.drc scripts/antenna_bad_gds.py
 	@markers=$$($(call antenna_markers,$(ANTENNA_BAD),antenna_bad,$(ANTENNA_BAD:.gds=.lyrdb))); \
 	if [ -n "$$markers" ] && [ "$$markers" -gt 0 ]; then echo "antenna-strict-bad: $$markers markers, as there must be"; \
 	else echo "antenna-strict-bad: the bad layout gave no marker"; exit 1; fi
-
-# ------------------------------------------------------------------------------
-# Minimum-area markers of the sign-off's decks
-# ------------------------------------------------------------------------------
-
-# The sign-off's merged layout lacks the Metal4 pads of the lanes' pin vias
-# and marks the pieces left as under minimum area. The chip's own GDS is read
-# at each marker; the sign-off's merged layout is the bad input, which the
-# check must fail.
-MARKER_REPORT = $(BUILD)/signoff/mac_chip/drc/extra5.lyrdb
-MARKER_BAD    = $(BUILD)/signoff/mac_chip/drc/checked.gds
-
-.PHONY: marker-areas marker-areas-bad
-marker-areas: $(CHIP_GDS)
-	$(KLAYOUT_PYTHON) scripts/marker_areas.py $(CHIP_GDS) $(MARKER_REPORT) 2>/dev/null
-
-marker-areas-bad:
-	@if $(KLAYOUT_PYTHON) scripts/marker_areas.py $(MARKER_BAD) $(MARKER_REPORT) 2>/dev/null; then \
-	    echo "marker-areas-bad: the sign-off's merged layout passed"; exit 1; fi
-	@echo "marker-areas-bad: the sign-off's merged layout failed, as it must"

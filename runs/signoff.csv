@@ -1,4 +1,23 @@
 name,figure,value
+mac_chip,bench_cycles,6869
+mac_chip,bench_first_grant_cycles,21
+mac_chip,bench_full_map_cycles,1557
+mac_chip,bench_window_end_ns,191911
+mac_chip,bench_window_start_ns,141960
+mac_chip,cell_area_um2,466631
+mac_chip,core_area_um2,2.72914e+06
+mac_chip,die_area_um2,5.62638e+06
+mac_chip,excepted_endpoints,348
+mac_chip,exceptions,20
+mac_chip,hold_slack_ns,0.031396
+mac_chip,max_delays_ns,7.2727
+mac_chip,multicycles,3
+mac_chip,period_ns,7.2727
+mac_chip,power_mw,30.6633
+mac_chip,setup_slack_ns,0.368798
+mac_chip,synth_cells,22984
+mac_chip,timed_endpoints,19167
+mac_chip,wire_length_um,2.29462e+06
 sched_lane,bench_cycles,6869
 sched_lane,bench_first_grant_cycles,21
 sched_lane,bench_full_map_cycles,1557
