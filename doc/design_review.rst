@@ -170,7 +170,7 @@ The findings, their fixes and their coverage are listed in the next table.
        core ring, under the kit's 5 um spacing for wide TopMetal2.
      - minor
      - The straps start 20 um into the core instead of 10 um.
-     - DRC of the chip (run 005)
+     - DRC of the chip (runs 005 and 006)
    * - P3
      - In shift mode the transmit pads could not meet a strobe 40 % of the
        period before the next edge, since their registers launch at the
