@@ -219,6 +219,10 @@ After every core reset, and after CONTROL.INIT, every queue has BACKLOG,
 CHARGE, DEFICIT, TOKENS and both parities at 0, and QUANTUM and RATE from
 DEFAULT_QUANTA.
 
+Each lane sweeps its queues in increasing order, one queue per core cycle,
+and takes QUANTUM and RATE from DEFAULT_QUANTA as it stands when it writes
+each queue.
+
 5.2 Walk order
 --------------
 
@@ -540,6 +544,8 @@ Ignored strobe                       Its place among reports has no effect on th
 Descriptor FIFO empty                The descriptor goes to the tx interface directly; order is kept
 Descriptor FIFO full                 Cannot occur, since at most 257 descriptors are outstanding
 Ring write while a core access runs  BUSY, nothing done
+CONTROL.INIT during a walk           The lanes sweep after the walk's last write-back
+DEFAULT_QUANTA write during a sweep  Each lane's queues from one queue upward take the new value
 ==================================== ===================================================================
 
 10 Scan

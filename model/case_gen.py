@@ -106,15 +106,21 @@ def far_queue(sc, back, minimum_offset, exclude=(), busy=False):
     return best
 
 
+def walk_grant(sc, queue):
+    # Grant of the queue in the next walk, as the state stands
+    model = sc.model
+    deficit_cap = model.registers[mm.CAPS] & 0xFFFF
+    token_cap = model.registers[mm.CAPS] >> 16
+    return min(model.effective_backlog(queue), min(model.deficit[queue] + model.quantum[queue], deficit_cap),
+               min(model.tokens[queue] + model.rate[queue], token_cap))
+
+
 def same_length_grant(sc, queue):
     # An effective backlog whose grant differs from the queue's own by a few
     # bytes but takes as many tiles, so that both outcomes give maps of one
     # length.
     model = sc.model
-    deficit_cap = model.registers[mm.CAPS] & 0xFFFF
-    token_cap = model.registers[mm.CAPS] >> 16
-    grant = min(model.effective_backlog(queue), min(model.deficit[queue] + model.quantum[queue], deficit_cap),
-                min(model.tokens[queue] + model.rate[queue], token_cap))
+    grant = walk_grant(sc, queue)
     bytes_per_tile = mm.profile_fields(model.profile[queue // 8])["bytes_per_tile"]
     for smaller in range(grant - 1, 0, -1):
         if -(-smaller // bytes_per_tile) == -(-grant // bytes_per_tile):
@@ -382,6 +388,7 @@ def case_report_race():
     check_counters(sc, ["REPORTS_ACCEPTED", "REPORTS_UNMATCHED", "REPORTS_STALE", "GRANTS", "RX_OVERFLOW"])
     require(len(sc.outcomes) == 8, "report_race: expected eight outcomes, got %d" % len(sc.outcomes))
     report_stream(sc)
+    reports_at_reads(sc)
     return sc
 
 
@@ -405,6 +412,40 @@ def report_stream(sc):
     sc.strobe(during=[(word, "equivalent")] * 64)
     require(sc.model.charge[before] > 0, "report_race: queue %d not granted in the stream's walk" % before)
     read_words(sc, [(mm.TARGET_BACKLOG, before)])
+
+
+# Core cycles from a walk's first read to the arrival at the lane of the
+# first report sent after its strobe. Lane 0 then reads one queue a cycle
+# until its in-flight slots fill, which was 48 cycles into the walk below.
+# Both figures are taken from an RTL simulation.
+REPORT_ARRIVAL = 14
+UNSTALLED_READS = 48
+
+
+def reports_at_reads(sc):
+    # Reports for lane 0 at the full rate, each for the queue that the lane
+    # reads in the cycle of its arrival or next to it. Each report sets
+    # BACKLOG to the queue's grant in this walk, so the next walk grants
+    # nothing to a queue whose report was used or kept, and grants again to
+    # one whose report was lost.
+    sc.note("reports that meet the walk's read of their queue")
+    named = set(sc.terminals_in_map(1))
+    position = sc.model.start_position
+    first = (position + position % 2) % mm.QUEUES // 2
+    during = []
+    queues = []
+    for number, shift in enumerate((0, 1, 0, -1, 0)):
+        offset = REPORT_ARRIVAL + 8 * number + shift
+        queue = (first + offset) % (mm.QUEUES // 2)
+        grant = walk_grant(sc, queue)
+        require(offset < UNSTALLED_READS and queue // 8 in named and grant > 0,
+                "report_race: no report for queue %d during its read" % queue)
+        during.append((sc.report_word_for(queue, grant, back=1), "equivalent"))
+        queues.append(queue)
+    sc.strobe(during=during)
+    sc.strobe()
+    require(all(sc.model.charge[queue] == 0 for queue in queues),
+            "report_race: a queue whose report met its read is granted again")
 
 
 # ------------------------------------------------------------------------------
@@ -1075,7 +1116,46 @@ def case_ring():
     sc.read([mm.COUNTER_ADDRESS["MAPS"]])
     sc.write(mm.COUNTER_ADDRESS["MAPS"], 0x55)
     sc.read([mm.COUNTER_ADDRESS["MAPS"], mm.COUNTER_ADDRESS["STROBES_ACCEPTED"]])
+    quanta_in_sweep(sc)
     return sc
+
+
+# First queue of each lane that the sweep below writes after the
+# DEFAULT_QUANTA write has landed, from an RTL simulation
+QUANTA_SWEPT_FROM = 181
+
+
+def quanta_in_sweep(sc):
+    # CONTROL.INIT lands early in the walk of an empty map, so the sweeps wait
+    # for the walk's end, and a DEFAULT_QUANTA write in the next frame lands
+    # in mid-sweep. Every outcome gives each lane the new quanta from one
+    # queue upward, and the reads rule out all but one.
+    sc.note("DEFAULT_QUANTA written during the sweeps")
+    old = sc.model.registers[mm.DEFAULT_QUANTA]
+    new = 0x00900030
+
+    def send():
+        sc.ring(0, bp.CMD_WRITE, mm.CONTROL, 3, comment="CONTROL.INIT during the walk")
+        sc.set_sweeping(True)
+        sc.ring(0, bp.CMD_WRITE, mm.DEFAULT_QUANTA, new, comment="DEFAULT_QUANTA during the sweeps")
+
+    # The strobe goes out 14 ring bits before the INIT frame ends
+    sc.strobe(landing=(send, 64))
+    sc.finish_map()
+    sc.sync_ring()
+    sc.end_sweep()
+    split = []
+    for outcome in sc.outcomes:
+        for first in range(QUANTA_SWEPT_FROM - 3, QUANTA_SWEPT_FROM + 4):
+            other = outcome.clone()
+            for queue in range(mm.QUEUES):
+                value = new if queue % (mm.QUEUES // 2) >= first else old
+                other.model.quantum[queue] = value & 0xFFFF
+                other.model.rate[queue] = value >> 16
+            other.notes.append("new quanta from queue %d of each lane" % first)
+            split.append(other)
+    sc.outcomes = split
+    read_words(sc, [(mm.TARGET_QUANTA, queue) for queue in range(QUANTA_SWEPT_FROM - 3, QUANTA_SWEPT_FROM + 3)])
 
 
 # ------------------------------------------------------------------------------
