@@ -70,28 +70,60 @@ reworked, and found no marker.
 3 Mutants
 =========
 
-Two of the three survivors of run 005 are now caught by the ``reset_pad``
-case. It ends with a pad reset held in test mode and left before the next
-clk edge, after which the tx pads must stay low for two clk edges, and with
-reset pulses in test mode one cycle before, at and after the cycle in which
-an empty map's end is formatted, after which no descriptor may follow. A
-run of bench, coverage and mutants at 6218064 caught 29 of 30 and 20 of 20
-in control.
+Two of the chip's three survivors of run 005 are now caught by the
+``reset_pad`` case. It ends with a pad reset held in test mode and left
+before the next clk edge, after which the tx pads must stay low for two clk
+edges, and with reset pulses in test mode one cycle before, at and after
+the cycle in which an empty map's end is formatted, after which no
+descriptor may follow.
 
-``read_done`` held at 1 in the credit memory's wrapper survives. The
-memory's output changes only at an edge that samples a read, so loading the
-read register at every edge gives it the same value at every cycle after
-the first read, and the lane uses the data only two cycles after its own
-read. No sequence at the pins separates the two, test mode and a stopped
-clock included. The wrapper's own bench (``make sram-unit``) checks that
-the read register is clocked once a read and fails on this mutant.
+Two of the lane's five survivors are now caught as well. ``report_race``
+sends five reports at full rate, each for the queue that lane 0 reads as it
+arrives, with a backlog equal to that queue's grant, so that a report lost
+to the write-back shows as a second grant in the next map (it catches
+``read_conflict`` without ``issue``). ``ring`` lands a DEFAULT_QUANTA write
+in the middle of the lanes' sweep and reads the quanta of the queues around
+it (it catches ``sweep_address[1]`` inverted). Run 003 gave both as beyond
+a short test: the sweep was said to visit all 256 queues alike, and the
+report to be returned unchanged, but a quanta write during the sweep and
+the write-back of the read queue both separate them.
+
+The next table gives the mutants checks at commit e48a33c.
+
+========== ======================= ===================================
+Level      Caught                  Survivors
+========== ======================= ===================================
+mac_chip   29 of 30, 20 of 20      22
+sched_lane 29 of 30, 18 of 20      14, 103, 104
+========== ======================= ===================================
+
+No sequence at the pins separates the four survivors from the RTL:
+
+- 22, ``read_done`` held at 1 in the credit memory's wrapper. The memory's
+  output changes only at an edge that samples a read, so loading the read
+  register at every edge gives it the same value at every cycle after the
+  first read, and the lane uses the data only two cycles after its own
+  read. Test mode and a stopped clock do not separate them either. The
+  wrapper's own bench (``make sram-unit``) checks that the read register is
+  clocked once a read and fails on this mutant.
+- 104, ``read_done`` of the rate memory's wrapper also set after a write.
+  A write leaves the memory's output unchanged, so the reload gives the
+  value that the register already holds, as for 22.
+- 14, the rate memory also read in idle cycles with a rate access staged.
+  Both users of its data sample the read register two cycles after their
+  own read, and an extra read reaches the register only after that sample.
+- 103, ``walk_busy`` dropped from ``rpt_ready``. The report receiver
+  withdraws its offer in the same cycle in which it sees the lane busy, so
+  the extra ready pulse finds no report to take.
 
 4 Not checked
 =============
 
 The whole sign-off at the landing commit was not repeated: the bench
 changed after 874f96a, and only lock, design, bench, gatesim, coverage and
-mutants were run again on it at both levels. The chip's density margin on
+mutants were run again at both levels, at commit e48a33c. Survivors 14,
+103 and 104 rest on reading the RTL and the memory model, and on a bench
+build of 14 passing every run, not on a proof. The chip's density margin on
 Metal2 stays small (35.6 % against 35 %). Crosstalk is not analysed. The
 shift and four-state simulations run on the placed netlist, not on the
 routed one.
