@@ -110,3 +110,13 @@ max    = 24
 [[goal]]
 figure = "bench_max_full_map_cycles"
 max    = 2100
+
+# ------------------------------------------------------------------------------
+# Outline, fixed at RTL freeze
+# ------------------------------------------------------------------------------
+
+# Square core of 1,652.16 x 1,651.86 um at 53% flat utilization, in a die of
+# 2,372 x 2,372 um
+[[goal]]
+figure = "die_area_um2"
+max    = 5626400

@@ -33,3 +33,12 @@ uncertainty_ns = [0.05, 0.22]
 [[timing.clock]]
 name           = ["*"]
 uncertainty_ns = [0.05, 0.22]
+
+# ------------------------------------------------------------------------------
+# Outline, fixed at RTL freeze
+# ------------------------------------------------------------------------------
+
+# Lane strip of 1,450.08 x 378.00 um
+[[goal]]
+figure = "die_area_um2"
+max    = 548140
