@@ -95,9 +95,4 @@ reason = "the lane has no clock mux and no reset of its own to bypass in test mo
 [[allow]]
 what   = "unread_input"
 names  = ["vrd_bytes[14]", "vrd_bytes[15]"]
-reason = "PLACED is at most 32 tiles of 511 bytes, 16,352, so the two top bits of the verdict are always 0; the port keeps the lane interface's 16-bit width"
-
-[[allow]]
-what   = "unread_input"
-names  = ["vrd_bytes[14]", "vrd_bytes[15]"]
 reason = "PLACED is at most 32 tiles of at most 511 bytes, 16,352, so it fits the 14 bits of CHARGE that the lane keeps, and the two top bits of the specification's 16-bit port are always 0"
