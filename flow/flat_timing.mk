@@ -123,28 +123,52 @@ flat-timing-bad:
 # Routed bus delays
 # ------------------------------------------------------------------------------
 
-# The bus report of the routed chip, with its extracted parasitics and
-# propagated clocks. It takes the flow's last results as they stand and
-# starts no layout step. The flow extracts at nominal RC, so the slow SPEF
-# of a sign-off run can be given instead for max RC.
+# The bus report of the signed-off chip: the ECO's final database, the
+# sign-off's slow-corner extraction of it, the lanes' final timing views and
+# the functional constraints read as the sign-off reads them, with
+# propagated clocks. It starts no layout step.
 #
 # The router runs it, not OpenROAD. The router's SPEF names the nodes of a
 # net by the net's name, and the control trees give a buffer and its net
 # the same name, so OpenROAD takes those nodes for pins of the buffer and
 # leaves about 900 drivers of the scan enable and reset trees in part
-# without parasitics.
-BUS_ROUTED_DEF  ?= $(ECO_RESULTS)/6_final.def
-BUS_ROUTED_SPEF ?= $(ECO_RESULTS)/6_final.spef
-BUS_ROUTED_SDC  ?= $(CHIP_RESULTS)/1_2_yosys.sdc
-BUS_ROUTED_WORK ?= $(BUS_WORK)
+# without parasitics. The router also reads its own database, which
+# OpenROAD cannot.
+BUS_ROUTED_ODB    ?= $(ECO_RESULTS)/6_final.odb
+BUS_ROUTED_SPEF   ?= $(FLAT_TOP_SPEF_slow_1p08V_125C)
+BUS_ROUTED_SDC    ?= $(FLAT_SDC_func)
+BUS_ROUTED_LIBS   ?= $(FLAT_LIBS_slow_1p08V_125C) $(LANE_VIEW_DIR)/sched_lane_slow.lib
+BUS_ROUTED_WORK   ?= $(BUS_WORK)
+BUS_ROUTED_REPORT  = $(BUS_ROUTED_WORK)/bus_report_routed.rpt
+BUS_ROUTED_TABLE   = $(BUS_ROUTED_WORK)/bus_plan_table.rst
 
 .PHONY: bus-report-routed
 bus-report-routed:
-	@for file in $(BUS_ROUTED_DEF) $(BUS_ROUTED_SPEF) $(BUS_ROUTED_SDC) $(LAYOUT_LEFS) $(BUS_LIBS); do \
+	@for file in $(BUS_ROUTED_ODB) $(BUS_ROUTED_SPEF) $(BUS_ROUTED_SDC) $(BUS_ROUTED_LIBS); do \
 	    test -s $$file || { echo "bus-report-routed: missing $$file"; exit 1; }; done
 	@mkdir -p $(BUS_ROUTED_WORK)
-	LEF_FILES="$(LAYOUT_LEFS)" LIB_FILES="$(BUS_LIBS)" DEF_FILE=$(BUS_ROUTED_DEF) SPEF_FILE=$(BUS_ROUTED_SPEF) \
-	    SDC_FILE=$(BUS_ROUTED_SDC) REPORT_FILE=$(BUS_ROUTED_WORK)/bus_report_routed.rpt \
+	@rm -f $(BUS_ROUTED_REPORT) $(BUS_ROUTED_TABLE)
+	LIB_FILES="$(BUS_ROUTED_LIBS)" ODB_FILE=$(BUS_ROUTED_ODB) SPEF_FILE=$(BUS_ROUTED_SPEF) \
+	    SDC_FILE=$(BUS_ROUTED_SDC) SIGNOFF_MODE=func SIGNOFF_CORNER=slow_1p08V_125C \
+	    REPORT_FILE=$(BUS_ROUTED_REPORT) TABLE_FILE=$(BUS_ROUTED_TABLE) \
 	    $(ROUTER_EXE) -no_splash -exit $(LAYOUT_ROOT)/scripts/bus_report.tcl \
 	    > $(BUS_ROUTED_WORK)/bus_report_routed.log 2>&1 || { tail -20 $(BUS_ROUTED_WORK)/bus_report_routed.log; exit 1; }
-	@head -5 $(BUS_ROUTED_WORK)/bus_report_routed.rpt
+	@test -s $(BUS_ROUTED_TABLE) || { echo "bus-report-routed: no table in $(BUS_ROUTED_TABLE)"; exit 1; }
+	@head -5 $(BUS_ROUTED_REPORT)
+
+# The table replaces the lines between the two markers of the bus plan. The
+# plan is written to BUS_PLAN_OUT, by default over itself.
+BUS_PLAN     ?= doc/bus_plan.rst
+BUS_PLAN_OUT ?= $(BUS_PLAN)
+BUS_PLAN_BEGIN = .. routed bus table begins
+BUS_PLAN_END   = .. routed bus table ends
+
+.PHONY: bus-plan-table
+bus-plan-table: bus-report-routed
+	@test $$(grep -cx '$(BUS_PLAN_BEGIN)' $(BUS_PLAN)) -eq 1 && test $$(grep -cx '$(BUS_PLAN_END)' $(BUS_PLAN)) -eq 1 \
+	    || { echo "bus-plan-table: $(BUS_PLAN) needs one of each marker"; exit 1; }
+	@awk -v table=$(BUS_ROUTED_TABLE) \
+	    '$$0 == "$(BUS_PLAN_BEGIN)" { print; print ""; while ((getline line < table) > 0) print line; print ""; skip = 1; next } \
+	     $$0 == "$(BUS_PLAN_END)" { skip = 0 } !skip { print }' $(BUS_PLAN) > $(BUS_ROUTED_WORK)/bus_plan.rst
+	@mv $(BUS_ROUTED_WORK)/bus_plan.rst $(BUS_PLAN_OUT)
+	@echo "bus-plan-table: $(BUS_PLAN_OUT) holds the table of $(BUS_ROUTED_TABLE)"

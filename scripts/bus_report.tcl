@@ -3,10 +3,13 @@
 # Length, delay and layers of the chip's long buses
 # ==============================================================================
 
-# Inputs come from the environment: LEF_FILES, LIB_FILES, DEF_FILE, SDC_FILE,
-# REPORT_FILE, and RC_FILE for a placed DEF or SPEF_FILE for a routed one. A
-# placed chip has ideal clocks, since no tree is built before that point of
-# the flow. A routed chip has its tree, so its clocks are propagated.
+# Inputs come from the environment: LIB_FILES, SDC_FILE, REPORT_FILE, the
+# layout as ODB_FILE or as LEF_FILES and DEF_FILE, and RC_FILE for a placed
+# layout or SPEF_FILE for a routed one. A placed chip has ideal clocks, since
+# no tree is built before that point of the flow. A routed chip has its tree,
+# so its clocks are propagated. SIGNOFF_MODE and SIGNOFF_CORNER read the
+# constraints as the sign-off does, and TABLE_FILE asks for the routed legs
+# as a reStructuredText table.
 set_thread_count 4
 
 proc fail {message} {
@@ -14,29 +17,65 @@ proc fail {message} {
     exit 1
 }
 
-set routed [expr {[info exists ::env(SPEF_FILE)] && $::env(SPEF_FILE) ne ""}]
-foreach variable [list LEF_FILES LIB_FILES DEF_FILE SDC_FILE REPORT_FILE [expr {$routed ? "SPEF_FILE" : "RC_FILE"}]] {
-    if {![info exists ::env($variable)]} {
+proc env_or_empty {name} {
+    expr {[info exists ::env($name)] ? $::env($name) : ""}
+}
+
+set routed [expr {[env_or_empty SPEF_FILE] ne ""}]
+set from_odb [expr {[env_or_empty ODB_FILE] ne ""}]
+set inputs [list LIB_FILES SDC_FILE REPORT_FILE [expr {$routed ? "SPEF_FILE" : "RC_FILE"}]]
+lappend inputs {*}[expr {$from_odb ? "ODB_FILE" : "LEF_FILES DEF_FILE"}]
+foreach variable $inputs {
+    if {[env_or_empty $variable] eq ""} {
         fail "$variable is not set"
     }
 }
+set layout_file [expr {$from_odb ? $::env(ODB_FILE) : $::env(DEF_FILE)}]
 
 # ------------------------------------------------------------------------------
 # Design
 # ------------------------------------------------------------------------------
 
-foreach lef $::env(LEF_FILES) {
-    read_lef $lef
+if {$from_odb} {
+    read_db $layout_file
+} else {
+    foreach lef $::env(LEF_FILES) {
+        read_lef $lef
+    }
 }
 foreach lib $::env(LIB_FILES) {
     read_liberty $lib
 }
-read_def $::env(DEF_FILE)
+if {!$from_odb} {
+    read_def $layout_file
+}
+
+# The constraints see the variables that the sign-off sets, which hold
+# scan_en and the scan inputs at 0 and drop the layout's own exceptions
+set signoff_mode [env_or_empty SIGNOFF_MODE]
+if {$signoff_mode ne ""} {
+    set corner [env_or_empty SIGNOFF_CORNER]
+    if {$corner eq ""} {
+        fail "SIGNOFF_MODE needs SIGNOFF_CORNER"
+    }
+    foreach {name value} [list SIGNOFF_MODE $signoff_mode SIGNOFF_CORNER $corner \
+                              SIGNOFF_ROLE [lindex [split $corner _] 0]] {
+        set ::$name $value
+        set ::env($name) $value
+    }
+}
 read_sdc $::env(SDC_FILE)
 
 if {$routed} {
+    foreach clock [all_clocks] {
+        if {![get_property $clock is_virtual]} {
+            set_propagated_clock $clock
+        }
+    }
+    set_operating_conditions -analysis_type on_chip_variation
+    set ::sta_crpr_enabled 1
+    set ::sta_recovery_removal_checks_enabled 1
     read_spef $::env(SPEF_FILE)
-    set_propagated_clock [all_clocks]
 
     sta::redirect_string_begin
     report_parasitic_annotation
@@ -254,8 +293,9 @@ proc path_layers {path} {
 }
 
 # Figures of one timed path: launch (clock to output), wire, repeaters
-# (buffer and inverter cells), logic (other cells), the total from the
-# launching edge, the repeater count and the driver and receiver pins
+# (buffer, inverter and delay cells), logic (other cells), the total from
+# the launching edge, the repeater count, the driver and receiver pins and
+# the repeaters' cell names
 proc path_figures {path} {
     set points [get_property $path points]
     set first  [get_property [lindex $points 0] pin]
@@ -285,6 +325,7 @@ proc path_figures {path} {
     set repeat 0.0
     set logic 0.0
     set repeaters 0
+    set repeater_cells {}
     set source {}
     set sink {}
     set previous_arrival $edge_time
@@ -309,9 +350,11 @@ proc path_figures {path} {
         if {$previous_kind eq "start"} {
             set launch [expr {$launch + $step}]
         } elseif {$kind eq "output" && $previous_kind in {input port}} {
-            if {[regexp {^sg13g2_(buf|inv)_} [get_property [get_cells -of_objects $pin] ref_name]]} {
+            set cell_name [get_property [get_cells -of_objects $pin] ref_name]
+            if {[regexp {^sg13g2_(buf|inv|dlygate)} $cell_name]} {
                 set repeat [expr {$repeat + $step}]
                 incr repeaters
+                lappend repeater_cells $cell_name
             } else {
                 set logic [expr {$logic + $step}]
             }
@@ -327,7 +370,7 @@ proc path_figures {path} {
         fail "path to [get_full_name [get_property $path endpoint]] has no placed driver or receiver"
     }
     set delay [expr {$previous_arrival - $edge_time}]
-    return [list $launch $wire $repeat $logic $delay $repeaters $source $sink]
+    return [list $launch $wire $repeat $logic $delay $repeaters $source $sink $repeater_cells]
 }
 
 # One row per leg: the worst path by delay, the longest by distance, and
@@ -401,6 +444,20 @@ proc measure_leg {bus leg bits period first_grant args} {
     } else {
         set station [expr {$first_grant ? "no, none allowed" : "no"}]
     }
+    # The reason that the routed table gives for its station column
+    set wire_percent [format %.1f [expr {100.0 * $wire_share}]]
+    if {$period <= 0} {
+        set reason [format "no: judged by slack, %+.2f ns" $worst_slack]
+    } elseif {$wire_share > $::station_share} {
+        set reason [expr {$first_grant ? "yes, but none allowed" : "yes"}]
+    } else {
+        set reason [format "%s: wire %s%% of %.2f ns" \
+                        [expr {$wire_share > $::station_share - 0.1 ? "near" : "no"}] $wire_percent $period]
+        if {$first_grant} {
+            append reason ", none allowed"
+        }
+    }
+
     if {$period <= 0} {
         set watch [expr {$worst_slack < 0.0 ? "watch" : "-"}]
     } else {
@@ -431,7 +488,16 @@ proc measure_leg {bus leg bits period first_grant args} {
         set routed_length [format %.0f $routed_length]
     }
 
-    lassign $worst launch wire repeat logic delay repeaters source sink
+    lassign $worst launch wire repeat logic delay repeaters source sink repeater_cells
+    set cell_counts [dict create]
+    foreach cell $repeater_cells {
+        dict incr cell_counts [string map {sg13g2_ ""} $cell]
+    }
+    set cell_list {}
+    foreach {cell count} [lsort -stride 2 -index 1 -integer -decreasing \
+                              [lsort -stride 2 -index 0 [dict get $cell_counts]]] {
+        lappend cell_list [expr {$count > 1 ? "$cell x$count" : $cell}]
+    }
     lappend ::rows [list $bus $leg $bits [llength [lsort -unique $endpoints]] \
         [format %.0f $longest] [format %.2f $launch] [format %.2f $wire] [format %.2f $repeat] \
         [format %.2f $logic] [format %.2f $delay] \
@@ -439,7 +505,8 @@ proc measure_leg {bus leg bits period first_grant args} {
         $slack $repeaters [format %.2f $worst_wire] \
         [expr {$period > 0 ? [format %.1f [expr {100.0 * $wire_share}]] : "-"}] \
         $layers $station $watch \
-        [list [get_full_name $source] [get_full_name $sink]] $longest_ends $routed_length]
+        [list [get_full_name $source] [get_full_name $sink]] $longest_ends $routed_length \
+        [join $cell_list ", "] $reason]
 }
 
 # ------------------------------------------------------------------------------
@@ -597,9 +664,14 @@ measure_leg $bus "tx_if to east pads" 9 0 1 \
 # ------------------------------------------------------------------------------
 
 # Scan enable and the chains change at the shift period. The functional
-# constraints drop setup on the scan ports, which leaves their paths without
-# arrival times, so it is restored here to measure them.
-unset_path_exceptions -setup -from [get_ports {scan_in* scan_en}]
+# constraints drop setup on the scan ports, or the sign-off holds them at 0,
+# which leaves their paths without arrival times, so they are freed here to
+# measure them.
+if {$signoff_mode ne ""} {
+    unset_case_analysis [get_ports {scan_in* scan_en}]
+} else {
+    unset_path_exceptions -setup -from [get_ports {scan_in* scan_en}]
+}
 unset_path_exceptions -setup -to [get_ports scan_out*]
 
 set bus "Scan"
@@ -834,7 +906,7 @@ proc out {line} {
 }
 set rule [string repeat - 212]
 
-out "Bus report of $::env(DEF_FILE), written [clock format [file mtime $::env(DEF_FILE)] -format {%Y-%m-%d %H:%M:%S} -gmt 1] UTC"
+out "Bus report of $layout_file, written [clock format [file mtime $layout_file] -format {%Y-%m-%d %H:%M:%S} -gmt 1] UTC"
 out [format "Core %.2f x %.2f um, half core %.0f um. Period %.4f ns (clk), %.1f ns (shift). Station where the wire takes over %.0f%% of the period, watch where the path does." \
     [expr {([$core xMax] - [$core xMin]) / double($dbu)}] [expr {([$core yMax] - [$core yMin]) / double($dbu)}] \
     $half_core $core_period $shift_period [expr {100.0 * $station_share}]]
@@ -874,6 +946,7 @@ foreach row $rows {
     lassign [lindex $row 19] long_from x1 y1 long_to x2 y2
     out [format "%-44s worst   %s -> %s" $leg $worst_from $worst_to]
     out [format "%-44s longest %s (%.0f, %.0f) -> %s (%.0f, %.0f)" "" $long_from $x1 $y1 $long_to $x2 $y2]
+    out [format "%-44s repeaters %s" "" [expr {[lindex $row 21] eq "" ? "none" : [lindex $row 21]}]]
 }
 out ""
 
@@ -919,4 +992,73 @@ foreach row $edge_rows {
 }
 
 close $report
+
+# ------------------------------------------------------------------------------
+# Table for the bus plan
+# ------------------------------------------------------------------------------
+
+# A name that ends in an underscore is a reference in reStructuredText, so
+# the underscore is escaped
+proc rst_text {text} {
+    regsub -all {_(?=[ ,]|$)} $text {\\_} text
+    return $text
+}
+
+if {[env_or_empty TABLE_FILE] ne ""} {
+    if {!$routed} {
+        fail "TABLE_FILE needs a routed layout and its SPEF_FILE"
+    }
+    set header [list Leg Bits "Pins um" "Route um" "Layers (%)" "Repeaters" "Wire ns" "Path ns" \
+                    "Slack ns" "Station"]
+    set table_rows [list $header]
+    foreach row $rows {
+        lassign $row bus leg bits ends length launch wire repeat logic delay share slack repeaters
+        set layers [lindex $row 15]
+        set cells  [lindex $row 21]
+        regsub -all {(\d) (M|TM)} $layers {\1, \2} layers
+        lappend table_rows [list [rst_text $leg] $bits $length [lindex $row 20] \
+            [expr {$layers eq "" ? "-" : $layers}] \
+            [expr {$repeaters == 0 ? "0" : "$repeaters ($cells)"}] \
+            [format %.2f [lindex $row 13]] $delay $slack [lindex $row 22]]
+    }
+
+    set widths {}
+    foreach column [lindex $table_rows 0] {
+        lappend widths 0
+    }
+    foreach row $table_rows {
+        set index 0
+        foreach cell $row {
+            lset widths $index [expr {max([lindex $widths $index], [string length $cell])}]
+            incr index
+        }
+    }
+    set border {}
+    foreach width $widths {
+        lappend border [string repeat = $width]
+    }
+    set border [join $border " "]
+
+    set table [open $::env(TABLE_FILE) w]
+    puts $table ".. Generated by scripts/bus_report.tcl (make bus-plan-table) from\
+                [file tail $layout_file] ([clock format [file mtime $layout_file] -format {%Y-%m-%d %H:%M} -gmt 1] UTC)\
+                and [file tail $::env(SPEF_FILE)]\
+                ([clock format [file mtime $::env(SPEF_FILE)] -format {%Y-%m-%d %H:%M} -gmt 1] UTC)."
+    puts $table ""
+    puts $table $border
+    set index 0
+    foreach row $table_rows {
+        set cells {}
+        foreach cell $row width $widths {
+            lappend cells [format "%-*s" $width $cell]
+        }
+        puts $table [string trimright [join $cells " "]]
+        if {$index == 0} {
+            puts $table $border
+        }
+        incr index
+    }
+    puts $table $border
+    close $table
+}
 exit
