@@ -6,43 +6,87 @@ Bangassou-MAC integration notes
 =======
 
 Bangassou-MAC replaces the previous head-end MAC part in its 56-lead QFN, with
-reports entering on the west edge and the map leaving on the east edge. The
-lead order of the pad list was set for this design, because the previous
-part's order is not among the project's documents. It must be compared with
-the board's footprint before tape-out. Any difference is a change to the pad
-list and the pad-ring script only, since the core's floorplan depends on the
-side of each pad and not on its position along the side.
+reports entering on the west edge and the map leaving on the east edge. Every
+pad is a cell of the kit's I/O library, and the pad list gives the lead, cell
+and side of each.
 
-The core runs from VDD at 1.2 V (1.08 V at the slow corner) and the pads from
-IOVDD at 3.3 V. Each side has one IOVDD and one IOVSS pad. The core supply
-enters through six VDD and six VSS pads, seven of the twelve on the north side.
+2 Supplies
+==========
 
-2 Clocks
+The core runs from VDD and the pad ring from IOVDD. The supplies and their
+pads are listed in the next table.
+
+====== ================= ========== ============================== =========================
+Supply Voltage           Pads       Leads                          Sides
+====== ================= ========== ============================== =========================
+VDD    1.2 V (1.08 min)  6          7, 20, 38, 44, 46, 48          west, south, east, north
+VSS    0 V               6          23, 33, 45, 47, 49, 50         south, east, north
+IOVDD  3.3 V             4          1, 15, 29, 43                  one on each side
+IOVSS  0 V               4          14, 28, 42, 56                 one on each side
+====== ================= ========== ============================== =========================
+
+Seven of the twelve core supply pads are on the north side, beside the clock
+and reset pads. The static IR drop of the core grid at the chip's workload is
+0.134% of VDD in sign-off run 006, against a limit of 3%.
+
+3 Power-up and reset
+====================
+
+``rst_n`` must be held low until VDD and IOVDD are within range and ``clk``,
+``rx_clk`` and ``ring_clk`` run. The order in which the two supplies ramp was
+not analysed, so the board must keep ``rst_n`` low until both are up.
+
+``rst_n`` resets every domain asynchronously. The release is synchronized in
+each domain, in the order given in the next table, counted from the rising
+edge of ``rst_n``.
+
+============ =========== ===================================================
+Domain       Clock       Released
+============ =========== ===================================================
+Core         ``clk``     2nd rising edge of ``clk``
+Ring         ring_clk    2nd rising edge of ``ring_clk``
+Receive      rx_clk      2 ``rx_clk`` edges after the core, by the 8th at most
+============ =========== ===================================================
+
+After the release the core sweeps its queue state and profiles for 256 core
+cycles and a few more. Strobes are ignored and counted during the sweep, but
+ring accesses are served from the first cycle. Configuration needs only a few
+register writes, because every queue and profile starts from the default
+registers. The ring's RESET register holds the core or the receive side alone
+in reset, for recovery without disturbing the other chips on the ring. The
+interface specification (section 8) gives the effect of each reset.
+
+4 Clocks
 ========
 
-The board supplies three clocks. ``clk`` is the core clock at 137.5 MHz and
-also the scan clock at 25 MHz. ``rx_clk`` is the PHY's forwarded receive clock
-at 68.75 MHz, with no phase relation to ``clk``. ``ring_clk`` is the register
-ring's 20 MHz clock, shared by every chip on the ring.
+The board supplies three clocks, and the chip forwards a fourth. They are
+listed in the next table.
 
-``tx_clk`` is generated inside the chip as ``clk`` divided by two and is sent
-with the descriptor bytes. The PHY must sample ``tx_data`` and ``tx_valid`` on
-the rising edge of ``tx_clk`` that follows the edge after which they change.
-The data changes a quarter ``tx_clk`` period after the rising edge, which
-leaves about 2.1 ns of setup and 3.6 ns of hold at the PHY's pins with the
-output budget of the interface specification (section 2).
+============ ============== ============ ===================================
+Clock        Source         Frequency    Relation
+============ ============== ============ ===================================
+``clk``      pad, north     137.5 MHz    Core clock, functional mode
+``clk``      pad, north     25 MHz       Scan shift (section 6)
+``rx_clk``   pad, west      68.75 MHz    PHY's forwarded clock, asynchronous
+``ring_clk`` pad, north     20 MHz       Register ring, asynchronous
+``tx_clk``   pad, east      68.75 MHz    ``clk`` divided by two, forwarded
+============ ============== ============ ===================================
 
-3 Resets and start-up
-=====================
+``tx_clk`` is sent with the descriptor bytes. The PHY must sample ``tx_data``
+and ``tx_valid`` on the rising edge of ``tx_clk`` that follows the edge after
+which they change. The transmit registers launch on the falling edge of
+``clk``, a quarter ``tx_clk`` period after ``tx_clk`` rises, which leaves
+about 2.1 ns of setup and 3.6 ns of hold at the PHY's pins with the output
+budget of the interface specification (section 2). Against that budget, with
+8 pF on each pad, the hand-off reports at commit 444a153 give a setup slack of
++2.935 ns at the slow corner and a hold slack of +2.859 ns at the fast one.
 
-``rst_n`` is asynchronous and resets every domain. After its release the core
-sweeps its queue state and profiles for about 260 core cycles, during which
-strobes are ignored. Configuration then needs only a few register writes,
-because every queue and profile starts from the default registers. The ring's
-RESET register holds the core or the receive side alone in reset, for recovery
-without disturbing the other chips on the ring.
+The crossings between ``clk``, ``rx_clk`` and ``ring_clk`` are bounded to one
+core period (7.27 ns) and carry no hold check. In the same reports the
+tightest of them, from ``rx_clk`` to ``clk``, has +3.666 ns of slack at the
+slow corner.
 
-4 Register ring
+5 Register ring
 ===============
 
 The chip takes its place on the daisy-chained ring of the head-end's chips.
@@ -52,26 +96,98 @@ plus the delays of the chips behind it. Writes are posted, and reads are split
 into a read and a fetch, as the interface specification describes in
 section 6.
 
-5 Test
+The ring is system-synchronous. ``ring_din`` is budgeted an input delay of
+2 ns to 22 ns, and ``ring_dout`` 12 ns of clock-to-out and 2 ns of hold at
+the next chip, into 10 pF. The hand-off reports at commit 444a153 give
++3.416 ns of setup slack at the slow corner, on ``ring_dout``, and +0.584 ns
+of hold slack at the fast one.
+
+6 Scan
 ======
 
-Scan uses four chains between ``scan_in`` and ``scan_out`` with ``scan_en``
-and ``test_mode`` at 1 and ``clk`` at 25 MHz. The receive and ring domains are
-clocked from ``clk`` in that mode, and the resets follow the ``rst_n`` pad.
+Scan uses four chains from ``scan_in[n]`` to ``scan_out[n]``, clocked by
+``clk`` at 25 MHz. The straps of each mode are listed in the next table.
 
-6 Hand-off views
+============== ============= =========== ==========================================
+Mode           ``test_mode`` ``scan_en`` Clocks and resets
+============== ============= =========== ==========================================
+Functional     0             0           Three clocks, ``scan_in`` tied low
+Scan shift     1             1           ``clk`` clocks every flip-flop, resets follow ``rst_n``
+Scan capture   1             0           As in shift
+============== ============= =========== ==========================================
+
+``rst_n`` must be held high during a shift. Every chain passes through one
+lane segment and a share of the top's flip-flops. Their lengths, as the
+shift bench counts them on the placed netlists of the build folder of
+sign-off run 006, are given in the next table.
+
+===== ============= ====================== ============
+Chain Flip-flops    Falling-edge, at start Shift cycles
+===== ============= ====================== ============
+0     1,777         0                      1,777
+1     1,776         9                      1,775
+2     1,777         0                      1,777
+3     1,775         0                      1,775
+===== ============= ====================== ============
+
+The chains hold no lockup latch. The nine falling-edge transmit registers come
+first in chain 1, so no chain passes from a rising-edge to a falling-edge
+register. No chain ends on the first stage of a synchronizer.
+
+The tester drives ``scan_in`` between 5% and 40% of the period after the
+rising edge of ``clk`` and strobes ``scan_out`` 40% of the period before the
+next one, into 10 pF. The expected chain test is a flush: with both straps at
+1, a pattern is shifted in for at least the chain's shift cycles and must
+appear unchanged at ``scan_out``, delayed by those cycles. ``make shift``
+simulates this on every chain of the placed chip, and ``make shift-final`` on
+the final netlists that are handed off.
+
+7 Hand-off views
 ================
 
-``make handoff`` builds the views for chip integration from a clean checkout.
-They are listed in the next table.
+``make handoff`` gathers the views after ``make signoff``, and fails on any
+view that is missing. Its inputs can be taken from another build folder with
+``HANDOFF_BUILD``, and its outputs written elsewhere with ``HANDOFF_DIR``.
+The views are listed in the next table.
 
-=============== ==================================================
-View            Content
-=============== ==================================================
-GDS             Chip layout with seal ring and fill
-LEF             Abstract of the chip and of the scheduler lane
-Liberty         Timing views of the lane at each corner
-Netlist         Final Verilog netlist of each level
-SPEF            Extracted parasitics of each level at each corner
-SDC             Constraints of each level and mode
-=============== ==================================================
+=============== ============================== ====================================================
+View            Files                          Made from
+=============== ============================== ====================================================
+GDS             ``gds/mac_chip.gds``           Chip with seal ring and fill
+                ``gds/sched_lane.gds``         Routed lane
+LEF             ``lef/mac_chip.lef``           Abstract of the finished chip
+                ``lef/sched_lane.lef``         Abstract of the routed lane
+Liberty         ``lib/sched_lane_*.lib``       Routed lane at slow, typical and fast
+Netlist         ``netlist/LEVEL.v``            Sign-off's export of each final layout
+SPEF            ``spef/LEVEL_CORNER.spef``     Sign-off's extraction, each level and corner
+SDC             ``sdc/*.sdc``                  Chip functional and shift, lane (both modes)
+Timing          ``timing/*.rpt``               Each level, mode and corner, with a summary
+Manifest        ``manifest.txt``               Size, SHA-256 and commit of every file
+=============== ============================== ====================================================
+
+The lane's Liberty views were written from its routed and extracted database,
+one corner a session, from its SDC without the input drivers. With several
+corners loaded, every view would take the slow corner's clock-to-output and
+hide hold misses at the chip.
+
+The timing reports also time one mode at one corner a session: setup at the
+slow corner, hold at the fast one and both at the typical one. The chip is
+timed flat, with the lane's netlist and parasitics in both lane copies.
+Paths are grouped by clock pair (registers and memories only), by interface
+and by crossing, and each group gives its worst slack, total negative slack,
+failing endpoints, five worst endpoints and its worst path in full.
+
+8 Not checked
+=============
+
+The following were not analysed for this release:
+
+* Crosstalk. Timing uses extracted parasitics without coupling effects.
+* The lead order. It was set for this design, because the previous part's
+  order is not among the project's documents. It must be compared with the
+  board's footprint before release to package. A difference changes only the
+  pad list and the pad-ring script, because the floorplan depends on the side
+  of each pad and not on its position along the side.
+* Scan capture timing. Only functional and shift modes are constrained, so
+  capture at 25 MHz with the receive and ring domains on ``clk`` is untimed.
+* The ramp order of VDD and IOVDD.
