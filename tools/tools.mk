@@ -100,16 +100,27 @@ SHIFT_LIBS = $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
              $(foreach macro,2P_256x32 1P_256x32 1P_64x64, \
                  $(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_$(macro)_c2_bm_bist_typ_1p20V_25C.lib)
 
-$(BUILD)/mac_chip/shift/pass: $$(PLACED_NETLIST_mac_chip) $$(PLACED_NETLIST_sched_lane) scripts/shift_sim.py
+define shift_run
 	rm -rf $(@D)
 	python3 scripts/shift_sim.py --top mac_chip --out $(@D) \
-	    --netlist $(PLACED_NETLIST_mac_chip) --netlist $(PLACED_NETLIST_sched_lane) \
-	    $(addprefix --liberty ,$(SHIFT_LIBS))
+	    --netlist $(1) --netlist $(2) $(addprefix --liberty ,$(SHIFT_LIBS))
 	$(SIMULATOR) sim -f $(@D)/files.f --top shift_bench --seed 1 --threads 4 \
 	    > $(@D)/sim.log 2>&1 || { tail -20 $(@D)/sim.log; exit 1; }
 	grep "^SHIFT" $(@D)/sim.log
 	grep -q "^SHIFT PASS" $(@D)/sim.log
 	touch $@
+endef
+
+$(BUILD)/mac_chip/shift/pass: $$(PLACED_NETLIST_mac_chip) $$(PLACED_NETLIST_sched_lane) scripts/shift_sim.py
+	$(call shift_run,$(PLACED_NETLIST_mac_chip),$(PLACED_NETLIST_sched_lane))
+
+# The same bench on the netlists that are handed off: the chip after its
+# timing ECO and the finished lane
+FINAL_NETLIST_mac_chip   = $(ECO_RESULTS)/6_final.v
+FINAL_NETLIST_sched_lane = $(LANE_RESULTS)/6_final.v
+
+$(BUILD)/mac_chip/shift_final/pass: $$(FINAL_NETLIST_mac_chip) $$(FINAL_NETLIST_sched_lane) scripts/shift_sim.py
+	$(call shift_run,$(FINAL_NETLIST_mac_chip),$(FINAL_NETLIST_sched_lane))
 
 # One flip-flop of the chip loses its scan enable, so it takes its data input
 # while the chain shifts, and the bench must report the bits it corrupts
@@ -160,6 +171,9 @@ $(BUILD)/mac_chip/four_state/rtl/pass: $$(FOUR_STATE_RTL) $(FOUR_STATE_DEPS)
 
 $(BUILD)/mac_chip/four_state/placed/pass: $$(PLACED_NETLIST_mac_chip) $$(PLACED_NETLIST_sched_lane) $(FOUR_STATE_DEPS)
 	$(call four_state_run,$(PLACED_NETLIST_mac_chip) $(PLACED_NETLIST_sched_lane))
+
+$(BUILD)/mac_chip/four_state/final/pass: $$(FINAL_NETLIST_mac_chip) $$(FINAL_NETLIST_sched_lane) $(FOUR_STATE_DEPS)
+	$(call four_state_run,$(FINAL_NETLIST_mac_chip) $(FINAL_NETLIST_sched_lane))
 
 # tx_data loses its reset, so the pads carry unknown data until the first
 # byte, and the bench must report it
