@@ -25,8 +25,8 @@ eco-chip: $(ECO_RESULTS)/6_final.gds
 
 # The ECO starts from the routed chip and writes the variant's routed
 # database, from which the flow's own steps add metal fill and write the
-# final views and GDS
-$(ECO_RESULTS)/6_final.gds: $(ECO_BASE)/5_route.odb flow/scripts/chip_eco.tcl $(ECO_SDCS)
+# final views and GDS, with the finished lane's GDS merged in
+$(ECO_RESULTS)/6_final.gds: $(ECO_BASE)/5_route.odb flow/scripts/chip_eco.tcl $(ECO_SDCS) $$(LANE_RESULTS)/6_final.gds
 	@mkdir -p $(ECO_RESULTS)
 	rm -f $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/6_*
 	cp $(ECO_BASE)/5_route.sdc $(ECO_RESULTS)/5_route.sdc

@@ -85,13 +85,23 @@ route-lane: cts-lane
 # The flow merges the GDS again on every call, and each merge writes a new
 # file, which the lane's sign-off run would no longer cover. The lane is
 # finished only once after each routing.
+#
+# The lane's memories and rows leave Metal2 near 25 %, which held the
+# chip's Metal2 close to the kit's 35 % floor. The lane is filled in its own
+# GDS, from the device layers to Metal5, and stays clear of TopMetal2, which
+# carries the chip's grid across it.
+LANE_FILL_LAYERS = feol Metal1 Metal2 Metal3 Metal4 Metal5
+
 gds-lane: route-lane
 	@if [ -s $(LANE_RESULTS)/6_final.gds ] && [ $(LANE_RESULTS)/6_final.gds -nt $(LANE_RESULTS)/5_route.odb ]; then \
 	    echo "lane GDS is up to date"; \
 	else \
 	    $(LANE_ORFS) finish && \
 	    $(KLAYOUT_PYTHON) scripts/gds_prefix_vias.py $(LANE_RESULTS)/6_1_merged.gds && \
-	    cp $(LANE_RESULTS)/6_1_merged.gds $(LANE_RESULTS)/6_final.gds; \
+	    $(KLAYOUT_PYTHON) scripts/chip_gds.py --input $(LANE_RESULTS)/6_1_merged.gds \
+	        --output $(LANE_RESULTS)/6_final.gds --work $(LANE_WORK)/fill --top sched_lane \
+	        --threads 4 --no-seal-ring --layers $(LANE_FILL_LAYERS) > $(LANE_WORK)/fill.log 2>&1 || \
+	        { tail -20 $(LANE_WORK)/fill.log; exit 1; }; \
 	fi
 
 # Views of the finished lane, from its routed and extracted database, one

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ==============================================================================
 # chip_gds.py
-# Seal ring and density fill of the chip's GDS
+# Seal ring and density fill of the chip and lane GDS
 # ==============================================================================
 
 import argparse
@@ -85,6 +85,14 @@ METAL_PATTERNS = [
     MetalPattern("TopMetal1", 126,   [(5.0, 10.0)],             3.1,     3.1,       4.9),
     MetalPattern("TopMetal2", 134,   [(5.0, 10.0)],             3.1,     3.1,       4.9),
 ]
+
+# A hardened block's rows leave only narrow gaps between its wires, so its
+# fill adds bars along both axes and stands at the kit's closest spacing.
+BLOCK_SIZES   = [(4.5, 4.5), (4.5, 1.0), (1.0, 4.5), (2.0, 2.0), (2.0, 1.0), (1.0, 2.0), (1.0, 1.0)]
+BLOCK_SPACING = 0.45
+
+BLOCK_METAL_PATTERNS = [pattern._replace(sizes=BLOCK_SIZES, spacing=BLOCK_SPACING)
+                        for pattern in METAL_PATTERNS if pattern.name.startswith("Metal")]
 
 TILE_SIZE   = 200.0
 FILL_ROUNDS = 3
@@ -287,7 +295,7 @@ def fill_metal(layout, top, area, target, pattern):
 
 
 def fill_job(job):
-    name, input_path, top_name, area_path, output_path = job
+    name, input_path, top_name, area_path, output_path, patterns = job
     started = time.time()
     layout, top = read_layout(input_path, top_name)
     area_layout = db.Layout()
@@ -300,7 +308,7 @@ def fill_job(job):
     if name == "feol":
         fill_feol(layout, top, area, target)
     else:
-        pattern = next(pattern for pattern in METAL_PATTERNS if pattern.name == name)
+        pattern = next(pattern for pattern in patterns if pattern.name == name)
         fill_metal(layout, top, area, target, pattern)
 
     target.flatten(True)
@@ -369,6 +377,8 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--no-seal-ring", action="store_true",
                         help="fill up to the die edge, for a block")
+    parser.add_argument("--layers", nargs="+", default=None,
+                        help="fill only these groups (feol and metal names)")
     args = parser.parse_args()
     args.work = args.work.resolve()
 
@@ -410,14 +420,20 @@ def main():
     area_layout.write(str(area_path))
 
     # Fill, one job a layer group
-    names = ["feol"] + [pattern.name for pattern in METAL_PATTERNS]
-    jobs = [(name, args.input, top.name, area_path, args.work / f"fill_{name}.gds") for name in names]
+    patterns = BLOCK_METAL_PATTERNS if args.no_seal_ring else METAL_PATTERNS
+    names = ["feol"] + [pattern.name for pattern in patterns]
+    if args.layers:
+        unknown = sorted(set(args.layers) - set(names))
+        if unknown:
+            fail(f"no fill group named {', '.join(unknown)}")
+        names = [name for name in names if name in args.layers]
+    jobs = [(name, args.input, top.name, area_path, args.work / f"fill_{name}.gds", patterns) for name in names]
     with ProcessPoolExecutor(max_workers=args.threads) as pool:
         for done in as_completed([pool.submit(fill_job, job) for job in jobs]):
             name, count, seconds = done.result()
             log(f"fill {name}: {count} shapes in {seconds:.0f} s")
 
-    for name, _, _, _, path in jobs:
+    for name, _, _, _, path, _ in jobs:
         fill = db.Layout()
         fill.read(str(path))
         fill_top = fill.top_cell()
