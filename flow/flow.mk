@@ -295,13 +295,12 @@ pictures: $(LANE_VIEW_TARGET) place-chip
 	    IMAGE_WIDTH=800 $(LAYOUT_PICTURE) > $(CHIP_WORK)/picture.log 2>&1
 	ls $(LANE_WORK)/sched_lane_placed.png $(CHIP_WORK)/mac_chip_placed.png
 
+# The chip's routed picture is drawn by picture.mk, with its units in colour
 .PHONY: pictures-routed
-pictures-routed: eco-chip
+pictures-routed: eco-chip picture-routed
 	DEF_FILE=$(LANE_RESULTS)/6_final.def IMAGE_FILE=$(LANE_WORK)/sched_lane_routed.png \
 	    IMAGE_WIDTH=1600 $(LAYOUT_PICTURE) > $(LANE_WORK)/picture_routed.log 2>&1
-	DEF_FILE=$(ECO_RESULTS)/6_final.def IMAGE_FILE=$(CHIP_WORK)/mac_chip_routed.png \
-	    IMAGE_WIDTH=800 $(LAYOUT_PICTURE) > $(CHIP_WORK)/picture_routed.log 2>&1
-	ls $(LANE_WORK)/sched_lane_routed.png $(CHIP_WORK)/mac_chip_routed.png
+	ls $(LANE_WORK)/sched_lane_routed.png $(PICTURE_ROUTED)
 
 # ------------------------------------------------------------------------------
 # Names for the Makefile
