@@ -14,7 +14,7 @@ comma := ,
 .DELETE_ON_ERROR:
 .SECONDARY:
 .SECONDEXPANSION:
-.PHONY: all synth equivalence equivalence-placed early bench model-check docs-check shift shift-bad four-state four-state-bad test place gds signoff handoff clean FORCE
+.PHONY: all synth equivalence equivalence-placed early bench model-check docs-check shift shift-final shift-bad four-state four-state-final four-state-bad test place gds signoff handoff clean FORCE
 
 all: synth
 
@@ -101,15 +101,18 @@ docs-check: FORCE
 	python3 -c 'import sys, docutils.core; [docutils.core.publish_doctree(open(f).read(), settings_overrides={"halt_level": 2}) for f in sys.argv[1:]]' doc/*.rst tools/README.rst
 
 shift: $(BUILD)/mac_chip/shift/pass
+shift-final: $(BUILD)/mac_chip/shift_final/pass
 
 four-state: $(BUILD)/mac_chip/four_state/rtl/pass $(BUILD)/mac_chip/four_state/placed/pass
+four-state-final: $(BUILD)/mac_chip/four_state/final/pass
 
 test: model-check docs-check bench sram-unit sram-unit-bad place equivalence-placed shift shift-bad four-state four-state-bad early antenna-strict-bad
 
 # Every level to GDS, the whole sign-off of each, then the project's own
-# checks: flat timing across the hierarchy, the stricter antenna deck, and
-# the shift and four-state simulations
-signoff: gds $(LEVELS:%=signoff-%) flat-timing antenna-strict shift four-state
+# checks and reports: flat timing and the clock trees across the hierarchy,
+# the stricter antenna deck, the shift and four-state simulations on the
+# netlists that are handed off, and the pad list against the GDS
+signoff: gds $(LEVELS:%=signoff-%) flat-timing clock-tree antenna-strict shift-final four-state-final pad-list-check
 signoff-%: FORCE
 	signoff run signoff/$*.toml -j 8
 
