@@ -113,8 +113,10 @@ test: model-check docs-check bench sram-unit sram-unit-bad place equivalence-pla
 # the stricter antenna deck, the shift and four-state simulations on the
 # netlists that are handed off, and the pad list against the GDS
 signoff: gds $(LEVELS:%=signoff-%) flat-timing clock-tree antenna-strict shift-final four-state-final pad-list-check
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run
+SIGNOFF_FLAGS ?=
 signoff-%: FORCE
-	signoff run signoff/$*.toml -j 8
+	signoff run signoff/$*.toml -j 8 $(SIGNOFF_FLAGS)
 
 clean:
 	rm -rf $(LEVELS:%=$(BUILD)/%) $(BUILD)/signoff
