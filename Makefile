@@ -112,7 +112,15 @@ test: model-check docs-check bench sram-unit sram-unit-bad place equivalence-pla
 # checks and reports: flat timing and the clock trees across the hierarchy,
 # the stricter antenna deck, the shift and four-state simulations on the
 # netlists that are handed off, and the pad list against the GDS
-signoff: gds $(LEVELS:%=signoff-%) flat-timing clock-tree antenna-strict shift-final four-state-final pad-list-check
+#
+# Each step runs in a make of its own. Listed as prerequisites, the sign-off
+# runs, which depend on FORCE, were started after the later checks.
+SIGNOFF_CHECKS = flat-timing clock-tree antenna-strict shift-final four-state-final pad-list-check
+
+signoff:
+	$(MAKE) --no-print-directory gds
+	$(foreach level,$(LEVELS),$(MAKE) --no-print-directory signoff-$(level) &&) true
+	$(MAKE) --no-print-directory $(SIGNOFF_CHECKS)
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run
 SIGNOFF_FLAGS ?=
 signoff-%: FORCE
