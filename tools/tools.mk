@@ -225,3 +225,5 @@ sram-unit-bad: $(SRAM_UNIT_RTL) tb/sram_2p_256x32_tb.sv scripts/four_state.py
 	$(call sram_unit_run,$(SRAM_UNIT)/bad,rtl/clock_gate.sv $(SRAM_UNIT)/sram_2p_256x32.sv)
 	@grep -q "^SRAM-UNIT FAIL" $(SRAM_UNIT)/bad/sim.log || { echo "sram-unit-bad: read_done held at 1 passed" >&2; exit 1; }
 	@echo "sram-unit-bad: read_done held at 1 failed, as it must"
+
+include tools/mutant_proofs.mk
