@@ -195,6 +195,29 @@ bypassed to the pad. Every register bank with an enable is clock gated with
 the kit's gate that has a test enable (sg13g2_slgcp_1), which ``scan_en``
 opens.
 
+6.1 Clock trees
+---------------
+
+Each clock has its own tree from its pad. The top's ``clk`` tree reaches the
+lanes' clock pins in 10 levels and balances each lane's own tree, of
+15 levels, against the top's registers. Memories are clocked from the same
+tree, ahead of the registers. The trees of the chip, counted flat with both
+lanes, are summarized in the next table, for functional mode at the slow
+corner (run 007, ``make clock-tree``).
+
+========== ========== ============ ======== ========= ======= =============
+Clock      Flip-flops Insertion ns Skew ns  Buffers   Levels  Behind a gate
+========== ========== ============ ======== ========= ======= =============
+clk        6,789      3.40 to 3.84 0.45     900 top,  21      93.1 %
+                                            741 lane
+rx_clk     172        2.01 to 2.10 0.09     46        10      81.4 %
+ring_clk   144        2.21 to 2.36 0.15     50        9       50.0 %
+========== ========== ============ ======== ========= ======= =============
+
+Between each lane's port registers and the top registers that talk to them,
+the skew is at most 0.24 ns (``u_lane0``) and 0.35 ns (``u_lane1``) at the
+slow corner, and 0.09 and 0.11 ns at the fast one.
+
 7 Pipeline and latency
 ======================
 
