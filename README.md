@@ -27,22 +27,28 @@ both modes, power, IR drop, LVS and every DRC deck with density. The
 project's own checks in the same target passed: flat timing across the
 hierarchy, the flat clock tree report, the stricter antenna deck, the shift
 and four-state simulations on the final routed netlists and the pad list
-against the GDS. Nothing is on the pending list. Every figure below comes
-from run 007 unless the table names another run.
+against the GDS. `make handoff` then built every hand-off view from the same
+build, with its manifest and timing reports (`runs/007_handoff_timing.rst`).
+Nothing is on the pending list. Every figure below comes from run 007 unless
+the table names another run. Later commits changed only documents, records
+and the mutant proofs in `tools/`.
 
 Still open, each with its reason in run 007:
 
-- The lane alone stays under the kit's density floors on some layers (Metal2
-  34.9 %, Metal3 37.0 %, Activ 36.3 %, TopMetal2 0 %). The chip, where the
-  floors apply, is at least two points over every floor.
+- The lane on its own stays under two points over the kit's density floors
+  on Activ (36.3 %), Metal2 (34.9 %, under the floor itself) and Metal3
+  (37.0 %), and has no TopMetal2, which carries the chip's grid across it.
+  The chip, where the floors apply, is two points or more over every floor.
 - Three of the lane's mutants survive the testbench (14, 103, 104). They
   differ at the lane's pins only under sequences that the chip never drives,
   and the lane is tested only inside the chip's bench. Two proofs of 104 ended
   undecided. The chip's survivor (22) is proved equal at the lane's pins.
 - Crosstalk is not analysed: the installed timer has no coupling analysis,
   and the extracted parasitics are read as grounded capacitance.
-- The lead order is inherited from no document and must be checked against
-  the board before release to package (`doc/pad_list.rst`).
+- The lead order was set for this design, since the previous part's order is
+  not among the project's documents, and must be checked against the board
+  before release to package (`doc/pad_list.rst`).
+- Release 1.0 (`signoff run --release` at both levels) has not been run.
 
 Targets against measured results are given in the next table.
 
