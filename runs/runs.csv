@@ -10,3 +10,5 @@ run,date,commit,level,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow_track
 006,2026-12-22,874f96a,mac_chip,sign-off,0.369,0.00,0.031,,0,466631,SIGNOFF PASS; 30.66 mW; IR 0.134 %; 4 M4.d markers inside the lanes not counted
 007,2026-12-23,f2f19fa,sched_lane,sign-off,0.534,0.00,0.085,,0,167124,SIGNOFF PASS from a clean checkout by make signoff; lane filled; 4.44 mW; IR 0.055 %
 007,2026-12-23,f2f19fa,mac_chip,sign-off,0.369,0.00,0.031,,0,466631,SIGNOFF PASS from a clean checkout by make signoff; Metal2 37.66 %; 30.66 mW; IR 0.134 %
+008,2026-12-23,490be48,sched_lane,sign-off,0.534,0.00,0.085,,0,167124,release 1.0: SIGNOFF PASS in make signoff and in signoff run --release; 4.44 mW; IR 0.055 %
+008,2026-12-23,490be48,mac_chip,sign-off,0.369,0.00,0.031,,0,466631,release 1.0: SIGNOFF PASS in make signoff and in signoff run --release; Metal2 37.66 %; 30.66 mW; IR 0.134 %
