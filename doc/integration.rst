@@ -27,7 +27,8 @@ IOVSS  0 V               4          14, 28, 42, 56                 one on each s
 
 Seven of the twelve core supply pads are on the north side, beside the clock
 and reset pads. The static IR drop of the core grid at the chip's workload is
-0.134% of VDD in sign-off run 007, against a limit of 3%.
+0.134% of VDD in the release run (run 008), against the sign-off's limit of
+2% at the top, which is the top's share of the specification's 3% per rail.
 
 3 Power-up and reset
 ====================
@@ -78,7 +79,7 @@ which they change. The transmit registers launch on the falling edge of
 ``clk``, a quarter ``tx_clk`` period after ``tx_clk`` rises, which leaves
 about 2.1 ns of setup and 3.6 ns of hold at the PHY's pins with the output
 budget of the interface specification (section 2). Against that budget, with
-8 pF on each pad, the hand-off reports of run 007 give a setup slack of
+8 pF on each pad, the hand-off reports of run 008 give a setup slack of
 +2.935 ns at the slow corner and a hold slack of +2.859 ns at the fast one.
 
 The crossings between ``clk``, ``rx_clk`` and ``ring_clk`` are bounded to one
@@ -98,7 +99,7 @@ section 6.
 
 The ring is system-synchronous. ``ring_din`` is budgeted an input delay of
 2 ns to 22 ns, and ``ring_dout`` 12 ns of clock-to-out and 2 ns of hold at
-the next chip, into 10 pF. The hand-off reports of run 007 give
+the next chip, into 10 pF. The hand-off reports of run 008 give
 +3.416 ns of setup slack at the slow corner, on ``ring_dout``, and +0.584 ns
 of hold slack at the fast one.
 
@@ -118,7 +119,7 @@ Scan capture   1             0           As in shift
 
 ``rst_n`` must be held high during a shift. Every chain passes through one
 lane segment and a share of the top's flip-flops. Their lengths, as the
-shift bench counts them on the final netlists of run 007
+shift bench counts them on the final netlists of run 008
 (``make shift-final``), are given in the next table.
 
 ===== ============= ====================== ============

@@ -203,7 +203,7 @@ lanes' clock pins in 10 levels and balances each lane's own tree, of
 15 levels, against the top's registers. Memories are clocked from the same
 tree, ahead of the registers. The trees of the chip, counted flat with both
 lanes, are summarized in the next table, for functional mode at the slow
-corner (run 007, ``make clock-tree``).
+corner (run 008, ``make clock-tree``).
 
 ========== ========== ============ ======== ========= ======= =============
 Clock      Flip-flops Insertion ns Skew ns  Buffers   Levels  Behind a gate
