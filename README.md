@@ -11,34 +11,74 @@ scheduler lanes (`sched_lane`, placed twice) and ten SRAMs.
 
 <img src="runs/mac_chip_routed.png" width="480" alt="Routed chip">
 
-The routed chip, drawn by `make picture-routed` (`scripts/layout_picture.py`)
-from the final layout of commit f2f19fa: the two lanes fill the north and
-south strips with three memories each, and the middle band carries the flow
-from the west pads to the east pads between four more. Each top unit's cells
-have their own shade.
+The routed chip of release 1.0, drawn by `make picture-routed`
+(`scripts/layout_picture.py`) from its final layout: the two lanes fill the
+north and south strips with three memories each, and the middle band carries
+the flow from the west pads to the east pads between four more. Each top
+unit's cells have their own shade.
 
-## Status
+## Release 1.0
 
-Both levels are **signed off at commit f2f19fa**. `make signoff`, run from a
-clean checkout with an empty build folder (run 007), took both levels to GDS
-and gave SIGNOFF PASS at the lane (`sched_lane`) and at the chip
-(`mac_chip`), on the sealed and filled GDS, with timing at three corners in
-both modes, power, IR drop, LVS and every DRC deck with density. The
-project's own checks in the same target passed: flat timing across the
-hierarchy, the flat clock tree report, the stricter antenna deck, the shift
-and four-state simulations on the final routed netlists and the pad list
-against the GDS. `make handoff` then built every hand-off view from the same
-build, with its manifest and timing reports (`runs/007_handoff_timing.rst`).
-Nothing is on the pending list. Every figure below comes from run 007 unless
-the table names another run. Later commits changed only documents, records
-and the mutant proofs in `tools/`.
+Release 1.0 is commit 490be48 (tag `release-1.0`), recorded as run 008
+(`runs/008_release.rst`). From a clean checkout of that commit with an empty
+build folder, on 8 threads:
 
-Still open, each with its reason in run 007:
+1. `make signoff` took both levels to GDS and gave SIGNOFF PASS at the lane
+   (`sched_lane`) and at the chip (`mac_chip`), and every own check in the
+   target passed (3 hours 31 minutes).
+2. `signoff run --release` then gave SIGNOFF PASS at `sched_lane`
+   (15 minutes) and at `mac_chip` (24 minutes).
+3. `make handoff` built every hand-off view, the timing reports and the
+   manifest (55 seconds).
+
+Nothing is on the pending list. The commits after the release change only
+documents and records: this README, the record of run 008, the documents
+that now name it, and the step table of `tools/README.rst`.
+
+Every figure in the next table comes from run 008. "Release" marks a figure of the release runs (`signoff run
+--release`), and an own check's target names the step of `make signoff` or
+`make handoff` that measured it. The release runs gave the same figures as
+the sign-off runs of `make signoff` before them.
+
+| Target | Limit | Measured in run 008 | Step |
+|---|---|---|---|
+| First-grant latency at the pads | 24 core cycles | 21 (worst over all runs), on RTL and on the final netlist | release, bench and gatesim |
+| Full map of 256 grants at the pads | 2,100 core cycles | 1,557, on RTL and on the final netlist | release, bench and gatesim |
+| Core clock 137.5 MHz, setup, slow corner | slack >= 0 | chip +0.369 ns, lane +0.534 ns | release |
+| Hold, fast corner | slack >= 0 | chip +0.031 ns (shift), +0.064 ns (func), lane +0.085 ns | release |
+| Flat timing, both lanes' netlists and SPEF under the chip | slack >= 0 | setup +0.369 ns, hold +0.032 ns (worst of both modes and corners) | `flat-timing` |
+| Clock trees, flat, slow corner, func | | clk insertion 3.40 to 3.84 ns, skew 0.45 ns, lane port skew up to 0.35 ns | `clock-tree` |
+| Forwarded tx ports | 7.3 ns output delay | setup +2.935 ns, hold +2.859 ns at the PHY's pins | `make handoff` timing reports |
+| Cells, all levels | about 31,000 | 31,519 cells, as the sign-off counts them over both levels (the lane twice) | release |
+| Core utilization, flat | 53% | core 1,652.16 x 1,651.86 um, die 2,372 um, as derived in the plan | release, placement |
+| Scan chains | 4, balanced within 10% | 4 of 1,775 to 1,777 flip-flops, shifted on the final netlists | `shift-final` |
+| Testbench mutants | 26 of 30, 14 of 20 in control | chip 29 of 30 and 20 of 20, lane 29 of 30 and 18 of 20 | release |
+| Coverage, lines and branches | 90% | chip 98.9% and 98.7%, lane 100% and 99.1% | release |
+| Power, workload run | | chip 30.66 mW (pads 15.26, memories 10.04, clock 3.51), lane 4.44 mW | release |
+| Static IR drop per rail | 2% top, 1% lane | chip 0.134% (VSS), lane 0.055% | release |
+| Metal density, chip | kit floors | every layer two points or more over its floor, Metal2 37.66% against 35% | release |
+| LVS | clean | clean at both levels | release |
+| DRC | clean, with density at the chip | clean at both levels | release |
+| Antennas, stricter deck | no marker | 0 markers in the chip's GDS | `antenna-strict` |
+
+The chip's mutant survivor (22) is proved equal to the RTL at the lane's
+pins by `make mutant-proofs`.
+
+## Closed and open
+
+Closed: the chip's function against the specification and its reference
+model, timing at three corners in both modes at both levels and flat across
+the hierarchy, power, IR drop, LVS and DRC with density at the chip, scan,
+the pad list against the GDS, the bus plan on the final layout, the hand-off
+views with their manifest, and the release run.
+
+Still open, each with its reason in run 007 or run 008:
 
 - The lane on its own stays under two points over the kit's density floors
   on Activ (36.3 %), Metal2 (34.9 %, under the floor itself) and Metal3
   (37.0 %), and has no TopMetal2, which carries the chip's grid across it.
-  The chip, where the floors apply, is two points or more over every floor.
+  The sign-off judges density at the chip, where every layer stands two
+  points or more over its floor.
 - Three of the lane's mutants survive the testbench (14, 103, 104). They
   differ at the lane's pins only under sequences that the chip never drives,
   and the lane is tested only inside the chip's bench. Two proofs of 104 ended
@@ -48,29 +88,10 @@ Still open, each with its reason in run 007:
 - The lead order was set for this design, since the previous part's order is
   not among the project's documents, and must be checked against the board
   before release to package (`doc/pad_list.rst`).
-- Release 1.0 (`signoff run --release` at both levels) has not been run.
+- Scan capture timing is not constrained.
 
-Targets against measured results are given in the next table.
-
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| First-grant latency at the pads | 24 core cycles | 21 (worst over all runs), on RTL and on the final netlist | bench and gatesim, run 007 |
-| Full map of 256 grants at the pads | 2,100 core cycles | 1,557, on RTL and on the final netlist | bench and gatesim, run 007 |
-| Core clock 137.5 MHz, setup, slow corner | slack >= 0 | chip +0.369 ns, lane +0.534 ns | run 007 |
-| Hold, fast corner | slack >= 0 | chip +0.031 (shift), +0.064 (func) ns, lane +0.085 ns | run 007 |
-| Flat timing, both lanes' netlists and SPEF under the chip | slack >= 0 | setup +0.369 ns, hold +0.032 ns (worst of both modes and corners) | `make flat-timing`, run 007 |
-| Clock trees, flat, slow corner, func | | clk insertion 3.40 to 3.84 ns, skew 0.45 ns, lane port skew up to 0.35 ns | `make clock-tree`, run 007 |
-| Forwarded tx ports | 7.3 ns output delay | setup +2.935 ns, hold +2.859 ns at the PHY's pins | hand-off reports, run 007 |
-| Cells, all levels | about 31,000 | 31,553 logic cells at synthesis (ROWS_PER_CYCLE 16) | run 001 |
-| Core utilization, flat | 53% | core 1,652.16 x 1,651.86 um, die 2,372 um, as derived in the plan | run 007 |
-| Scan chains | 4, balanced within 10% | 4 of 1,775 to 1,777 flip-flops, shifted on the final netlist | run 007 |
-| Testbench mutants | 26 of 30, 14 of 20 in control | chip 29 of 30 and 20 of 20, lane 29 of 30 and 18 of 20; survivor 22 proved equal | run 007 |
-| Coverage, lines and branches | 90% | chip 98.9% and 98.7%, lane 100% and 99.1% | run 007 |
-| Power, workload run | | chip 30.66 mW (pads 15.26, memories 10.04, clock 3.51), lane 4.44 mW | run 007 |
-| Static IR drop per rail | 2% top, 1% lane | chip 0.134% (VSS), lane 0.055% | run 007 |
-| Metal density, chip | kit floors | every layer two points or more over its floor, Metal2 37.66% against 35% | run 007 |
-| LVS | clean | clean at both levels | run 007 |
-| DRC with density | clean | clean at both levels | run 007 |
+`tools/README.rst` names the tool that runs each step, with its version and
+settings.
 
 ## RTL freeze
 
@@ -105,9 +126,11 @@ chip through its clock tree, routing, timing ECO, seal ring and fill.
 first, and then the project's own checks on the final layout: flat timing,
 the clock tree report, the stricter antenna deck, the shift and four-state
 simulations on the final netlists and the pad list check. From a clean
-checkout it took 3 hours 29 minutes on 8 threads (run 007), most of it in the chip's
-DRC decks. `make handoff` then collects GDS, LEF, Liberty, netlists,
-per-corner SPEF, SDC and timing reports of both levels, with a manifest, in
+checkout it took 3 hours 31 minutes on 8 threads (run 008), most of it in
+the chip's DRC decks. A release then runs
+`signoff run signoff/LEVEL.toml --release` at the lane and then at the chip,
+in the same build (run 008). `make handoff` then collects GDS, LEF, Liberty,
+netlists, per-corner SPEF, SDC and timing reports of both levels, with a manifest, in
 `build/handoff`. On the routed chip, `make flat-timing-bad`,
 `make clock-tree-bad`, `make pad-list-check-bad` and `make eco-chip-bad`
 show those checks failing on bad inputs.
