@@ -1,0 +1,112 @@
+# ==============================================================================
+# rev2.mk
+# Revision 2 as a functional ECO on release 1.0's routed chip
+# ==============================================================================
+
+# Revision 2's sources are release 1.0's with the patch in eco/ applied, in
+# a copy under build/. The checkout's own rtl/, tb/, model/ and tests/ stay
+# those of release 1.0.
+REV2_DIR     = $(BUILD)/rev2
+REV2_SRC     = $(REV2_DIR)/src
+REV2_PATCH   = eco/rev2.patch
+REV2_TREES   = rtl tb model tests
+REV2_RESULTS = $(CHIP_WORK)/results/ihp-sg13g2/mac_chip/rev2
+REV2_REPORTS = $(CHIP_WORK)/reports/ihp-sg13g2/mac_chip/rev2
+REV2_SOURCE  = $(ECO_RESULTS)/5_route.odb
+REV2_GDS     = $(REV2_DIR)/mac_chip.gds
+
+.PHONY: rev2-source rev2-synth rev2-patch rev2-route rev2-gds rev2
+
+rev2-source: $(REV2_SRC)/applied
+
+$(REV2_DIR)/source.sum: FORCE
+	$(call content_stamp,$(REV2_PATCH) $(shell git ls-files $(REV2_TREES)),true)
+
+# The patch must apply exactly, with no offset or fuzz
+$(REV2_SRC)/applied: $(REV2_DIR)/source.sum
+	rm -rf $(REV2_SRC)
+	mkdir -p $(REV2_SRC)
+	git archive HEAD $(REV2_TREES) | tar -x -C $(REV2_SRC)
+	cd $(REV2_SRC) && git apply --check --verbose $(abspath $(REV2_PATCH)) > check.log 2>&1 || \
+	    { cat $(REV2_SRC)/check.log; echo "rev2-source: the patch does not apply to release 1.0's files" >&2; exit 1; }
+	cd $(REV2_SRC) && git apply $(abspath $(REV2_PATCH))
+	@if grep -qiE "offset|fuzz" $(REV2_SRC)/check.log; then \
+	    cat $(REV2_SRC)/check.log; echo "rev2-source: the patch applies only with offsets" >&2; exit 1; fi
+	touch $@
+
+# ------------------------------------------------------------------------------
+# Patch
+# ------------------------------------------------------------------------------
+
+# The registers that revision 2 adds are those of its netlist that the
+# released layout lacks. The existing registers whose next state changes
+# are listed in REV2_REGISTERS.
+REV2_REGISTERS = flow/rev2_registers.txt
+REV2_CONES     = $(REV2_DIR)/cones.tcl
+REV2_LEFS      = $(KIT_LEF)/sg13g2_io.lef \
+                 $(foreach m,2P_256x32 1P_256x32 1P_64x64,$(SRAM_LEF)/RM_IHPSG13_$(m)_c2_bm_bist.lef) \
+                 $(LANE_VIEW_DIR)/sched_lane.lef
+
+rev2-synth: $(REV2_DIR)/mac_chip/synth.v
+
+$(REV2_CONES): $(REV2_DIR)/mac_chip/synth.v $(BUILD)/mac_chip/synth.v $(ECO_RESULTS)/6_final.v \
+               $(REV2_REGISTERS) scripts/eco_cones.py
+	python3 scripts/eco_cones.py --netlist $(REV2_DIR)/mac_chip/synth.v --reference $(BUILD)/mac_chip/synth.v \
+	    --existing $(ECO_RESULTS)/6_final.v --registers $(REV2_REGISTERS) \
+	    $(addprefix --lef ,$(REV2_LEFS)) --output $@
+
+rev2-patch: $(REV2_RESULTS)/rev2_1_patch.odb
+
+$(REV2_RESULTS)/rev2_1_patch.odb: $(REV2_SOURCE) $(REV2_CONES) flow/scripts/rev2_patch.tcl constraints/mac_chip_func.sdc
+	@mkdir -p $(REV2_RESULTS)
+	rm -f $(REV2_RESULTS)/*.odb $(REV2_RESULTS)/6_*
+	$(CHIP_ORFS) FLOW_VARIANT=rev2 run RUN_SCRIPT=$(LAYOUT_ROOT)/flow/scripts/rev2_patch.tcl \
+	    RUN_LOG_NAME_STEM=rev2_1_patch REV2_SOURCE=$(abspath $(REV2_SOURCE)) \
+	    REV2_CONES=$(abspath $(REV2_CONES)) REV2_SDC_func=$(abspath constraints/mac_chip_func.sdc) > /dev/null
+	@cat $(REV2_REPORTS)/rev2_patch.rpt | sed -n '1,6p'
+
+# ------------------------------------------------------------------------------
+# Repair and routing
+# ------------------------------------------------------------------------------
+
+REV2_MODES        = func shift capture
+REV2_SDCS         = $(foreach mode,$(REV2_MODES),constraints/mac_chip_$(mode).sdc)
+REV2_SETUP_MARGIN ?= 0.05
+REV2_HOLD_MARGIN  ?= 0.05
+REV2_SLEW_MARGIN  ?= 10
+REV2_CAP_MARGIN   ?= 10
+
+rev2-route: $(REV2_RESULTS)/5_route.odb
+
+$(REV2_RESULTS)/5_route.odb: $(REV2_RESULTS)/rev2_1_patch.odb flow/scripts/rev2_repair.tcl $(REV2_SDCS)
+	cp $(ECO_RESULTS)/5_route.sdc $(REV2_RESULTS)/5_route.sdc
+	$(CHIP_ORFS) FLOW_VARIANT=rev2 run RUN_SCRIPT=$(LAYOUT_ROOT)/flow/scripts/rev2_repair.tcl \
+	    RUN_LOG_NAME_STEM=rev2_2_repair REV2_SOURCE=$(abspath $<) REV2_MODES="$(REV2_MODES)" \
+	    $(foreach mode,$(REV2_MODES),REV2_SDC_$(mode)=$(abspath constraints/mac_chip_$(mode).sdc)) \
+	    REV2_LANE_TYP_LIB=$(LANE_VIEW_DIR)/sched_lane_typ.lib \
+	    REV2_RCX_RULES=$(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules \
+	    REV2_DIODE_CELL=sg13g2_antennanp \
+	    REV2_SETUP_MARGIN=$(REV2_SETUP_MARGIN) REV2_HOLD_MARGIN=$(REV2_HOLD_MARGIN) \
+	    REV2_SLEW_MARGIN=$(REV2_SLEW_MARGIN) REV2_CAP_MARGIN=$(REV2_CAP_MARGIN) > /dev/null
+	@cat $(REV2_REPORTS)/rev2_repair.rpt
+
+# ------------------------------------------------------------------------------
+# Fill and GDS
+# ------------------------------------------------------------------------------
+
+# The flow's own steps write the final views and GDS, with the finished
+# lane's GDS merged in, and the chip's GDS then gets its seal ring and fill
+rev2-gds: $(REV2_GDS)
+
+$(REV2_RESULTS)/6_final.gds: $(REV2_RESULTS)/5_route.odb $$(LANE_RESULTS)/6_final.gds
+	$(CHIP_ORFS) FLOW_VARIANT=rev2 do-finish do-gds > /dev/null
+	@test -s $@
+
+$(REV2_GDS): $(REV2_RESULTS)/6_final.gds scripts/chip_gds.py
+	@mkdir -p $(REV2_DIR)/gds
+	$(KLAYOUT_PYTHON) scripts/chip_gds.py --input $< --output $@ --work $(REV2_DIR)/gds \
+	    --top mac_chip --threads $(CHIP_GDS_THREADS) > $(REV2_DIR)/gds/chip_gds.log 2>&1 || \
+	    { tail -20 $(REV2_DIR)/gds/chip_gds.log; echo "rev2-gds: failed, see $(REV2_DIR)/gds/chip_gds.log" >&2; exit 1; }
+	@tail -3 $(REV2_DIR)/gds/chip_gds.log
+
+rev2: rev2-gds
