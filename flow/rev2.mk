@@ -110,3 +110,55 @@ $(REV2_GDS): $(REV2_RESULTS)/6_final.gds scripts/chip_gds.py
 	@tail -3 $(REV2_DIR)/gds/chip_gds.log
 
 rev2: rev2-gds
+
+# ------------------------------------------------------------------------------
+# Sign-off of revision 2
+# ------------------------------------------------------------------------------
+
+# From a clean checkout: release 1.0 is built and compared with its
+# committed checksums, revision 2 is built on it, signed off, and the
+# project's own checks run on its final layout. Each step runs in a make of
+# its own, one after the other.
+REV2_SIGNOFF = $(BUILD)/signoff/mac_chip_rev2
+REV2_CHECKS  = rev2-flat-timing rev2-clock-tree rev2-antenna-strict rev2-shift-final \
+               rev2-four-state-final rev2-pad-list-check
+
+.PHONY: rev2-signoff rev2-signoff-run $(REV2_CHECKS)
+rev2-signoff:
+	$(MAKE) --no-print-directory release-1.0-check
+	$(MAKE) --no-print-directory rev2
+	$(MAKE) --no-print-directory rev2-signoff-run
+	$(MAKE) --no-print-directory $(REV2_CHECKS)
+
+rev2-signoff-run: FORCE
+	signoff run signoff/mac_chip_rev2.toml -j 8 $(SIGNOFF_FLAGS)
+
+# Flat timing and clock trees in all three modes, on the netlist and
+# parasitics that the sign-off run exported
+REV2_FLAT_ARGS = FLAT_TOP_DIR=$(REV2_SIGNOFF) FLAT_MODES="func shift capture" \
+                 FLAT_SDC_capture=constraints/mac_chip_capture.sdc
+
+rev2-flat-timing:
+	$(MAKE) --no-print-directory flat-timing $(REV2_FLAT_ARGS) FLAT_WORK=$(REV2_DIR)/flat
+
+rev2-clock-tree:
+	$(MAKE) --no-print-directory clock-tree $(REV2_FLAT_ARGS) CLOCK_TREE_TOP_DIR=$(REV2_SIGNOFF) \
+	    CLOCK_TREE_WORK=$(REV2_DIR)/clock_tree
+
+rev2-antenna-strict:
+	$(MAKE) --no-print-directory antenna-strict CHIP_FLOW_GDS=$(REV2_RESULTS)/6_final.gds CHIP_GDS=$(REV2_GDS) \
+	    ANTENNA_WORK=$(REV2_DIR)/antenna
+
+rev2-pad-list-check:
+	$(MAKE) --no-print-directory pad-list-check PAD_LIST_GDS=$(REV2_GDS) PAD_LIST_WORK=$(REV2_DIR)/pad_list
+
+# Every chain shifted, and the four-state run, on revision 2's final
+# netlist with the finished lane
+rev2-shift-final: $(REV2_DIR)/shift_final/pass
+rev2-four-state-final: $(REV2_DIR)/four_state/final/pass
+
+$(REV2_DIR)/shift_final/pass: $(REV2_RESULTS)/6_final.v $$(FINAL_NETLIST_sched_lane) scripts/shift_sim.py
+	$(call shift_run,$(REV2_RESULTS)/6_final.v,$(FINAL_NETLIST_sched_lane))
+
+$(REV2_DIR)/four_state/final/pass: $(REV2_RESULTS)/6_final.v $$(FINAL_NETLIST_sched_lane) $(FOUR_STATE_DEPS)
+	$(call four_state_run,$(REV2_RESULTS)/6_final.v $(FINAL_NETLIST_sched_lane))

@@ -20,6 +20,30 @@ source $::env(FASTROUTE_TCL)
 # Procedures
 # ------------------------------------------------------------------------------
 
+# The database keeps brackets that are part of a name escaped, as the
+# release's registers show (u_cfg_regs.mem_rdata\[38\]...), and reads an
+# unescaped bracket as a bus bit. Names from the netlist are looked up in
+# both forms and created in the escaped one.
+proc odb_name {name} {
+    return [string map {[ \\[ ] \\]} [string map {\\[ [ \\] ]} $name]]
+}
+
+proc find_inst {name} {
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL"} {
+        set inst [$::block findInst [odb_name $name]]
+    }
+    return $inst
+}
+
+proc find_net {name} {
+    set net [$::block findNet $name]
+    if {$net eq "NULL"} {
+        set net [$::block findNet [odb_name $name]]
+    }
+    return $net
+}
+
 proc centre {inst} {
     set box [$inst getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -145,7 +169,7 @@ global_route -start_incremental
 set old_inputs {}
 foreach entry $eco_rewire {
     lassign $entry name pin
-    set inst [$block findInst $name]
+    set inst [find_inst $name]
     if {$inst eq "NULL"} {
         utl::error FLW 501 "changed register $name is not in the layout"
     }
@@ -175,13 +199,15 @@ proc layout_master {master_name} {
 }
 
 set new_cells {}
+set new_insts {}
 foreach entry $eco_cells {
     lassign $entry name master_name pins
-    if {[$block findInst $name] ne "NULL"} {
+    if {[find_inst $name] ne "NULL"} {
         utl::error FLW 503 "new cell $name is already in the layout"
     }
-    set inst [odb::dbInst_create $block [layout_master $master_name] $name]
+    set inst [odb::dbInst_create $block [layout_master $master_name] [odb_name $name]]
     dict set new_cells $name $pins
+    dict set new_insts [$inst getName] 1
 }
 
 # Start places: the mean of the existing pins that each cell joins, then
@@ -193,14 +219,14 @@ dict for {name pins} $new_cells {
     foreach {pin connection} $pins {
         switch [lindex $connection 0] {
             pin {
-                set inst [$block findInst [lindex $connection 1]]
+                set inst [find_inst [lindex $connection 1]]
                 if {$inst eq "NULL"} {
                     utl::error FLW 504 "[lindex $connection 1] is not in the layout"
                 }
                 dict lappend anchors $name [centre $inst]
             }
             existing {
-                set net [$block findNet [lindex $connection 1]]
+                set net [find_net [lindex $connection 1]]
                 if {$net ne "NULL"} {
                     foreach term [$net getITerms] {
                         if {[$term isOutputSignal]} {
@@ -264,7 +290,7 @@ for {set round 0} {$round < 30} {incr round} {
                 if {[dict exists $place $other]} {
                     lappend points [dict get $place $other]
                 } else {
-                    lappend points [centre [$block findInst $other]]
+                    lappend points [centre [find_inst $other]]
                 }
             }
         }
@@ -284,15 +310,15 @@ for {set round 0} {$round < 30} {incr round} {
 # ------------------------------------------------------------------------------
 
 proc net_named {name} {
-    set net [$::block findNet $name]
+    set net [find_net $name]
     if {$net eq "NULL"} {
-        set net [odb::dbNet_create $::block $name]
+        set net [odb::dbNet_create $::block [odb_name $name]]
     }
     return $net
 }
 
 proc pin_net {inst_name pin} {
-    set inst [$::block findInst $inst_name]
+    set inst [find_inst $inst_name]
     set term [$inst findITerm $pin]
     if {$term eq "NULL"} {
         utl::error FLW 505 "$inst_name has no pin $pin"
@@ -311,7 +337,7 @@ proc nearest_sibling {signal point} {
     set best_distance Inf
     foreach pair [dict get $::eco_siblings $signal] {
         lassign $pair inst_name pin
-        set inst [$::block findInst $inst_name]
+        set inst [find_inst $inst_name]
         if {$inst eq "NULL" || [[$inst getMaster] getType] ne "CORE"} continue
         set term [$inst findITerm $pin]
         if {$term eq "NULL" || [$term getNet] eq "NULL"} continue
@@ -335,7 +361,7 @@ proc tie_net {value point} {
     $inst setPlacementStatus PLACED
     set net [odb::dbNet_create $::block "rev2_tie_net$::tie_count"]
     [$inst findITerm [expr {$value ? "L_HI" : "L_LO"}]] connect $net
-    dict set ::new_cells [$inst getName] {}
+    dict set ::new_insts [$inst getName] 1
     return $net
 }
 
@@ -345,7 +371,7 @@ proc connect_pin {term connection point} {
         new     { set net [pin_net [lindex $connection 1] [lindex $connection 2]] }
         pin     { set net [pin_net [lindex $connection 1] [lindex $connection 2]] }
         existing {
-            set net [$::block findNet [lindex $connection 1]]
+            set net [find_net [lindex $connection 1]]
             if {$net eq "NULL"} {
                 utl::error FLW 510 "net [lindex $connection 1] is not in the layout"
             }
@@ -365,7 +391,7 @@ proc connect_pin {term connection point} {
 }
 
 dict for {name pins} [dict filter $new_cells script {name pins} {expr {[llength $pins] > 0}}] {
-    set inst  [$block findInst $name]
+    set inst  [find_inst $name]
     set point [dict get $place $name]
     $inst setLocation [expr {int([lindex $point 0])}] [expr {int([lindex $point 1])}]
     $inst setPlacementStatus PLACED
@@ -376,7 +402,7 @@ dict for {name pins} [dict filter $new_cells script {name pins} {expr {[llength 
 
 foreach entry $eco_rewire {
     lassign $entry name pin connection
-    set inst [$block findInst $name]
+    set inst [find_inst $name]
     connect_pin [$inst findITerm $pin] $connection [centre $inst]
 }
 
@@ -389,7 +415,7 @@ foreach entry $eco_rewire {
 # enable. Synchronizer stages are passed over.
 set stitched {}
 dict for {name pins} $new_cells {
-    set inst [$block findInst $name]
+    set inst [find_inst $name]
     if {[$inst findITerm SCD] eq "NULL"} continue
     set unit [lindex [split $name .] 0]
     set master_name [[$inst getMaster] getName]
@@ -398,7 +424,7 @@ dict for {name pins} $new_cells {
     set best_distance Inf
     foreach other [$block getInsts] {
         set other_name [$other getName]
-        if {[dict exists $new_cells $other_name] || ![string match $unit.* $other_name]} continue
+        if {[dict exists $new_insts $other_name] || ![string match $unit.* $other_name]} continue
         if {[string match *sync* $other_name] || [string match *stage* $other_name]} continue
         if {[[$other getMaster] getName] ne $master_name} continue
         if {[[$other findITerm SCD] getNet] eq "NULL"} continue
@@ -430,7 +456,7 @@ dict for {name pins} $new_cells {
 # one heap that took them up to 240 um away.
 set locked {}
 foreach inst [$block getInsts] {
-    if {![dict exists $new_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    if {![dict exists $new_insts [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
@@ -460,7 +486,7 @@ set_propagated_clock [all_clocks]
 
 set kept {}
 foreach inst [$block getInsts] {
-    if {![dict exists $new_cells [$inst getName]] && ![$inst isDoNotTouch]} {
+    if {![dict exists $new_insts [$inst getName]] && ![$inst isDoNotTouch]} {
         $inst setDoNotTouch 1
         lappend kept $inst
     }
@@ -470,7 +496,7 @@ foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net isDoNotTouch]} continue
     set patched 0
     foreach term [$net getITerms] {
-        if {[dict exists $new_cells [[$term getInst] getName]]} {
+        if {[dict exists $new_insts [[$term getInst] getName]]} {
             set patched 1
             break
         }
@@ -492,7 +518,7 @@ foreach net $kept_nets {
 
 foreach inst [$block getInsts] {
     if {![dict exists $cells_before [$inst getName]]} {
-        dict set new_cells [$inst getName] {}
+        dict set new_insts [$inst getName] 1
     }
 }
 foreach inst $locked {
