@@ -20,6 +20,11 @@ ring, and is enough to build a self-checking testbench.
 All times in core cycles refer to the core clock ``clk`` at 137.5 MHz
 (7.2727 ns).
 
+This document specifies revisions 1 and 2 of the chip. Revision 2 adds the
+DESC_PEAK register (section 7.6) and has an ID of its own. Everything else is
+the same in both revisions, and a rule that holds for one revision only says
+so.
+
 2 Signal pads
 =============
 
@@ -394,7 +399,7 @@ every core reset.
 ======== ================== ===== ============= ===================================================
 Address  Name               Type  Reset         Fields
 ======== ================== ===== ============= ===================================================
-0x00     ID                 RO    0x4D414301
+0x00     ID                 RO    see below
 0x01     CONTROL            RW    0x00000001    [0] SCHED_ENABLE, [1] INIT (write 1 to rerun every
                                                 initialization sweep; reads 0)
 0x02     STATUS             RO    -             [0] lane 0 busy, [1] lane 1 busy, [2] profile sweep,
@@ -413,8 +418,19 @@ Address  Name               Type  Reset         Fields
 0x14     MEM_RDATA_LO       RO    0             read data [31:0]
 0x15     MEM_RDATA_HI       RO    0             read data [63:32]
 0x16     START_POSITION     RO    0             [8:0] start position of the next walk
+0x17     DESC_PEAK          RO    0             [8:0] highest descriptor FIFO occupancy, see 7.6
+                                                (revision 2; unused in revision 1)
 0x20-2B  counters           RO    0             [15:0], see 7.4; a write clears the counter
 ======== ================== ===== ============= ===================================================
+
+ID holds a constant for each revision, given in the next table.
+
+========= ============
+Revision  ID
+========= ============
+1         0x4D414301
+2         0x4D414302
+========= ============
 
 7.3 Memory access
 -----------------
@@ -478,6 +494,84 @@ Bits     Field           Meaning
 [59:56]  POLL_INTERVAL   Frames of silence before a poll; 0 never polls
 others   (reserved)      Write 0
 ======== =============== ============================================================
+
+7.6 Descriptor FIFO peak
+------------------------
+
+In revision 2, DESC_PEAK holds in bits [8:0] the highest occupancy of the
+descriptor FIFO since the last core reset or the last write to 0x17. Bits
+[31:9] read 0. In revision 1, 0x17 is an unused address.
+
+The occupancy in a core cycle is the number of descriptors of the map in
+progress that have entered the FIFO and have not yet been taken by the
+transmitter. Every descriptor enters, whether it is a data grant, a report
+opportunity or the end-of-map descriptor, and also when it finds the FIFO
+empty and goes straight to the transmit register. A descriptor enters and
+leaves at rising edges of ``clk``, and counts in the cycles from its entry
+edge up to its leave edge. The occupancy is at most 256, because a map has at
+most 257 descriptors and its first descriptor has left by the time its third
+enters.
+
+At every rising edge of ``clk``, DESC_PEAK takes the occupancy of the cycle
+that ends at that edge when a write to 0x17 lands in that cycle, or when that
+occupancy exceeds DESC_PEAK. Otherwise it keeps its value. A write that meets
+a new peak in the same cycle therefore gives the same value in either order.
+The write data is ignored, and the write has no other effect. A read returns
+the highest occupancy of the cycles from the landing cycle of the last write,
+or from the end of the last core reset, up to the cycle before its own landing
+cycle.
+
+A core access through the ring lands in the core cycle that ends at the
+fourth rising edge of ``clk`` after the ``ring_clk`` edge that follows the one
+on which ``ring_din`` samples the frame's last bit. When the ring request's
+synchronizer resolves late, the access lands one cycle later. The pads
+therefore fix a write's landing cycle to within two cycles, and a simulation
+with ideal clocks to within one.
+
+DESC_PEAK and the occupancy are 0 after every core reset (``rst_n`` pad or
+RESET.CORE), and an rx reset alone keeps both. A core reset abandons the map
+in progress, so its descriptors no longer count. While the core is in reset,
+accesses to 0x17 get the answer of every core register (section 6.2).
+
+The edges at which descriptors enter and leave are given in the next table.
+``P`` is the ``clk`` period. ``C`` is the first rising edge of ``clk`` after
+the rising edge of ``rx_clk`` that follows the strobe time (section 3.3), or
+the second when the strobe synchronizer resolves late. ``s`` is the walk step
+that takes the grant's position and ``s_L`` the walk's last step. ``d`` is the
+delay of the walk in cycles before step ``s``, ``d_L`` its delay up to its last
+step. The map's ``n`` report opportunities are numbered ``j`` from 0 in map
+order.
+
+=================================== ============================================
+Descriptor                          Edge
+=================================== ============================================
+Data grant of step ``s``            enters at ``C + (12 + s + d) P``
+Report opportunity ``j``            enters at ``C + (14 + s_L + d_L + j) P``
+End of map                          enters at ``C + (14 + s_L + d_L + n) P``
+Every descriptor                    leaves half a period after its first byte
+                                    appears at ``tx_data``, where ``tx_clk``
+                                    falls
+=================================== ============================================
+
+The walk takes its positions in walk order (section 5.2) in steps of one core
+cycle, starting with step 0. A step takes the next two positions, or only the
+next one when both of them request or when one position is left. A position
+requests when its grant ``G`` is not 0 (step 5 of section 5.3), whether the
+request is then placed, refused or counted in NO_SUBCHANNEL.
+
+The delay of a walk is 0 unless a step waits for a lane. A step waits while a
+lane writes an accepted report ahead of a write-back (section 9), and after a
+step that takes one position the next steps can wait for a lane's request
+where requesting and silent positions are mixed. The pads do not fix these
+waits, and they only make entries later. A walk that no report reaches during
+the walk, and in which every position requests or none does, has no delay.
+
+Whatever the delay, every descriptor enters at least one period before it
+leaves, and in map order, at most one a cycle. A descriptor whose first byte
+follows a pause in ``tx_valid`` found the FIFO empty and the transmitter idle.
+It entered half a period before its first byte appeared when ``tx_clk`` rose
+at its entry edge, and one and a half periods before when ``tx_clk`` fell
+there.
 
 8 Resets
 ========
@@ -543,6 +637,7 @@ Strobe and report at one rx edge     The report precedes the strobe
 Ignored strobe                       Its place among reports has no effect on the history banks
 Descriptor FIFO empty                The descriptor goes to the tx interface directly; order is kept
 Descriptor FIFO full                 Cannot occur, since at most 257 descriptors are outstanding
+Write to DESC_PEAK and a new peak    DESC_PEAK takes the occupancy of that cycle in either order
 Ring write while a core access runs  BUSY, nothing done
 CONTROL.INIT during a walk           The lanes sweep after the walk's last write-back
 DEFAULT_QUANTA write during a sweep  Each lane's queues from one queue upward take the new value

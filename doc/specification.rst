@@ -381,3 +381,53 @@ about 28,200, so 16 rows comes nearest the planned 31,000 cells and is used.
 A walk also takes up to 1,024 cycles at 8 rows when every position requests,
 which would leave little room in the 2,100-cycle full-map bound. The run
 record of the first synthesis gives the counts.
+
+13 Revision 2
+=============
+
+Revision 2 adds the DESC_PEAK register and changes the ID. The change lies in
+two units, ``desc_fmt`` and ``cfg_regs``, and in one bus between them at the
+top. No other unit, memory, clock or reset changes.
+
+``desc_fmt`` counts the FIFO's occupancy in a 9-bit register ``occupancy``. It
+rises by one on every descriptor that the formatter takes (``new_valid``,
+bypassed descriptors included) and falls by one on every ``tx_desc_take``. The
+register's clock gate opens on the exclusive OR of the two, so a cycle with
+both keeps the count. Counting at the formatter's input and the transmitter's
+take, rather than from the two FIFO pointers, includes the descriptors in the
+refill pipeline and in the transmit register.
+
+``cfg_regs`` holds the peak in a 9-bit register ``desc_peak`` behind its own
+clock gate. The gate opens when a write to 0x17 lands or when the occupancy
+exceeds the held peak, and every opened cycle loads the occupancy, so a write
+that meets a new peak needs no priority. The update is written as a case over
+the write and the rise, with the cycle in which both occur as an item of its
+own, so that the chip's coverage shows it. The ID constant becomes
+0x4D414302.
+
+The signal added between the units is listed in the next table.
+
+====================== ======== ===== ===========================================
+Signal                 From     Bits  Function
+====================== ======== ===== ===========================================
+desc_occupancy         desc_fmt 9     Occupancy register, to ``cfg_regs``
+====================== ======== ===== ===========================================
+
+The logic added is given in the next table. Both registers are scan flip-flops
+on the chains and are reset asynchronously by the core reset.
+
+============== ========== ============ ===================================================
+Unit           Flip-flops Clock gates  Logic
+============== ========== ============ ===================================================
+desc_fmt       9          1            Increment or decrement of the occupancy
+cfg_regs       9          1            Comparison of occupancy and peak, read select item
+============== ========== ============ ===================================================
+
+The read multiplexer of ``cfg_regs`` holds the chip's worst setup path, from
+``field_address`` to ``response_rdata``. DESC_PEAK joins it as one more case
+item, decoded from ``field_address`` like its neighbours and fed from the
+``desc_peak`` flip-flops, so the path gains no level. The registers whose next
+state changes are ``response_rdata[8:0]``, for the new item and the new ID.
+The occupancy bus crosses the middle band from ``desc_fmt`` at the east pads
+to ``cfg_regs`` in the north-west corner, and its only load there is the
+comparison into the peak register's gate, which has the whole cycle.
