@@ -49,9 +49,9 @@ REV2_LEFS      = $(KIT_LEF)/sg13g2_io.lef \
 
 rev2-synth: $(REV2_DIR)/mac_chip/synth.v
 
-$(REV2_CONES): $(REV2_DIR)/mac_chip/synth.v $(BUILD)/mac_chip/synth.v $(ECO_RESULTS)/6_final.v \
+$(REV2_CONES): $(REV2_DIR)/mac_chip/synth.v $(ECO_RESULTS)/6_final.v \
                $(REV2_REGISTERS) scripts/eco_cones.py
-	python3 scripts/eco_cones.py --netlist $(REV2_DIR)/mac_chip/synth.v --reference $(BUILD)/mac_chip/synth.v \
+	python3 scripts/eco_cones.py --netlist $(REV2_DIR)/mac_chip/synth.v \
 	    --existing $(ECO_RESULTS)/6_final.v --registers $(REV2_REGISTERS) \
 	    $(addprefix --lef ,$(REV2_LEFS)) --output $@
 
@@ -128,10 +128,20 @@ rev2-signoff:
 	$(MAKE) --no-print-directory release-1.0-check
 	$(MAKE) --no-print-directory rev2
 	$(MAKE) --no-print-directory rev2-signoff-run
+	$(MAKE) --no-print-directory rev2-lane-export
 	$(MAKE) --no-print-directory $(REV2_CHECKS)
 
 rev2-signoff-run: FORCE
 	signoff run signoff/mac_chip_rev2.toml -j 8 $(SIGNOFF_FLAGS)
+
+# The flat checks read the lane's netlist and parasitics where the lane's
+# sign-off leaves them. Revision 2 keeps release 1.0's lane, so only its
+# extraction is run.
+REV2_LANE_SIGNOFF = $(BUILD)/signoff/sched_lane
+
+.PHONY: rev2-lane-export
+rev2-lane-export:
+	signoff run signoff/sched_lane.toml --only parasitics -j 8 --out $(REV2_LANE_SIGNOFF)
 
 # Flat timing and clock trees in all three modes, on the netlist and
 # parasitics that the sign-off run exported
@@ -162,3 +172,25 @@ $(REV2_DIR)/shift_final/pass: $(REV2_RESULTS)/6_final.v $$(FINAL_NETLIST_sched_l
 
 $(REV2_DIR)/four_state/final/pass: $(REV2_RESULTS)/6_final.v $$(FINAL_NETLIST_sched_lane) $(FOUR_STATE_DEPS)
 	$(call four_state_run,$(REV2_RESULTS)/6_final.v $(FINAL_NETLIST_sched_lane))
+
+# ------------------------------------------------------------------------------
+# Hand-off of revision 2
+# ------------------------------------------------------------------------------
+
+# The chip's views of revision 2, with the SDC of all three modes and
+# timing reports per mode, flat with the lane of release 1.0, whose own
+# views are copied as they are
+REV2_HANDOFF       = $(REV2_DIR)/handoff
+REV2_HANDOFF_LINKS = $(REV2_DIR)/handoff_signoff
+
+.PHONY: rev2-handoff
+rev2-handoff:
+	rm -rf $(REV2_HANDOFF_LINKS)
+	mkdir -p $(REV2_HANDOFF_LINKS)
+	ln -s $(abspath $(REV2_SIGNOFF)) $(REV2_HANDOFF_LINKS)/mac_chip
+	ln -s $(abspath $(REV2_LANE_SIGNOFF)) $(REV2_HANDOFF_LINKS)/sched_lane
+	$(MAKE) --no-print-directory handoff HANDOFF_DIR=$(REV2_HANDOFF) HANDOFF_SIGNOFF=$(abspath $(REV2_HANDOFF_LINKS)) \
+	    HANDOFF_CHIP_GDS=$(REV2_GDS) HANDOFF_CHIP_ODB=$(REV2_RESULTS)/6_final.odb \
+	    HANDOFF_LEVELS=mac_chip HANDOFF_MODES="func shift capture" \
+	    HANDOFF_SDC_mac_chip_capture=constraints/mac_chip_capture.sdc \
+	    HANDOFF_SDCS="$(foreach mode,$(REV2_MODES),constraints/mac_chip_$(mode).sdc)"

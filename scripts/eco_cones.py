@@ -5,7 +5,6 @@
 # ==============================================================================
 
 import argparse
-import hashlib
 import re
 import sys
 
@@ -184,55 +183,6 @@ def lef_outputs(paths):
 
 
 # ------------------------------------------------------------------------------
-# Structure
-# ------------------------------------------------------------------------------
-
-def signatures(netlist, macro_pins):
-    # A net's signature is the structure of its cone back to registers,
-    # macros, ports and ties, so that equal logic in two netlists from the
-    # same synthesis script matches whatever its gate and net names
-    drivers = netlist.drivers()
-    drivers.update(macro_outputs(netlist, macro_pins))
-    result = {}
-
-    def signature(net):
-        stack = [net]
-        while stack:
-            current = stack[-1]
-            if current in result:
-                stack.pop()
-                continue
-            if current.startswith("1'b"):
-                result[current] = "tie " + current[-1]
-                stack.pop()
-                continue
-            if current not in drivers:
-                result[current] = "port " + current
-                stack.pop()
-                continue
-            cell, pin = drivers[current]
-            master, pins = netlist.cells[cell]
-            if TIE.match(master):
-                result[current] = "tie " + ("1" if "hi" in master else "0")
-            elif not CELL.match(master) or PAD.match(master) or SEQUENTIAL.match(master):
-                result[current] = "pin %s %s" % (cell, pin)
-            else:
-                inputs = sorted((input_pin, input_net) for input_pin, input_net in pins.items()
-                                if input_pin.split("[")[0] not in OUTPUT_PINS)
-                missing = [input_net for _, input_net in inputs if input_net not in result]
-                if missing:
-                    stack.extend(missing)
-                    continue
-                text = "%s %s %s" % (master, pin, " ".join("%s=%s" % (input_pin, result[input_net])
-                                                             for input_pin, input_net in inputs))
-                result[current] = hashlib.sha1(text.encode()).hexdigest()
-            stack.pop()
-        return result[net]
-
-    return signature
-
-
-# ------------------------------------------------------------------------------
 # Cones
 # ------------------------------------------------------------------------------
 
@@ -240,7 +190,6 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True, help="synthesized netlist of the new RTL")
     parser.add_argument("--existing", required=True, help="final netlist of the released layout")
-    parser.add_argument("--reference", required=True, help="synthesized netlist of the released RTL")
     parser.add_argument("--registers", required=True, help="existing registers whose next state changes")
     parser.add_argument("--lef", action="append", default=[], help="views of macros, blocks and pads")
     parser.add_argument("--prefix", default="rev2", help="prefix of new gate and net names")
@@ -256,16 +205,7 @@ def main():
     drivers = new.drivers()
     drivers.update(macro_outputs(new, macro_pins))
 
-    # Logic of the new netlist that the released synthesis also built, and
-    # whose net the layout still holds, is read from the layout
-    reference = Netlist(args.reference)
-    reference_signature = signatures(reference, macro_pins)
-    new_signature = signatures(new, macro_pins)
     old_nets = set(net for _, pins in old.cells.values() for net in pins.values())
-    known = {}
-    for net in reference.drivers():
-        if net in old_nets:
-            known.setdefault(reference_signature(net), net)
 
     def sequential(name):
         return bool(SEQUENTIAL.match(new.cells[name][0]))
@@ -285,7 +225,6 @@ def main():
     # Walk back from the data pins of the changed and added registers to
     # registers, clock gates, macros, blocks, pads and ties
     gates = []
-    reused = 0
     seen = set()
     leaves = {}
     roots = [(name, pin) for name in changed + added for pin in new.cells[name][1] if pin in DATA_PINS]
@@ -304,11 +243,7 @@ def main():
             sys.exit("eco_cones: net %s has no driver" % net)
         cell, pin = drivers[net]
         master = new.cells[cell][0]
-        if CELL.match(master) and not SEQUENTIAL.match(master) and not TIE.match(master) \
-                and not PAD.match(master) and new_signature(net) in known:
-            leaves[net] = ("existing", known[new_signature(net)])
-            reused += 1
-        elif TIE.match(master):
+        if TIE.match(master):
             leaves[net] = ("tie", "1" if "hi" in master else "0")
         elif cell in added:
             leaves[net] = ("new", cell, pin)
@@ -385,9 +320,8 @@ def main():
             stream.write("    {%s} {%s}\n" % (net, " ".join("{%s %s}" % pair for pair in loads)))
         stream.write("}\n")
 
-    print("eco_cones: %d changed registers, %d new registers and clock gates, %d new gates in their cones, "
-          "%d leaf nets, %d of them nets of the layout's own logic"
-          % (len(changed), len(added), len(set(gates)), len(leaves), reused))
+    print("eco_cones: %d changed registers, %d new registers and clock gates, %d gates in their cones, %d leaf nets"
+          % (len(changed), len(added), len(set(gates)), len(leaves)))
     if removed:
         print("eco_cones: registers of the layout missing from the new netlist: %s" % " ".join(removed))
     return 0

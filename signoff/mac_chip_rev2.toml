@@ -203,5 +203,5 @@ reason = "pad reset, and the core reset that clears both halves of the report FI
 [frozen]
 start  = "$release/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["u_cfg_regs.u_peak_gate*", "u_cfg_regs.desc_peak*", "u_desc_fmt.u_occupancy_gate*", "u_desc_fmt.occupancy*"]
-reason = "the clock gates and flip-flops that revision 2 adds are new sinks of the core clock tree"
+except = ["u_cfg_regs.u_peak_gate*", "u_cfg_regs.desc_peak*", "u_desc_fmt.u_occupancy_gate*", "u_desc_fmt.occupancy*", "rev2_clkbuf*"]
+reason = "the clock gates, their buffers and the flip-flops that revision 2 adds are new sinks of the core clock tree"

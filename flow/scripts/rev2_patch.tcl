@@ -225,16 +225,6 @@ dict for {name pins} $new_cells {
                 }
                 dict lappend anchors $name [centre $inst]
             }
-            existing {
-                set net [find_net [lindex $connection 1]]
-                if {$net ne "NULL"} {
-                    foreach term [$net getITerms] {
-                        if {[$term isOutputSignal]} {
-                            dict lappend anchors $name [centre [$term getInst]]
-                        }
-                    }
-                }
-            }
             new {
                 dict lappend links $name [lindex $connection 1]
                 dict lappend links [lindex $connection 1] $name
@@ -331,7 +321,18 @@ proc pin_net {inst_name pin} {
 }
 
 # Clock, reset and scan enable come from the nearest cell that shares the
-# signal, so that they join the leaves of the existing trees
+# signal, so that they join the leaves of the existing trees. A leaf that
+# already drives the kit's fanout limit of 8 is passed over.
+proc load_count {net} {
+    set count [llength [$net getBTerms]]
+    foreach term [$net getITerms] {
+        if {[$term isInputSignal]} {
+            incr count
+        }
+    }
+    return $count
+}
+
 proc nearest_sibling {signal point} {
     set best {}
     set best_distance Inf
@@ -340,7 +341,7 @@ proc nearest_sibling {signal point} {
         set inst [find_inst $inst_name]
         if {$inst eq "NULL" || [[$inst getMaster] getType] ne "CORE"} continue
         set term [$inst findITerm $pin]
-        if {$term eq "NULL" || [$term getNet] eq "NULL"} continue
+        if {$term eq "NULL" || [$term getNet] eq "NULL" || [load_count [$term getNet]] >= 8} continue
         set d [distance [centre $inst] $point]
         if {$d < $best_distance} {
             set best_distance $d
@@ -370,12 +371,6 @@ proc connect_pin {term connection point} {
         net     { set net [net_named [lindex $connection 1]] }
         new     { set net [pin_net [lindex $connection 1] [lindex $connection 2]] }
         pin     { set net [pin_net [lindex $connection 1] [lindex $connection 2]] }
-        existing {
-            set net [find_net [lindex $connection 1]]
-            if {$net eq "NULL"} {
-                utl::error FLW 510 "net [lindex $connection 1] is not in the layout"
-            }
-        }
         sibling { set net [nearest_sibling [lindex $connection 1] $point] }
         tie     { set net [tie_net [lindex $connection 1] $point] }
         port    {
@@ -404,6 +399,50 @@ foreach entry $eco_rewire {
     lassign $entry name pin connection
     set inst [find_inst $name]
     connect_pin [$inst findITerm $pin] $connection [centre $inst]
+}
+
+# ------------------------------------------------------------------------------
+# Clock gate outputs
+# ------------------------------------------------------------------------------
+
+# A new clock gate that drives more flip-flops than the kit's fanout limit
+# of 8 gets two buffers, each taking the sinks on one side of their mean
+set clock_buffers 0
+dict for {name pins} $new_cells {
+    set inst [find_inst $name]
+    if {![string match *lgcp* [[$inst getMaster] getName]]} continue
+    set gated [[$inst findITerm GCLK] getNet]
+    set sinks {}
+    foreach term [$gated getITerms] {
+        if {[$term isInputSignal]} {
+            lappend sinks $term
+        }
+    }
+    if {[llength $sinks] <= 8} continue
+    set by_x [lsort -integer -index 1 [lmap term $sinks {
+        list $term [lindex [centre [$term getInst]] 0]
+    }]]
+    set half [expr {[llength $by_x] / 2}]
+    foreach group [list [lrange $by_x 0 [expr {$half - 1}]] [lrange $by_x $half end]] {
+        set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] "rev2_clkbuf[incr clock_buffers]"]
+        set net [odb::dbNet_create $block "rev2_clknet$clock_buffers"]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $gated
+        [$buffer findITerm X] connect $net
+        set x 0
+        set y 0
+        foreach pair $group {
+            set term [lindex $pair 0]
+            lassign [centre [$term getInst]] sink_x sink_y
+            set x [expr {$x + $sink_x / [llength $group]}]
+            set y [expr {$y + $sink_y / [llength $group]}]
+            $term disconnect
+            $term connect $net
+        }
+        $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+        $buffer setPlacementStatus PLACED
+        dict set new_insts [$buffer getName] 1
+    }
 }
 
 # ------------------------------------------------------------------------------
