@@ -431,3 +431,54 @@ state changes are ``response_rdata[8:0]``, for the new item and the new ID.
 The occupancy bus crosses the middle band from ``desc_fmt`` at the east pads
 to ``cfg_regs`` in the north-west corner, and its only load there is the
 comparison into the peak register's gate, which has the whole cycle.
+
+13.1 ECO on release 1.0
+-----------------------
+
+Revision 2 is built as an ECO on release 1.0's routed chip, and release 1.0
+stays as it is. Its RTL, bench, model and test-case changes form one patch,
+which make applies to a copy of the release's files. The copy is synthesized
+with the release's script. Only register names match between the two
+netlists, so the patch is defined by registers: the 18 flip-flops and two
+clock gates that revision 2 adds, and the nine ``response_rdata`` bits whose
+next state changes.
+
+The ECO runs in three stages on the database, each saving its result. The
+patch stage cuts the changed registers from their old data inputs and removes
+the logic that then drives nothing, builds the input cones of the added and
+changed registers from the new netlist, places the new cells around their
+nets with every old cell fixed, joins clock, reset and scan enable to the
+nearest leaf of each existing tree that has room under the fanout limit of 8,
+and stitches each new flip-flop into the chain ahead of the nearest
+flip-flop of its unit. Only the new nets are sized and buffered, and they are
+routed incrementally. The repair stage repairs setup and hold in func, shift
+and capture at every corner on extracted wires, routes, repairs antennas and
+fills. The flow's own steps and the chip's seal ring and fill script then
+write the GDS with release 1.0's lane merged in. The lanes, memories, pads
+and clock buffers stay in place.
+
+The expected size of the change is derived in the next table from the cones
+in the new netlist and from the patch stage's own count, before the first
+sign-off run, with an allowance for sizing, repair, hold and antenna cells.
+The old cones of the nine read data bits are counted by the same sweep that
+removes them. A net counts as
+rerouted when its wires change, which includes neighbours that the router
+moves aside.
+
+====================== ======== ======= =================================================
+Figure                 Counted  Limit   Basis
+====================== ======== ======= =================================================
+cells_added            446      900     422 gates in the new cones, 20 flip-flops and
+                                        clock gates, 4 clock buffers; twice that for
+                                        buffers on the new wires, repair, hold and diodes
+cells_removed          232      300     the old cones of ``response_rdata[8:0]``, and
+                                        buffers that repair takes out
+cells_moved            0        100     old cells stay fixed; repair may move a few
+                                        beside the resized ones
+nets_rerouted          1,000    3,000   nets of the new and removed cells and of the
+                                        changed pins, and their neighbours
+====================== ======== ======= =================================================
+
+The limits stand as goals in revision 2's sign-off configuration. The four
+chains must stay within 10 % of each other after the stitch: release 1.0's
+chains hold 1,775 to 1,777 flip-flops, and all 18 new ones may join one chain.

@@ -205,3 +205,20 @@ start  = "$release/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 except = ["u_cfg_regs.u_peak_gate*", "u_cfg_regs.desc_peak*", "u_desc_fmt.u_occupancy_gate*", "u_desc_fmt.occupancy*", "rev2_clkbuf*"]
 reason = "the clock gates, their buffers and the flip-flops that revision 2 adds are new sinks of the core clock tree"
+
+# Size of the ECO, as the plan derives it from the cones before the run
+[[goal]]
+figure = "cells_added"
+max    = 900
+
+[[goal]]
+figure = "cells_removed"
+max    = 300
+
+[[goal]]
+figure = "cells_moved"
+max    = 100
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 3000
