@@ -179,3 +179,94 @@ The findings, their fixes and their coverage are listed in the next table.
      - The tester strobes them 10 % of the period before the next edge, as
        the interface specification now states.
      - Shift-mode output slack at every corner (run 005)
+
+3 Revision 2
+============
+
+Revision 2 (section 13 of the plan) adds a register, a bus between units and
+a timing mode, so it was reviewed in the same way: against the requirements,
+the plan and the change, by working concrete cases through them. Items E1
+to E5 were found in the plan of the change and fixed before it was built.
+Items E6 to E8 were found in the change as built, with a trial ECO layout
+and its configuration.
+
+The findings, their fixes and their coverage are listed in the next table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - E1
+     - A 40 ns capture clock fails the chip's locked limits, whose entry for
+       any other clock falls back to the 7.2727 ns target.
+     - serious
+     - Revision 2's locked limits hold a capture entry for ``clk`` at 40 ns.
+     - The sign-off's ``sdc`` item, capture at three corners
+   * - E2
+     - Two synthesized netlists cannot be compared gate by gate, since only
+       register names match between them.
+     - serious
+     - The patch is defined by registers and their input cones (plan,
+       section 13.1).
+     - The sign-off's ``equiv`` and ``rtl`` items
+   * - E3
+     - Shift mode already times some former crossings (its worst hold path
+       runs into a synchronizer's first stage), so capture mode must be
+       justified by what it adds.
+     - minor
+     - Capture adds only the reset in test mode: recovery and removal at
+       4,167 reset pins, flat. The timer checks the flip-flops' data pins,
+       the clock gates' enables and the memories' inputs in shift mode too,
+       since the kit's setup and hold arcs do not depend on the scan enable.
+       On release 1.0, 13 removal checks miss in capture at the slow corner
+       (worst -0.498 ns), and the ECO repairs them.
+     - ``make capture-timing`` on release 1.0; the sign-off's ``slack``
+       item on revision 2
+   * - E4
+     - The release of revision 2 could not show that release 1.0 still
+       builds unchanged without running 1.0's whole sign-off again.
+     - minor
+     - The SHA-256 of 1.0's final layout files is committed, and
+       ``make release-1.0-check`` compares a new build with it.
+     - ``release-1.0-check``, ``release-1.0-check-bad``
+   * - E5
+     - A ring write lands in a core cycle that the pads do not fix, so a
+       write that meets a new peak could give either value.
+     - serious
+     - A write loads the occupancy of its landing cycle, which a new peak in
+       that cycle also loads, and the bench checks the range that the
+       landing cycle allows (interface specification, section 7.6).
+     - ``desc_peak`` and the coverage of the write-and-rise branch
+   * - E6
+     - The patch read logic from the layout by its synthesis net name. The
+       release's repair had put inverter pairs on some such nets, so 155 of
+       them carry the inverse of their synthesized function. With two of
+       them in the new read logic, a read of START_POSITION (0x16) holding
+       0x0A5 returned 0, and read data bits 0 to 8 were wrong at every
+       address.
+     - serious
+     - Every cone is built new from the patched synthesis, and nothing is
+       read from the layout by name but registers, memories, blocks and
+       pads.
+     - The sign-off's ``equiv`` and ``rtl`` items, which failed all nine
+       changed registers on the trial layout
+   * - E7
+     - Each new clock gate drove nine flip-flops, one over the kit's fanout
+       limit of 8, which holds on clock nets too.
+     - minor
+     - A gate with more than eight sinks drives them through two buffers.
+       The new gate also joins a clock leaf with room under the limit, since
+       the nearest leaf then drove nine pins.
+     - The sign-off's ``electrical`` item
+   * - E8
+     - The configuration had no goals for the ECO's size, so the run could
+       not compare it with the plan.
+     - minor
+     - The plan's limits stand as goals on cells_added, cells_removed,
+       cells_moved and nets_rerouted.
+     - The sign-off's ``goals`` item
