@@ -59,18 +59,18 @@
     ],
     "inc": [],
     "plusargs": [
-      "+test=workload",
-      "+test=basic",
-      "+test=report_race",
-      "+test=history",
-      "+test=caps",
-      "+test=polling",
-      "+test=strobes",
-      "+test=reset_core",
-      "+test=reset_rx",
-      "+test=reset_pad",
-      "+test=ring",
-      "+test=random +seed=1"
+      "+test=workload +cases=build/rev2/src/tests/cases",
+      "+test=basic +cases=build/rev2/src/tests/cases",
+      "+test=report_race +cases=build/rev2/src/tests/cases",
+      "+test=history +cases=build/rev2/src/tests/cases",
+      "+test=caps +cases=build/rev2/src/tests/cases",
+      "+test=polling +cases=build/rev2/src/tests/cases",
+      "+test=strobes +cases=build/rev2/src/tests/cases",
+      "+test=reset_core +cases=build/rev2/src/tests/cases",
+      "+test=reset_rx +cases=build/rev2/src/tests/cases",
+      "+test=reset_pad +cases=build/rev2/src/tests/cases",
+      "+test=ring +cases=build/rev2/src/tests/cases",
+      "+test=random +seed=1 +cases=build/rev2/src/tests/cases"
     ],
     "data": [
       "build/rev2/src/tests/cases"
