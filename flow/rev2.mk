@@ -19,6 +19,11 @@ REV2_GDS     = $(REV2_DIR)/mac_chip.gds
 
 rev2-source: $(REV2_SRC)/applied
 
+# The bench of revision 2 on the patched copy, as CI runs it
+.PHONY: rev2-bench
+rev2-bench: $(REV2_SRC)/applied
+	signoff run signoff/mac_chip_rev2.toml --only lock,design,bench -j 8 --out $(REV2_DIR)/function
+
 $(REV2_DIR)/source.sum: FORCE
 	$(call content_stamp,$(REV2_PATCH) $(shell git ls-files $(REV2_TREES)),true)
 
@@ -33,6 +38,21 @@ $(REV2_SRC)/applied: $(REV2_DIR)/source.sum
 	@if grep -qiE "offset|fuzz" $(REV2_SRC)/check.log; then \
 	    cat $(REV2_SRC)/check.log; echo "rev2-source: the patch applies only with offsets" >&2; exit 1; fi
 	touch $@
+
+# A copy whose cfg_regs.sv differs from the release's in one line that the
+# patch changes must stop the copy
+REV2_BAD = $(REV2_DIR)/source_bad
+
+.PHONY: rev2-source-bad
+rev2-source-bad:
+	rm -rf $(REV2_BAD)
+	mkdir -p $(REV2_BAD)
+	git archive HEAD $(REV2_TREES) | tar -x -C $(REV2_BAD)
+	sed -i "s/32'h4D41_4301/32'h4D41_4300/" $(REV2_BAD)/rtl/cfg_regs.sv
+	@if (cd $(REV2_BAD) && git apply --check $(abspath $(REV2_PATCH)) 2> apply.log); then \
+	    echo "rev2-source-bad: the patch applied to a changed release file" >&2; exit 1; fi
+	@head -2 $(REV2_BAD)/apply.log
+	@echo "rev2-source-bad: the patch failed on the changed file, as it must"
 
 # ------------------------------------------------------------------------------
 # Patch
