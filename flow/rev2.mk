@@ -61,7 +61,7 @@ rev2-source-bad:
 # The registers that revision 2 adds are those of its netlist that the
 # released layout lacks. The existing registers whose next state changes
 # are listed in REV2_REGISTERS.
-REV2_REGISTERS = flow/rev2_registers.txt
+REV2_REGISTERS = flow/rev2/registers.txt
 REV2_CONES     = $(REV2_DIR)/cones.tcl
 REV2_LEFS      = $(KIT_LEF)/sg13g2_io.lef \
                  $(foreach m,2P_256x32 1P_256x32 1P_64x64,$(SRAM_LEF)/RM_IHPSG13_$(m)_c2_bm_bist.lef) \
@@ -77,10 +77,10 @@ $(REV2_CONES): $(REV2_DIR)/mac_chip/synth.v $(ECO_RESULTS)/6_final.v \
 
 rev2-patch: $(REV2_RESULTS)/rev2_1_patch.odb
 
-$(REV2_RESULTS)/rev2_1_patch.odb: $(REV2_SOURCE) $(REV2_CONES) flow/scripts/rev2_patch.tcl constraints/mac_chip_func.sdc
+$(REV2_RESULTS)/rev2_1_patch.odb: $(REV2_SOURCE) $(REV2_CONES) flow/rev2/patch.tcl constraints/mac_chip_func.sdc
 	@mkdir -p $(REV2_RESULTS)
 	rm -f $(REV2_RESULTS)/*.odb $(REV2_RESULTS)/6_*
-	$(CHIP_ORFS) FLOW_VARIANT=rev2 run RUN_SCRIPT=$(LAYOUT_ROOT)/flow/scripts/rev2_patch.tcl \
+	$(CHIP_ORFS) FLOW_VARIANT=rev2 run RUN_SCRIPT=$(LAYOUT_ROOT)/flow/rev2/patch.tcl \
 	    RUN_LOG_NAME_STEM=rev2_1_patch REV2_SOURCE=$(abspath $(REV2_SOURCE)) \
 	    REV2_CONES=$(abspath $(REV2_CONES)) REV2_SDC_func=$(abspath constraints/mac_chip_func.sdc) > /dev/null
 	@cat $(REV2_REPORTS)/rev2_patch.rpt | sed -n '1,6p'
@@ -98,9 +98,9 @@ REV2_CAP_MARGIN   ?= 10
 
 rev2-route: $(REV2_RESULTS)/5_route.odb
 
-$(REV2_RESULTS)/5_route.odb: $(REV2_RESULTS)/rev2_1_patch.odb flow/scripts/rev2_repair.tcl $(REV2_SDCS)
+$(REV2_RESULTS)/5_route.odb: $(REV2_RESULTS)/rev2_1_patch.odb flow/rev2/repair.tcl $(REV2_SDCS)
 	cp $(ECO_RESULTS)/5_route.sdc $(REV2_RESULTS)/5_route.sdc
-	$(CHIP_ORFS) FLOW_VARIANT=rev2 run RUN_SCRIPT=$(LAYOUT_ROOT)/flow/scripts/rev2_repair.tcl \
+	$(CHIP_ORFS) FLOW_VARIANT=rev2 run RUN_SCRIPT=$(LAYOUT_ROOT)/flow/rev2/repair.tcl \
 	    RUN_LOG_NAME_STEM=rev2_2_repair REV2_SOURCE=$(abspath $<) REV2_MODES="$(REV2_MODES)" \
 	    $(foreach mode,$(REV2_MODES),REV2_SDC_$(mode)=$(abspath constraints/mac_chip_$(mode).sdc)) \
 	    REV2_LANE_TYP_LIB=$(LANE_VIEW_DIR)/sched_lane_typ.lib \
