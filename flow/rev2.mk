@@ -136,8 +136,9 @@ rev2: rev2-gds
 # ------------------------------------------------------------------------------
 
 # From a clean checkout: release 1.0 is built and compared with its
-# committed checksums, revision 2 is built on it, signed off, and the
-# project's own checks run on its final layout. Each step runs in a make of
+# committed checksums, revision 2 is built on it, release 1.0's lane is
+# signed off, revision 2 is signed off, and the project's own checks run on
+# its final layout. Each step runs in a make of
 # its own, one after the other.
 REV2_SIGNOFF = $(BUILD)/signoff/mac_chip_rev2
 REV2_CHECKS  = rev2-flat-timing rev2-clock-tree rev2-antenna-strict rev2-shift-final \
@@ -147,21 +148,18 @@ REV2_CHECKS  = rev2-flat-timing rev2-clock-tree rev2-antenna-strict rev2-shift-f
 rev2-signoff:
 	$(MAKE) --no-print-directory release-1.0-check
 	$(MAKE) --no-print-directory rev2
+	$(MAKE) --no-print-directory signoff-sched_lane
 	$(MAKE) --no-print-directory rev2-signoff-run
-	$(MAKE) --no-print-directory rev2-lane-export
 	$(MAKE) --no-print-directory $(REV2_CHECKS)
 
 rev2-signoff-run: FORCE
 	signoff run signoff/mac_chip_rev2.toml -j 8 $(SIGNOFF_FLAGS)
 
-# The flat checks read the lane's netlist and parasitics where the lane's
-# sign-off leaves them. Revision 2 keeps release 1.0's lane, so only its
-# extraction is run.
+# The chip's sign-off takes the lane as clean only from the lane's own
+# whole run in the same build, which also leaves the lane's netlist and
+# parasitics for the flat checks. Revision 2 keeps release 1.0's lane, and
+# the lane's sign-off runs on it unchanged.
 REV2_LANE_SIGNOFF = $(BUILD)/signoff/sched_lane
-
-.PHONY: rev2-lane-export
-rev2-lane-export:
-	signoff run signoff/sched_lane.toml --only parasitics -j 8 --out $(REV2_LANE_SIGNOFF)
 
 # Flat timing and clock trees in all three modes, on the netlist and
 # parasitics that the sign-off run exported
