@@ -17,25 +17,60 @@ north and south strips with three memories each, and the middle band carries
 the flow from the west pads to the east pads between four more. Each top
 unit's cells have their own shade.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit 490be48 (tag `release-1.0`), recorded as run 008
-(`runs/008_release.rst`). From a clean checkout of that commit with an empty
-build folder, on 8 threads:
+The releases and revisions of the chip are listed in the next table by
+commit, since tags do not travel with the branch.
 
-1. `make signoff` took both levels to GDS and gave SIGNOFF PASS at the lane
-   (`sched_lane`) and at the chip (`mac_chip`), and every own check in the
-   target passed (3 hours 31 minutes).
-2. `signoff run --release` then gave SIGNOFF PASS at `sched_lane`
-   (15 minutes) and at `mac_chip` (24 minutes).
-3. `make handoff` built every hand-off view, the timing reports and the
-   manifest (55 seconds).
+| Release | Revision | Commit | Record | State |
+|---|---|---|---|---|
+| 1.0 | 1 | 490be48 | run 008 (`runs/008_release.rst`) | signed off: SIGNOFF PASS in `make signoff` and in `signoff run --release` at both levels, hand-off built |
+| 1.1 | 2 | not yet released | run 009 (`runs/009_rev2_eco.rst`) | not signed off: revision 2's whole sign-off had not ended at this README's commit |
 
-Nothing is on the pending list. The commits after the release change only
-documents and records: this README, the record of run 008, the documents
-that now name it, and the step table of `tools/README.rst`.
+Release 1.0 was built from a clean checkout of 490be48 with an empty build
+folder, on 8 threads: `make signoff` took both levels to GDS and gave
+SIGNOFF PASS at the lane (`sched_lane`) and at the chip (`mac_chip`), with
+every own check passing (3 hours 31 minutes), `signoff run --release` then
+passed at both levels (15 and 24 minutes), and `make handoff` built every
+view with its manifest. `runs/release_1.0.sha256` lists the SHA-256 of its
+final DEF and netlist at both levels, of the chip's and lane's GDS (date
+records zeroed) and of the lane's LEF and Liberty, and
+`make release-1.0-check` rebuilds 1.0 and compares. In run 009 release 1.0
+was rebuilt from its floorplan and all 10 files were equal to the list.
 
-Every figure in the next table comes from run 008. "Release" marks a figure of the release runs (`signoff run
+### Revision 2
+
+Revision 2 adds the read-only register DESC_PEAK at 0x17, the highest
+occupancy of the outgoing descriptor FIFO since the last core reset or the
+last write to it, and reads ID 0x4D414302 (interface specification, section
+7.6). It is built as an ECO on release 1.0's routed chip, whose RTL, bench,
+model, constraints and layout scripts stay as they are: `eco/rev2.patch`
+holds every RTL, model, bench and test-case change, and `make rev2` applies
+it to a copy under `build/rev2/src`, synthesizes the copy, patches the cones
+of the 18 new flip-flops, 2 clock gates and 9 changed read-data registers
+into the routed database, repairs timing in func, shift and the new capture
+mode, routes incrementally and writes the GDS (plan, section 13.1).
+`make rev2-signoff` runs the whole chain with revision 2's sign-off
+(`signoff/mac_chip_rev2.toml`, with a frozen table against release 1.0 and
+goals on the ECO's size) and the own checks on its final layout.
+
+The partial sign-off runs of run 009 on revision 2's final layout, at
+commit e775aec, gave the figures below. The whole run had not ended at this
+commit, so revision 2 is not signed off.
+
+| Figure | Release 1.0 (run 008) | Revision 2 (run 009, partial runs) |
+|---|---|---|
+| ID | 0x4D414301 | 0x4D414302 |
+| Setup, worst, slow corner | +0.369 ns (func) | +0.488 ns (func) |
+| Hold, worst, fast corner | +0.031 ns (shift) | +0.032 ns (shift and capture) |
+| Capture mode, recovery and removal at the reset pins | removal misses at 13 pins, -0.498 ns (slow), not signed off in capture | met in every corner (the sign-off's slack item passed in all three modes) |
+| First grant, full map at the pads | 21, 1,557 core cycles | 21, 1,557 core cycles |
+| Power, workload run | 30.66 mW | 21.86 mW; the activity is averaged over the whole workload run, which now also carries the DESC_PEAK phases after its sustained maps, so the two figures are not comparable |
+| ECO size (frozen check) | | 741 cells added, 232 removed, 30 resized, 43 moved, 2,143 nets rerouted; goals 900, 300, 100, 3,000 |
+| Scan chains | 1,775 to 1,777 | 1,775 to 1,795 (the 18 new flip-flops in chain 0) |
+| Coverage, mutants | 98.9 % lines, 98.7 % branches, 29 of 30 and 20 of 20 | 98.9 %, 98.7 %, 29 of 30 and 20 of 20, from a partial run of bench, coverage and mutants on the patched RTL; the write that meets a new peak in one cycle is hit twice |
+
+Every figure in the next table is release 1.0's and comes from run 008. "Release" marks a figure of the release runs (`signoff run
 --release`), and an own check's target names the step of `make signoff` or
 `make handoff` that measured it. The release runs gave the same figures as
 the sign-off runs of `make signoff` before them.
@@ -66,13 +101,29 @@ pins by `make mutant-proofs`.
 
 ## Closed and open
 
-Closed: the chip's function against the specification and its reference
-model, timing at three corners in both modes at both levels and flat across
-the hierarchy, power, IR drop, LVS and DRC with density at the chip, scan,
-the pad list against the GDS, the bus plan on the final layout, the hand-off
-views with their manifest, and the release run.
+Closed for release 1.0: the chip's function against the specification and
+its reference model, timing at three corners in both modes at both levels
+and flat across the hierarchy, power, IR drop, LVS and DRC with density at
+the chip, scan, the pad list against the GDS, the bus plan on the final
+layout, the hand-off views with their manifest, and the release run.
 
-Still open, each with its reason in run 007 or run 008:
+Open for revision 2 and release 1.1 (run 009):
+
+- Revision 2's whole sign-off had not ended at this commit, so revision 2
+  is not signed off. Its partial runs passed every item they ran, among
+  them bench, coverage, mutants, gatesim, equivalence with the patched
+  synthesis and with the RTL, frozen, slack in all three modes, electrical,
+  clocks, IR drop and power.
+- Release 1.1's procedure from a clean checkout (`signoff run --release`
+  and `make rev2-handoff`) has not been run.
+- Two wrong rules for a write that meets a new peak (a write that clears to
+  0, and a same-cycle write that keeps the old peak) pass the bench, since
+  each gives the result of the right rule for a landing one cycle later,
+  which the pads allow. Only the coverage of that branch shows the cycle.
+- The power figure of revision 2 is not comparable with release 1.0's (see
+  the table above).
+
+Open since release 1.0, each with its reason in run 007 or run 008:
 
 - The lane on its own stays under two points over the kit's density floors
   on Activ (36.3 %), Metal2 (34.9 %, under the floor itself) and Metal3
@@ -88,7 +139,10 @@ Still open, each with its reason in run 007 or run 008:
 - The lead order was set for this design, since the previous part's order is
   not among the project's documents, and must be checked against the board
   before release to package (`doc/pad_list.rst`).
-- Scan capture timing is not constrained.
+- Release 1.0 is not constrained in scan capture. Timed in capture by
+  `make capture-timing` (run 009), it misses removal at 13 reset pins by up
+  to 0.498 ns at the slow corner. Revision 2 is timed and repaired in
+  capture.
 
 `tools/README.rst` names the tool that runs each step, with its version and
 settings.
@@ -117,7 +171,9 @@ of the project's own checks also runs once on a bad input and must fail
 there: a broken scan enable in the shift simulation, an unreset `tx_data` in
 the four-state simulation, a misplaced memory and pad in the floorplan check,
 a gate on a long wire under the stricter antenna deck and a missing view in
-the hand-off. A bench of the two-port memory wrapper checks its read data and
+the hand-off. It also applies revision 2's patch to a copy of the release's
+files and runs revision 2's bench there, and shows the patch refused by a
+copy with one changed line. A bench of the two-port memory wrapper checks its read data and
 read-register clock, and fails on a copy with `read_done` held at 1.
 
 `make gds` takes both levels to GDS: the lane with its own fill, then the
@@ -135,6 +191,13 @@ netlists, per-corner SPEF, SDC and timing reports of both levels, with a manifes
 `make clock-tree-bad`, `make pad-list-check-bad` and `make eco-chip-bad`
 show those checks failing on bad inputs.
 
+`make rev2` builds revision 2 on release 1.0's layout, and
+`make rev2-signoff` rebuilds release 1.0, compares it with
+`runs/release_1.0.sha256`, builds revision 2, signs off the lane and then
+revision 2, and runs the own checks on revision 2's final layout in all
+three modes. `make rev2-handoff` collects revision 2's views, and
+`make capture-timing` times a routed chip in scan capture against shift.
+
 The project needs the installed sign-off command `signoff`, which is the
 project's sign-off, the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD-flow-scripts
 in `$FLOW_HOME`, OpenROAD, Yosys, KLayout with its Python module
@@ -148,11 +211,12 @@ scratch disk.
 | Path | Content |
 |---|---|
 | `doc/` | Interface specification, design plan, pad list, bus plan, design review, integration notes |
-| `rtl/` | SystemVerilog RTL, one module per file |
+| `rtl/` | SystemVerilog RTL of revision 1, one module per file |
+| `eco/` | Revision 2's patch to the RTL, model, bench and test cases |
 | `model/` | Reference model and the generator of `tests/cases/` |
 | `tb/` | Self-checking testbench |
 | `constraints/` | SDC of each level and mode |
-| `flow/` | Layout settings and scripts of each level, ECO, own checks, hand-off |
+| `flow/` | Layout settings and scripts of each level, ECO, own checks, hand-off; `flow/rev2/` holds revision 2's ECO |
 | `tools/` | Tool-specific make rules and scripts |
 | `scripts/` | Own checks and reports: floorplan, flat timing, clock trees, shift and four-state simulation, bus and timing reports, pad list, picture, seal ring and fill |
 | `signoff/` | Sign-off configuration, locked limits and open items |
