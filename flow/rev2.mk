@@ -27,16 +27,21 @@ rev2-bench: $(REV2_SRC)/applied
 $(REV2_DIR)/source.sum: FORCE
 	$(call content_stamp,$(REV2_PATCH) $(shell git ls-files $(REV2_TREES)),true)
 
-# The patch must apply exactly, with no offset or fuzz
+# The patch must apply exactly, with no offset or fuzz. GNU patch applies it,
+# since git apply run inside the checkout (a build folder that is no link)
+# leaves out every path outside the current folder without an error.
+REV2_APPLY = patch -p1 --fuzz=0 --forward --no-backup-if-mismatch
+
 $(REV2_SRC)/applied: $(REV2_DIR)/source.sum
 	rm -rf $(REV2_SRC)
 	mkdir -p $(REV2_SRC)
 	git archive HEAD $(REV2_TREES) | tar -x -C $(REV2_SRC)
-	cd $(REV2_SRC) && git apply --check --verbose $(abspath $(REV2_PATCH)) > check.log 2>&1 || \
+	cd $(REV2_SRC) && $(REV2_APPLY) --dry-run < $(abspath $(REV2_PATCH)) > check.log 2>&1 || \
 	    { cat $(REV2_SRC)/check.log; echo "rev2-source: the patch does not apply to release 1.0's files" >&2; exit 1; }
-	cd $(REV2_SRC) && git apply $(abspath $(REV2_PATCH))
 	@if grep -qiE "offset|fuzz" $(REV2_SRC)/check.log; then \
 	    cat $(REV2_SRC)/check.log; echo "rev2-source: the patch applies only with offsets" >&2; exit 1; fi
+	cd $(REV2_SRC) && $(REV2_APPLY) --silent < $(abspath $(REV2_PATCH))
+	@grep -c "^checking file" $(REV2_SRC)/check.log | xargs echo "rev2-source: files patched:"
 	touch $@
 
 # A copy whose cfg_regs.sv differs from the release's in one line that the
@@ -49,9 +54,9 @@ rev2-source-bad:
 	mkdir -p $(REV2_BAD)
 	git archive HEAD $(REV2_TREES) | tar -x -C $(REV2_BAD)
 	sed -i "s/32'h4D41_4301/32'h4D41_4300/" $(REV2_BAD)/rtl/cfg_regs.sv
-	@if (cd $(REV2_BAD) && git apply --check $(abspath $(REV2_PATCH)) 2> apply.log); then \
+	@if (cd $(REV2_BAD) && $(REV2_APPLY) --dry-run < $(abspath $(REV2_PATCH)) > apply.log 2>&1); then \
 	    echo "rev2-source-bad: the patch applied to a changed release file" >&2; exit 1; fi
-	@head -2 $(REV2_BAD)/apply.log
+	@grep -i "fail" $(REV2_BAD)/apply.log | head -2
 	@echo "rev2-source-bad: the patch failed on the changed file, as it must"
 
 # ------------------------------------------------------------------------------
