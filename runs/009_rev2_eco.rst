@@ -144,6 +144,12 @@ not comparable with it.
 * The first ECO layouts failed the equivalence checks on all nine changed
   registers (review item E6), and the fanout limit on one clock leaf
   (review item E7). Both were fixed before run 009a.
+* In a clean clone, where the build folder lies inside the checkout,
+  ``git apply`` left out every path of the patch without an error, so CI's
+  bench of revision 2 ran on release 1.0's files and passed. The working
+  build, a link out of the checkout, was patched, so run 009 is not
+  affected. The copy is now patched with GNU patch, and a clone gives 14
+  patched files.
 * Two wrong rules for the write that meets a new peak pass the bench, as
   the README states. The coverage of that branch shows the cycle hit twice.
 
