@@ -217,3 +217,14 @@ rev2-handoff:
 	    HANDOFF_LEVELS=mac_chip HANDOFF_MODES="func shift capture" \
 	    HANDOFF_SDC_mac_chip_capture=constraints/mac_chip_capture.sdc \
 	    HANDOFF_SDCS="$(foreach mode,$(REV2_MODES),constraints/mac_chip_$(mode).sdc)"
+
+# ------------------------------------------------------------------------------
+# Release 1.1
+# ------------------------------------------------------------------------------
+
+# After make rev2-signoff in the same build: the release run of revision 2's
+# configuration, then its hand-off views
+.PHONY: rev2-release
+rev2-release:
+	signoff run signoff/mac_chip_rev2.toml --release -j 8
+	$(MAKE) --no-print-directory rev2-handoff
