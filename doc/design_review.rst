@@ -241,7 +241,8 @@ The findings, their fixes and their coverage are listed in the next table.
      - A write loads the occupancy of its landing cycle, which a new peak in
        that cycle also loads, and the bench checks the range that the
        landing cycle allows (interface specification, section 7.6).
-     - ``desc_peak`` and the coverage of the write-and-rise branch
+     - ``strobes`` (writes while a full map fills and drains, with their
+       landing ranges) and the coverage of the write-and-rise branch
    * - E6
      - The patch read logic from the layout by its synthesis net name. The
        release's repair had put inverter pairs on some such nets, so 155 of

@@ -18,11 +18,11 @@ mac_chip,setup_slack_ns,0.368798
 mac_chip,synth_cells,22984
 mac_chip,timed_endpoints,19167
 mac_chip,wire_length_um,2.29462e+06
-mac_chip_rev2,bench_cycles,6867
+mac_chip_rev2,bench_cycles,6866
 mac_chip_rev2,bench_first_grant_cycles,21
 mac_chip_rev2,bench_full_map_cycles,1557
-mac_chip_rev2,bench_window_end_ns,204494
-mac_chip_rev2,bench_window_start_ns,154561
+mac_chip_rev2,bench_window_end_ns,195650
+mac_chip_rev2,bench_window_start_ns,145727
 mac_chip_rev2,cell_area_um2,473381
 mac_chip_rev2,core_area_um2,2.72914e+06
 mac_chip_rev2,die_area_um2,5.62638e+06
@@ -32,7 +32,7 @@ mac_chip_rev2,hold_slack_ns,0.032436
 mac_chip_rev2,max_delays_ns,7.2727
 mac_chip_rev2,multicycles,3
 mac_chip_rev2,period_ns,7.2727
-mac_chip_rev2,power_mw,21.8573
+mac_chip_rev2,power_mw,30.5098
 mac_chip_rev2,setup_slack_ns,0.487518
 mac_chip_rev2,synth_cells,23089
 mac_chip_rev2,timed_endpoints,30604

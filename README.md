@@ -25,7 +25,7 @@ commit, since tags do not travel with the branch.
 | Release | Revision | Commit | Record | State |
 |---|---|---|---|---|
 | 1.0 | 1 | 490be48 | run 008 (`runs/008_release.rst`) | signed off: SIGNOFF PASS in `make signoff` and in `signoff run --release` at both levels, hand-off built |
-| 1.1 | 2 | not yet released | run 009 (`runs/009_rev2_eco.rst`) | not signed off: revision 2's whole sign-off had not ended at this README's commit |
+| 1.1 | 2 | not yet released | run 009 (`runs/009_rev2_eco.rst`) | not signed off: revision 2's whole sign-off was stopped in DRC, after every earlier item had passed |
 
 Release 1.0 was built from a clean checkout of 490be48 with an empty build
 folder, on 8 threads: `make signoff` took both levels to GDS and gave
@@ -54,21 +54,27 @@ mode, routes incrementally and writes the GDS (plan, section 13.1).
 (`signoff/mac_chip_rev2.toml`, with a frozen table against release 1.0 and
 goals on the ECO's size) and the own checks on its final layout.
 
-The partial sign-off runs of run 009 on revision 2's final layout, at
-commit e775aec, gave the figures below. The whole run had not ended at this
-commit, so revision 2 is not signed off.
+Revision 2's whole sign-off in run 009 passed every item it reached, LVS
+included, and was stopped in its DRC decks so that the session could land,
+so revision 2 is not signed off. Its figures, from run 009 and its record
+runs (`runs/009_rev2_eco.rst`), are given beside release 1.0's in the next
+table.
 
-| Figure | Release 1.0 (run 008) | Revision 2 (run 009, partial runs) |
+| Figure | Release 1.0 (run 008) | Revision 2 (run 009) |
 |---|---|---|
 | ID | 0x4D414301 | 0x4D414302 |
 | Setup, worst, slow corner | +0.369 ns (func) | +0.488 ns (func) |
 | Hold, worst, fast corner | +0.031 ns (shift) | +0.032 ns (shift and capture) |
 | Capture mode, recovery and removal at the reset pins | removal misses at 13 pins, -0.498 ns (slow), not signed off in capture | met in every corner (the sign-off's slack item passed in all three modes) |
 | First grant, full map at the pads | 21, 1,557 core cycles | 21, 1,557 core cycles |
-| Power, workload run | 30.66 mW | 21.86 mW; the activity is averaged over the whole workload run, which now also carries the DESC_PEAK phases after its sustained maps, so the two figures are not comparable |
+| Power, workload run | 30.66 mW | 30.51 mW |
+| Static IR drop, worst rail | 0.134 % | 0.135 % |
+| Flat timing, all modes and corners | setup +0.369 ns, hold +0.032 ns | setup +0.488 ns, hold +0.033 ns |
+| LVS, DRC | clean, clean | clean, not reached |
 | ECO size (frozen check) | | 741 cells added, 232 removed, 30 resized, 43 moved, 2,143 nets rerouted; goals 900, 300, 100, 3,000 |
 | Scan chains | 1,775 to 1,777 | 1,775 to 1,795 (the 18 new flip-flops in chain 0) |
-| Coverage, mutants | 98.9 % lines, 98.7 % branches, 29 of 30 and 20 of 20 | 98.9 %, 98.7 %, 29 of 30 and 20 of 20, from a partial run of bench, coverage and mutants on the patched RTL; the write that meets a new peak in one cycle is hit twice |
+| Coverage, mutants | 98.9 % lines, 98.7 % branches, 29 of 30 and 20 of 20 | 98.9 %, 98.7 %, 29 of 30 and 20 of 20; the write that meets a new peak in one cycle is hit twice |
+| Own checks on the final layout | all passed | all passed: flat timing and clock trees in three modes, 0 stricter antenna markers, shift of 7,302 bits, four-state, pad list |
 
 Every figure in the next table is release 1.0's and comes from run 008. "Release" marks a figure of the release runs (`signoff run
 --release`), and an own check's target names the step of `make signoff` or
@@ -109,19 +115,18 @@ layout, the hand-off views with their manifest, and the release run.
 
 Open for revision 2 and release 1.1 (run 009):
 
-- Revision 2's whole sign-off had not ended at this commit, so revision 2
-  is not signed off. Its partial runs passed every item they ran, among
-  them bench, coverage, mutants, gatesim, equivalence with the patched
-  synthesis and with the RTL, frozen, slack in all three modes, electrical,
-  clocks, IR drop and power.
+- Revision 2's whole sign-off (run 009) passed 28 items, among them bench,
+  coverage, mutants, gatesim, equivalence with the patched synthesis and
+  with the RTL, frozen, slack in all three modes, electrical, clocks, IR
+  drop, power and LVS, and was stopped in DRC, which takes over two hours
+  on the chip. DRC, goals, faults and the comparison with the record did
+  not run, so revision 2 is not signed off.
 - Release 1.1's procedure from a clean checkout (`signoff run --release`
   and `make rev2-handoff`) has not been run.
 - Two wrong rules for a write that meets a new peak (a write that clears to
   0, and a same-cycle write that keeps the old peak) pass the bench, since
   each gives the result of the right rule for a landing one cycle later,
   which the pads allow. Only the coverage of that branch shows the cycle.
-- The power figure of revision 2 is not comparable with release 1.0's (see
-  the table above).
 
 Open since release 1.0, each with its reason in run 007 or run 008:
 
