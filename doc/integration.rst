@@ -178,7 +178,50 @@ Paths are grouped by clock pair (registers and memories only), by interface
 and by crossing, and each group gives its worst slack, total negative slack,
 failing endpoints, five worst endpoints and its worst path in full.
 
-8 Not checked
+8 Revision 2 (release 1.1)
+==========================
+
+Revision 2 is release 1.0's chip with one change that a board or a host
+sees: the read-only register DESC_PEAK at 0x17, and the ID 0x4D414302 in
+place of 0x4D414301 (interface specification, section 7.6). Pads, leads,
+supplies, clocks, resets, the ring's timing and the scan straps are those
+of release 1.0. Host software that tells the two apart reads the ID. A write
+to DESC_PEAK clears it to the occupancy of the cycle in which the write
+lands, so a host that wants the peak of a period writes it at the period's
+start and reads it at its end.
+
+The hand-off reports of revision 2 in run 010 give the following figures,
+beside release 1.0's.
+
+=================================== ====================== ======================
+Figure                              Release 1.0 (run 008)  Revision 2 (run 010)
+=================================== ====================== ======================
+Transmit setup, slow corner         +2.935 ns              +3.143 ns
+Transmit hold, fast corner          +2.859 ns              +2.786 ns
+Ring interface setup, slow corner   +3.416 ns              +3.409 ns
+Ring interface hold, fast corner    +0.584 ns              +0.587 ns
+``rx_clk`` to ``clk``, slow corner  +3.666 ns              +3.667 ns
+Static IR drop, worst rail          0.134 %                0.134 %
+=================================== ====================== ======================
+
+Revision 2's 18 new flip-flops are in chain 0, which now holds 1,795
+flip-flops and needs 1,795 shift cycles. Chains 1 to 3 are as in section 6.
+
+Scan capture is timed in revision 2: ``constraints/mac_chip_capture.sdc``
+holds ``clk`` at the tester's 25 MHz with ``test_mode`` at 1, ``scan_en``
+at 0 and ``rst_n`` live through the test-mode reset path, and revision 2
+meets it at every corner, recovery and removal at the reset pins included.
+Its timing therefore allows ``rst_n`` to change in a capture cycle within
+the tester budget of that SDC. Release 1.0 misses removal at 13 reset pins in
+capture at the slow corner (run 009), so on release 1.0 ``rst_n`` must stay
+high through capture as through shift.
+
+``make rev2-handoff`` gathers revision 2's views as ``make handoff`` does
+(section 7), with the capture SDC and the timing reports of all three modes.
+The lane's GDS, LEF and Liberty are release 1.0's, and the chip's netlist
+and SPEF are revision 2's.
+
+9 Not checked
 =============
 
 The following were not analysed for this release:
@@ -189,6 +232,8 @@ The following were not analysed for this release:
   board's footprint before release to package. A difference changes only the
   pad list and the pad-ring script, because the floorplan depends on the side
   of each pad and not on its position along the side.
-* Scan capture timing. Only functional and shift modes are constrained, so
-  capture at 25 MHz with the receive and ring domains on ``clk`` is untimed.
+* Scan capture timing of release 1.0. Its layout is constrained in
+  functional and shift modes only. Timed afterwards in capture, it misses
+  removal at 13 reset pins (section 8). Revision 2 is timed in all three
+  modes.
 * The ramp order of VDD and IOVDD.

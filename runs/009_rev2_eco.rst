@@ -227,3 +227,7 @@ DRC with density              clean                    not reached
 Revision 2's DRC decks and the items after them, and so a whole sign-off
 with its verdict. Release 1.1's procedure from a clean checkout, the release
 run of revision 2 and its hand-off views (``make rev2-release``).
+
+Run 010 (``runs/010_release_1_1.rst``) ran these from a clean checkout of
+540abe1: revision 2's whole sign-off gave SIGNOFF PASS, DRC included, and
+the release run and hand-off followed.

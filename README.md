@@ -25,7 +25,7 @@ commit, since tags do not travel with the branch.
 | Release | Revision | Commit | Record | State |
 |---|---|---|---|---|
 | 1.0 | 1 | 490be48 | run 008 (`runs/008_release.rst`) | signed off: SIGNOFF PASS in `make signoff` and in `signoff run --release` at both levels, hand-off built |
-| 1.1 | 2 | not yet released | run 009 (`runs/009_rev2_eco.rst`) | not signed off: revision 2's whole sign-off was stopped in DRC, after every earlier item had passed |
+| 1.1 | 2 | 540abe1 | run 010 (`runs/010_release_1_1.rst`); ECO in run 009 (`runs/009_rev2_eco.rst`) | signed off: SIGNOFF PASS in `make rev2-signoff` and in `signoff run --release` in func, shift and capture, every own check passed, hand-off built |
 
 Release 1.0 was built from a clean checkout of 490be48 with an empty build
 folder, on 8 threads: `make signoff` took both levels to GDS and gave
@@ -35,8 +35,8 @@ passed at both levels (15 and 24 minutes), and `make handoff` built every
 view with its manifest. `runs/release_1.0.sha256` lists the SHA-256 of its
 final DEF and netlist at both levels, of the chip's and lane's GDS (date
 records zeroed) and of the lane's LEF and Liberty, and
-`make release-1.0-check` rebuilds 1.0 and compares. In run 009 release 1.0
-was rebuilt from its floorplan and all 10 files were equal to the list.
+`make release-1.0-check` rebuilds 1.0 and compares. In runs 009 and 010
+release 1.0 was rebuilt and all 10 files were equal to the list.
 
 ### Revision 2
 
@@ -54,23 +54,39 @@ mode, routes incrementally and writes the GDS (plan, section 13.1).
 (`signoff/mac_chip_rev2.toml`, with a frozen table against release 1.0 and
 goals on the ECO's size) and the own checks on its final layout.
 
-Revision 2's whole sign-off in run 009 passed every item it reached, LVS
-included, and was stopped in its DRC decks so that the session could land,
-so revision 2 is not signed off. Its figures, from run 009 and its record
-runs (`runs/009_rev2_eco.rst`), are given beside release 1.0's in the next
-table.
+Release 1.1 was built from a clean checkout of 540abe1 with an empty build
+folder, on 8 threads (run 010, `runs/010_release_1_1.rst`).
+`make rev2-signoff` rebuilt release 1.0 with all 10 checksums equal, built
+revision 2, gave SIGNOFF PASS at the lane and at revision 2 in func, shift
+and capture at every corner, with its frozen table and goals, and every own
+check passed, in 3 hours 8 minutes (2 hours 14 minutes in the chip's
+sign-off, most of it in the DRC decks). `make rev2-release` then gave
+SIGNOFF PASS in `signoff run --release` (34 minutes) and built every
+hand-off view with its manifest. Revision 2's figures are given beside
+release 1.0's in the next table. Flat timing is the same own script on both
+(release 1.0's in all three modes from `make capture-timing`, run 010), and
+its hold column holds removal where that is worse.
 
-| Figure | Release 1.0 (run 008) | Revision 2 (run 009) |
+<img src="runs/mac_chip_rev2_routed.png" width="480" alt="Routed chip, revision 2">
+
+Revision 2's routed chip, drawn by `make picture-routed` from its final
+layout in run 010: release 1.0's floorplan, unchanged.
+
+| Figure | Release 1.0 (run 008) | Revision 2 (run 010) |
 |---|---|---|
 | ID | 0x4D414301 | 0x4D414302 |
-| Setup, worst, slow corner | +0.369 ns (func) | +0.488 ns (func) |
-| Hold, worst, fast corner | +0.031 ns (shift) | +0.032 ns (shift and capture) |
-| Capture mode, recovery and removal at the reset pins | removal misses at 13 pins, -0.498 ns (slow), not signed off in capture | met in every corner (the sign-off's slack item passed in all three modes) |
+| Verdict | SIGNOFF PASS, ordinary and release, func and shift | SIGNOFF PASS, ordinary and release, func, shift and capture at every corner, frozen table and goals |
+| Setup, worst, slow corner (sign-off) | +0.369 ns (func) | +0.488 ns (func) |
+| Hold, worst, fast corner (sign-off) | +0.031 ns (shift) | +0.032 ns (capture and shift) |
+| Flat timing, func: setup slow, hold fast | +0.369, +0.064 ns | +0.488, +0.049 ns |
+| Flat timing, shift: setup slow, hold fast | +4.469, +0.032 ns | +4.477, +0.033 ns |
+| Flat timing, capture: setup slow, hold fast | +3.680, +0.032 ns; removal -0.498 ns at 13 pins (slow), not signed off in capture | +2.494, +0.033 ns; removal +0.575 ns (slow) |
 | First grant, full map at the pads | 21, 1,557 core cycles | 21, 1,557 core cycles |
+| Cells, all levels | 31,519 | 31,590 |
 | Power, workload run | 30.66 mW | 30.51 mW |
-| Static IR drop, worst rail | 0.134 % | 0.135 % |
-| Flat timing, all modes and corners | setup +0.369 ns, hold +0.032 ns | setup +0.488 ns, hold +0.033 ns |
-| LVS, DRC | clean, clean | clean, not reached |
+| Static IR drop, worst rail | 0.134 % | 0.134 % |
+| Densities, Activ and Metal2 | 37.68 %, 37.66 % | 37.71 %, 37.61 % |
+| LVS, DRC with density | clean, clean | clean, clean |
 | ECO size (frozen check) | | 741 cells added, 232 removed, 30 resized, 43 moved, 2,143 nets rerouted; goals 900, 300, 100, 3,000 |
 | Scan chains | 1,775 to 1,777 | 1,775 to 1,795 (the 18 new flip-flops in chain 0) |
 | Coverage, mutants | 98.9 % lines, 98.7 % branches, 29 of 30 and 20 of 20 | 98.9 %, 98.7 %, 29 of 30 and 20 of 20; the write that meets a new peak in one cycle is hit twice |
@@ -113,16 +129,22 @@ and flat across the hierarchy, power, IR drop, LVS and DRC with density at
 the chip, scan, the pad list against the GDS, the bus plan on the final
 layout, the hand-off views with their manifest, and the release run.
 
-Open for revision 2 and release 1.1 (run 009):
+Closed for release 1.1 (run 010): revision 2's function against the
+specification and its reference model (DESC_PEAK and the new ID), its ECO on
+release 1.0's layout within the planned size, timing in func, shift and
+capture at three corners and flat across the hierarchy, power, IR drop, LVS
+and DRC with density, scan, the pad list, the hand-off views with their
+manifest, and the release run. Release 1.0 rebuilds unchanged from the same
+commit (10 of 10 checksums).
 
-- Revision 2's whole sign-off (run 009) passed 28 items, among them bench,
-  coverage, mutants, gatesim, equivalence with the patched synthesis and
-  with the RTL, frozen, slack in all three modes, electrical, clocks, IR
-  drop, power and LVS, and was stopped in DRC, which takes over two hours
-  on the chip. DRC, goals, faults and the comparison with the record did
-  not run, so revision 2 is not signed off.
-- Release 1.1's procedure from a clean checkout (`signoff run --release`
-  and `make rev2-handoff`) has not been run.
+Open for revision 2 (run 010, section 7):
+
+- The ECO joined the new clock gate of `desc_fmt` to a leaf buffer
+  (`sg13g2_buf_1`) about 130 um away that drove `cfg_regs`' read-data clock
+  gate, so that gate's flip-flops get their clock up to 0.24 ns later and the
+  flat skew over every flip-flop rose from 0.45 to 0.68 ns. Timing is met in
+  every mode and corner; the ECO's choice of leaf does not look at what the
+  leaf already drives.
 - Two wrong rules for a write that meets a new peak (a write that clears to
   0, and a same-cycle write that keeps the old peak) pass the bench, since
   each gives the result of the right rule for a landing one cycle later,
@@ -145,9 +167,9 @@ Open since release 1.0, each with its reason in run 007 or run 008:
   not among the project's documents, and must be checked against the board
   before release to package (`doc/pad_list.rst`).
 - Release 1.0 is not constrained in scan capture. Timed in capture by
-  `make capture-timing` (run 009), it misses removal at 13 reset pins by up
-  to 0.498 ns at the slow corner. Revision 2 is timed and repaired in
-  capture.
+  `make capture-timing` (runs 009 and 010), it misses removal at 13 reset
+  pins by up to 0.498 ns at the slow corner, so `rst_n` must stay high
+  through capture on it. Revision 2 is timed and repaired in capture.
 
 `tools/README.rst` names the tool that runs each step, with its version and
 settings.
@@ -200,8 +222,11 @@ show those checks failing on bad inputs.
 `make rev2-signoff` rebuilds release 1.0, compares it with
 `runs/release_1.0.sha256`, builds revision 2, signs off the lane and then
 revision 2, and runs the own checks on revision 2's final layout in all
-three modes. `make rev2-handoff` collects revision 2's views, and
-`make capture-timing` times a routed chip in scan capture against shift.
+three modes. `make rev2-release` then runs revision 2's release run
+(`signoff run signoff/mac_chip_rev2.toml --release`) in the same build and
+`make rev2-handoff`, which collects revision 2's views with a manifest
+(run 010). `make capture-timing` times a routed chip in scan capture
+against shift.
 
 The project needs the installed sign-off command `signoff`, which is the
 project's sign-off, the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD-flow-scripts
