@@ -5,7 +5,8 @@ Run 008: release 1.0 at commit 490be48
 1 Run
 =====
 
-Release 1.0 is commit 490be48, tagged ``release-1.0``. The run was made in a
+Release 1.0 is commit 490be48, named by its commit in the README's releases
+table, since a tag does not travel with the branch. The run was made in a
 clean clone of that commit, placed where the lock check finds the locked
 limits so that the check ran, with an empty build folder and
 on 8 threads. It followed the release procedure step by step, each step
