@@ -22,7 +22,12 @@ all: synth
 # Helpers
 # ------------------------------------------------------------------------------
 
-design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+# Each level's sign-off configuration and design file. Main holds one chip,
+# revision 2, whose configuration keeps the name of its locked limits; the
+# level, its build folders and its sign-off folder keep the top's name.
+config_of = $(if $(filter mac_chip,$(1)),mac_chip_rev2,$(1))
+
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(call config_of,$(1)).json)
 
 # A stamp holds the checksums of a stage's inputs and the versions of its
 # tools. It is rewritten only when one of them changes, so the stage reruns
@@ -85,12 +90,12 @@ endif
 # The bench with its mutants and coverage, on RTL
 bench: $(LEVELS:%=bench-%)
 bench-%: FORCE
-	signoff run signoff/$*.toml --only lock,design,bench,mutants,coverage -j 8 --out $(BUILD)/signoff/$*.function
+	signoff run signoff/$(call config_of,$*).toml --only lock,design,bench,mutants,coverage -j 8 --out $(BUILD)/signoff/$*.function
 
 # Each level on the DEF that the layout flow placed, or else on its netlist
 early: $(LEVELS:%=early-%)
 early-%: $$(or $$(PLACED_DEF_$$*),$(BUILD)/$$*/synth.v)
-	signoff run signoff/$*.toml --early $<
+	signoff run signoff/$(call config_of,$*).toml --early $< --out $(BUILD)/signoff/$*.early
 
 # The reference model, its committed cases and the documents
 model-check: FORCE
@@ -106,12 +111,14 @@ shift-final: $(BUILD)/mac_chip/shift_final/pass
 four-state: $(BUILD)/mac_chip/four_state/rtl/pass $(BUILD)/mac_chip/four_state/placed/pass
 four-state-final: $(BUILD)/mac_chip/four_state/final/pass
 
-test: model-check docs-check bench rev2-bench rev2-source-bad sram-unit sram-unit-bad place equivalence-placed shift shift-bad four-state four-state-bad early antenna-strict-bad handoff-bad
+test: model-check docs-check bench sram-unit sram-unit-bad place equivalence-placed shift shift-bad four-state four-state-bad early antenna-strict-bad handoff-bad
 
-# Every level to GDS, the whole sign-off of each, then the project's own
-# checks and reports: flat timing and the clock trees across the hierarchy,
-# the stricter antenna deck, the shift and four-state simulations on the
-# netlists that are handed off, and the pad list against the GDS
+# Every level to GDS, the whole sign-off of each (the lane, then the chip in
+# func, shift and capture), then the project's own checks and reports on the
+# chip's final layout: flat timing and the clock trees across the hierarchy
+# in all three modes, the stricter antenna deck, the shift and four-state
+# simulations on the netlists that are handed off, and the pad list against
+# the GDS
 #
 # Each step runs in a make of its own. Listed as prerequisites, the sign-off
 # runs, which depend on FORCE, were started after the later checks.
@@ -124,7 +131,14 @@ signoff:
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run
 SIGNOFF_FLAGS ?=
 signoff-%: FORCE
-	signoff run signoff/$*.toml -j 8 $(SIGNOFF_FLAGS)
+	signoff run signoff/$(call config_of,$*).toml -j 8 --out $(BUILD)/signoff/$* $(SIGNOFF_FLAGS)
+
+# After make signoff in the same build: the release run of each level, in the
+# same folders, then the hand-off views
+.PHONY: release
+release:
+	$(foreach level,$(LEVELS),$(MAKE) --no-print-directory signoff-$(level) SIGNOFF_FLAGS=--release &&) true
+	$(MAKE) --no-print-directory handoff
 
 clean:
 	rm -rf $(LEVELS:%=$(BUILD)/%) $(BUILD)/signoff

@@ -1,33 +1,33 @@
 {
   "top": "mac_chip",
   "files": [
-    "build/rev2/src/rtl/clock_gate.sv",
-    "build/rev2/src/rtl/clock_mux.sv",
-    "build/rev2/src/rtl/sync_2ff.sv",
-    "build/rev2/src/rtl/reset_sync.sv",
-    "build/rev2/src/rtl/hold_delay.sv",
-    "build/rev2/src/rtl/sram_2p_256x32.sv",
-    "build/rev2/src/rtl/sram_1p_256x32.sv",
-    "build/rev2/src/rtl/sram_1p_64x64.sv",
-    "build/rev2/src/rtl/lane_grant.sv",
-    "build/rev2/src/rtl/lane_inflight.sv",
-    "build/rev2/src/rtl/sched_lane.sv",
-    "build/rev2/src/rtl/reset_ctrl.sv",
-    "build/rev2/src/rtl/rx_if.sv",
-    "build/rev2/src/rtl/report_rx.sv",
-    "build/rev2/src/rtl/packer_fit.sv",
-    "build/rev2/src/rtl/packer_span.sv",
-    "build/rev2/src/rtl/frame_packer.sv",
-    "build/rev2/src/rtl/tile_conv.sv",
-    "build/rev2/src/rtl/lane_merge.sv",
-    "build/rev2/src/rtl/poll_ctrl.sv",
-    "build/rev2/src/rtl/desc_fmt.sv",
-    "build/rev2/src/rtl/tx_if.sv",
-    "build/rev2/src/rtl/ring_if.sv",
-    "build/rev2/src/rtl/cfg_register.sv",
-    "build/rev2/src/rtl/cfg_counter.sv",
-    "build/rev2/src/rtl/cfg_regs.sv",
-    "build/rev2/src/rtl/mac_chip.sv"
+    "rtl/clock_gate.sv",
+    "rtl/clock_mux.sv",
+    "rtl/sync_2ff.sv",
+    "rtl/reset_sync.sv",
+    "rtl/hold_delay.sv",
+    "rtl/sram_2p_256x32.sv",
+    "rtl/sram_1p_256x32.sv",
+    "rtl/sram_1p_64x64.sv",
+    "rtl/lane_grant.sv",
+    "rtl/lane_inflight.sv",
+    "rtl/sched_lane.sv",
+    "rtl/reset_ctrl.sv",
+    "rtl/rx_if.sv",
+    "rtl/report_rx.sv",
+    "rtl/packer_fit.sv",
+    "rtl/packer_span.sv",
+    "rtl/frame_packer.sv",
+    "rtl/tile_conv.sv",
+    "rtl/lane_merge.sv",
+    "rtl/poll_ctrl.sv",
+    "rtl/desc_fmt.sv",
+    "rtl/tx_if.sv",
+    "rtl/ring_if.sv",
+    "rtl/cfg_register.sv",
+    "rtl/cfg_counter.sv",
+    "rtl/cfg_regs.sv",
+    "rtl/mac_chip.sv"
   ],
   "inc": [],
   "clocks": [
@@ -55,29 +55,29 @@
   "bench": {
     "top": "mac_chip_tb",
     "files": [
-      "build/rev2/src/tb/mac_chip_tb.sv"
+      "tb/mac_chip_tb.sv"
     ],
     "inc": [],
     "plusargs": [
-      "+test=workload +cases=build/rev2/src/tests/cases",
-      "+test=basic +cases=build/rev2/src/tests/cases",
-      "+test=report_race +cases=build/rev2/src/tests/cases",
-      "+test=history +cases=build/rev2/src/tests/cases",
-      "+test=caps +cases=build/rev2/src/tests/cases",
-      "+test=polling +cases=build/rev2/src/tests/cases",
-      "+test=strobes +cases=build/rev2/src/tests/cases",
-      "+test=reset_core +cases=build/rev2/src/tests/cases",
-      "+test=reset_rx +cases=build/rev2/src/tests/cases",
-      "+test=reset_pad +cases=build/rev2/src/tests/cases",
-      "+test=ring +cases=build/rev2/src/tests/cases",
-      "+test=random +seed=1 +cases=build/rev2/src/tests/cases"
+      "+test=workload",
+      "+test=basic",
+      "+test=report_race",
+      "+test=history",
+      "+test=caps",
+      "+test=polling",
+      "+test=strobes",
+      "+test=reset_core",
+      "+test=reset_rx",
+      "+test=reset_pad",
+      "+test=ring",
+      "+test=random +seed=1"
     ],
     "data": [
-      "build/rev2/src/tests/cases"
+      "tests/cases"
     ]
   },
   "spec": "doc/interface.rst",
-  "model": "build/rev2/src/model/mac_model.py",
+  "model": "model/mac_model.py",
   "macros": [
     "RM_IHPSG13_2P_256x32_c2_bm_bist",
     "RM_IHPSG13_1P_256x32_c2_bm_bist",

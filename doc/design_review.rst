@@ -225,15 +225,15 @@ The findings, their fixes and their coverage are listed in the next table.
        since the kit's setup and hold arcs do not depend on the scan enable.
        On release 1.0, 13 removal checks miss in capture at the slow corner
        (worst -0.498 ns), and the ECO repairs them.
-     - ``make capture-timing`` on release 1.0; the sign-off's ``slack``
-       item on revision 2
+     - ``make capture-timing`` on release 1.0 (at commit 540abe1); the
+       sign-off's ``slack`` item on revision 2
    * - E4
      - The release of revision 2 could not show that release 1.0 still
        builds unchanged without running 1.0's whole sign-off again.
      - minor
      - The SHA-256 of 1.0's final layout files is committed, and
        ``make release-1.0-check`` compares a new build with it.
-     - ``release-1.0-check``, ``release-1.0-check-bad``
+     - ``release-1.0-check``, ``release-1.0-check-bad`` (at commit 540abe1)
    * - E5
      - A ring write lands in a core cycle that the pads do not fix, so a
        write that meets a new peak could give either value.

@@ -216,7 +216,7 @@ the tester budget of that SDC. Release 1.0 misses removal at 13 reset pins in
 capture at the slow corner (run 009), so on release 1.0 ``rst_n`` must stay
 high through capture as through shift.
 
-``make rev2-handoff`` gathers revision 2's views as ``make handoff`` does
+At release 1.1 (commit 540abe1), ``make rev2-handoff`` gathered revision 2's views as ``make handoff`` does
 (section 7), with the capture SDC and the timing reports of all three modes.
 The lane's GDS, LEF and Liberty are release 1.0's, and the chip's netlist
 and SPEF are revision 2's.

@@ -435,8 +435,9 @@ comparison into the peak register's gate, which has the whole cycle.
 13.1 ECO on release 1.0
 -----------------------
 
-Revision 2 is built as an ECO on release 1.0's routed chip, and release 1.0
-stays as it is. Its RTL, bench, model and test-case changes form one patch,
+Release 1.1 (commit 540abe1) built revision 2 as an ECO on release 1.0's
+routed chip, and release 1.0 stays as it is. This branch no longer holds the
+ECO: section 14 folds revision 2 into the sources. Its RTL, bench, model and test-case changes form one patch,
 which make applies to a copy of the release's files. The copy is synthesized
 with the release's script. Only register names match between the two
 netlists, so the patch is defined by registers: the 18 flip-flops and two
@@ -482,3 +483,46 @@ nets_rerouted          1,000    3,000   nets of the new and removed cells and of
 The limits stand as goals in revision 2's sign-off configuration. The four
 chains must stay within 10 % of each other after the stitch: release 1.0's
 chains hold 1,775 to 1,777 flip-flops, and all 18 new ones may join one chain.
+
+14 Release 1.2
+==============
+
+Release 1.2 is the next tape-out of revision 2: its RTL taken to GDS again at
+both levels, with each level's clock trees built from the positions of their
+sinks and the memories' accesses cut to those whose data is used, to recover
+power. The function at the pins does not change and the ID stays
+0x4D414302. Pinout, package, outline, pad ring, macro placement and power
+grid stay those of release 1.0 (sections 9 and 10).
+
+14.1 Sources, configurations and lock
+-------------------------------------
+
+Revision 2's patch of release 1.1 is folded into ``rtl/``, ``tb/``,
+``model/`` and ``tests/``, applied with no offset or fuzz, and the RTL freeze
+of release 1.0 is lifted once for it. The testbench, the memory wrapper's
+bench and the 14 test cases are locked exactly as the patch made them. Later
+RTL changes need a reason from the power analysis, with the locked bench
+passing on RTL and on the final netlists.
+
+The branch builds one chip. Its sign-off configuration keeps the name of its
+locked limits, ``signoff/mac_chip_rev2.toml``: the design and bench come from
+``rtl/`` and ``tb/``, modes func, shift and capture are judged at the three
+corners, and no frozen table remains. The level, its build folders and its
+sign-off folder (``build/signoff/mac_chip``) keep the top's name. Revision
+1's chip configuration and limits, the ECO's patch, scripts and make
+targets, and release 1.0's checksum targets have left the branch; releases
+1.0 and 1.1 are rebuilt from checkouts of their commits, and their records
+stay in ``runs/``.
+
+Open items stand in ``signoff/pending``, the only list of them. The locked
+list lets any item stand open while the power work goes on, but the bench,
+gatesim, equiv, coverage and mutants items are never listed for a power
+change: a change that breaks the locked bench is reverted.
+
+Capture mode is repaired in layout beside func and shift: the post-tree
+repair reads the capture constraints beside the flow's own (the functional
+ones with ``scan_en`` free), and the routed ECO stage repairs all three
+modes at three corners at once. Release 1.0's flow repaired func and shift
+only, and missed capture removal by 0.498 ns at 13 reset synchronizer pins
+(run 009).
+

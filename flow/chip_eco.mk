@@ -15,7 +15,11 @@ ECO_HOLD_MARGIN  ?= 0.05
 ECO_SLEW_MARGIN  ?= 10
 ECO_CAP_MARGIN   ?= 10
 
-ECO_SDCS = constraints/mac_chip_func.sdc constraints/mac_chip_shift.sdc
+# Every mode of the sign-off is repaired at once. Release 1.0's ECO read
+# func and shift only and left capture removal 0.498 ns short at 13 reset
+# synchronizer pins.
+ECO_MODES = func shift capture
+ECO_SDCS  = $(foreach mode,$(ECO_MODES),constraints/mac_chip_$(mode).sdc)
 
 ECO_ORFS = $(CHIP_ORFS) FLOW_VARIANT=$(ECO_VARIANT)
 
@@ -32,8 +36,8 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_BASE)/5_route.odb flow/scripts/chip_eco.tcl $(
 	cp $(ECO_BASE)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
 	$(ECO_ORFS) run RUN_SCRIPT=$(LAYOUT_ROOT)/flow/scripts/chip_eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	    ECO_SOURCE=$(ECO_BASE) \
-	    ECO_SDC_func=$(abspath constraints/mac_chip_func.sdc) \
-	    ECO_SDC_shift=$(abspath constraints/mac_chip_shift.sdc) \
+	    ECO_MODES="$(ECO_MODES)" \
+	    $(foreach mode,$(ECO_MODES),ECO_SDC_$(mode)=$(abspath constraints/mac_chip_$(mode).sdc)) \
 	    ECO_LANE_TYP_LIB=$(LANE_VIEW_DIR)/sched_lane_typ.lib \
 	    ECO_RCX_RULES=$(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules \
 	    ECO_DIODE_CELL=sg13g2_antennanp \

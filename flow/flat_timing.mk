@@ -20,10 +20,11 @@ FLAT_TOP_NETLIST  ?= $(FLAT_TOP_DIR)/layout/final.v
 FLAT_LANE_NETLIST ?= $(FLAT_LANE_DIR)/layout/final.v
 FLAT_LANE_COPIES  := u_lane0 u_lane1
 
-FLAT_MODES   := func shift
+FLAT_MODES   := func shift capture
 FLAT_CORNERS := slow_1p08V_125C fast_1p32V_m40C
-FLAT_SDC_func  := constraints/mac_chip_func.sdc
-FLAT_SDC_shift := constraints/mac_chip_shift.sdc
+FLAT_SDC_func    := constraints/mac_chip_func.sdc
+FLAT_SDC_shift   := constraints/mac_chip_shift.sdc
+FLAT_SDC_capture := constraints/mac_chip_capture.sdc
 
 FLAT_TOP_SPEF_slow_1p08V_125C  ?= $(FLAT_TOP_DIR)/parasitics/slow_1p08V_125C.spef
 FLAT_TOP_SPEF_fast_1p32V_m40C  ?= $(FLAT_TOP_DIR)/parasitics/fast_1p32V_m40C.spef

@@ -150,8 +150,10 @@ CHIP_ORFS = $(ORFS) DESIGN_CONFIG=$(CHIP_CONFIG) WORK_HOME=$(CHIP_WORK) \
 $(CHIP_RESULTS)/1_2_yosys.v: layout-inputs $(CHIP_NETLIST)
 	$(call layout_input,$(CHIP_NETLIST))
 
-$(CHIP_RESULTS)/1_2_yosys.sdc: layout-inputs $(CHIP_SDC)
-	$(call layout_input,$(CHIP_SDC) $(CHIP_CONFIG) $(LAYOUT_SCRIPTS))
+CHIP_TREE_SDCS = constraints/mac_chip_capture.sdc
+
+$(CHIP_RESULTS)/1_2_yosys.sdc: layout-inputs $(CHIP_SDC) $(CHIP_TREE_SDCS)
+	$(call layout_input,$(CHIP_SDC) $(CHIP_CONFIG) $(LAYOUT_SCRIPTS) $(CHIP_TREE_SDCS))
 
 .PHONY: place-chip
 place-chip: $(LANE_VIEW_TARGET) $(CHIP_RESULTS)/1_2_yosys.v $(CHIP_RESULTS)/1_2_yosys.sdc

@@ -21,7 +21,8 @@ HANDOFF_LANE_VIEWS ?= $(call handoff_input,$(LANE_FINAL_DIR))
 HANDOFF_SIGNOFF    ?= $(HANDOFF_BUILD)/signoff
 
 HANDOFF_LEVELS  = mac_chip sched_lane
-HANDOFF_MODES   = func shift
+HANDOFF_MODES_mac_chip   = func shift capture
+HANDOFF_MODES_sched_lane = func shift
 HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
 # Netlists and parasitics come from the sign-off runs, which export the
@@ -29,7 +30,7 @@ HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 handoff_netlist = $(HANDOFF_SIGNOFF)/$(1)/layout/final.v
 handoff_spef    = $(HANDOFF_SIGNOFF)/$(1)/parasitics/$(2).spef
 
-HANDOFF_SDCS = constraints/mac_chip_func.sdc constraints/mac_chip_shift.sdc constraints/sched_lane.sdc
+HANDOFF_SDCS = $(foreach mode,$(HANDOFF_MODES_mac_chip),constraints/mac_chip_$(mode).sdc) constraints/sched_lane.sdc
 
 HANDOFF_INPUTS = $(HANDOFF_CHIP_GDS) $(HANDOFF_LANE_GDS) $(HANDOFF_CHIP_ODB) \
                  $(HANDOFF_LANE_VIEWS)/sched_lane.lef \
@@ -62,6 +63,7 @@ handoff_libs = $(FLAT_CELL_LIB)/sg13g2_stdcell_$(1).lib \
 # The chip is timed flat, each lane copy with the lane's own parasitics
 HANDOFF_SDC_mac_chip_func    = constraints/mac_chip_func.sdc
 HANDOFF_SDC_mac_chip_shift   = constraints/mac_chip_shift.sdc
+HANDOFF_SDC_mac_chip_capture = constraints/mac_chip_capture.sdc
 HANDOFF_SDC_sched_lane_func  = constraints/sched_lane.sdc
 HANDOFF_SDC_sched_lane_shift = constraints/sched_lane.sdc
 
@@ -74,7 +76,7 @@ handoff_spefs_sched_lane = . $(call handoff_spef,sched_lane,$(1))
 
 HANDOFF_TIMING  = $(HANDOFF_DIR)/timing
 HANDOFF_LOGS    = $(HANDOFF_DIR)/logs
-HANDOFF_REPORTS = $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES), \
+HANDOFF_REPORTS = $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES_$(level)), \
                       $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TIMING)/$(level)_$(mode)_$(corner).rpt)))
 
 # One session of the router: level, mode, corner
@@ -115,7 +117,7 @@ handoff:
 	cp $(HANDOFF_SDCS) $(HANDOFF_DIR)/sdc/
 
 	@status=0; \
-	$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+	$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES_$(level)),$(foreach corner,$(HANDOFF_CORNERS), \
 	    echo "timing: $(level) $(mode) at $(corner)"; \
 	    $(call handoff_session,$(level),$(mode),$(corner)) \
 	        || { status=1; tail -3 $(HANDOFF_LOGS)/timing_$(level)_$(mode)_$(corner).log; };))) \

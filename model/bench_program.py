@@ -3,6 +3,9 @@
 # Scenario builder and case-file writer for the testbench
 # ==============================================================================
 
+import itertools
+import math
+
 import mac_model as mm
 
 # ------------------------------------------------------------------------------
@@ -62,6 +65,15 @@ MAP_TIMEOUT         = 4000
 SWEEP_WAIT          = 420
 WRITE_LANDED        = 180          # core cycles from a frame's last bit until its core write is done
 
+# Bench clocks in ns, as simulated in 1 ps steps and as nominal
+CLK_PERIODS   = (7.272, 7.2727)
+RX_PERIODS    = (14.546, 14.5454)
+RING_PERIOD   = 50.0
+RING_WAIT_END = 10.5               # OP_WAIT_RING_LEFT ends this long after a ring_clk edge
+RX_INPUT      = 3.0                # rx pads are driven this long after an rx_clk edge
+PHASE_STEP    = 0.05
+LANDING_EDGE  = 4                  # clk edges from the ring edge after the last bit to the end of the landing cycle
+
 
 # Bits that a read defines; the others are not specified
 READ_MASKS = {
@@ -88,6 +100,72 @@ def word(op, value):
 
 
 # ------------------------------------------------------------------------------
+# Landing cycles of ring accesses sent with a strobe
+# ------------------------------------------------------------------------------
+
+def landing_cycles(bits, frame_ends):
+    # The strobe is driven after the ring edge that leaves 'bits' bits to
+    # send, and frame_ends gives the bits still to send after each access
+    # frame's last bit. Returns every tuple of landing cycles, counted from
+    # the strobe's time base, for all phases of rx_clk and clk against
+    # ring_clk, with either synchronizer resolving late.
+    cycles = set()
+    for period in CLK_PERIODS:
+        for rx_period in RX_PERIODS:
+            for rx_step in range(int(rx_period / PHASE_STEP) + 1):
+                rx_phase = min(rx_step * PHASE_STEP, rx_period - 0.001)
+                # rx edge that drives the strobe, then the one that samples it
+                # and the one after
+                first = rx_phase
+                while first + RX_INPUT <= RING_WAIT_END:
+                    first += rx_period
+                after_strobe = first + 2 * rx_period
+                for clk_step in range(int(period / PHASE_STEP) + 1):
+                    clk_phase = min(clk_step * PHASE_STEP, period - 0.001)
+                    base = math.floor((after_strobe - clk_phase) / period) + 1
+                    edges = []
+                    for end in frame_ends:
+                        follow = RING_PERIOD * (bits - end + 2)
+                        edges.append(math.floor((follow - clk_phase) / period) + LANDING_EDGE)
+                    cycles.add(tuple(edge - base - 1 for edge in edges))
+    result = set()
+    for nominal in cycles:
+        for strobe_late in (0, 1):
+            for lates in itertools.product((0, 1), repeat=len(nominal)):
+                result.add(tuple(cycle + late - strobe_late for cycle, late in zip(nominal, lates)))
+    return sorted(result)
+
+
+def peak_events(levels, accesses, cycles, before):
+    # DESC_PEAK seen by each read, and left after the map, for one landing
+    # tuple and one occupancy profile. 'before' is the range held when the
+    # map started.
+    values = []
+    start = None
+    for command, cycle in zip(accesses, cycles):
+        if command == CMD_WRITE:
+            start = cycle
+            values.append(None)
+        elif start is None:
+            peak = mm.window_peak(levels, 0, cycle)
+            values.append((max(before[0], peak), max(before[1], peak)))
+        else:
+            peak = mm.window_peak(levels, start, cycle)
+            values.append((peak, peak))
+    if start is None:
+        peak = max(levels)
+        return values, (max(before[0], peak), max(before[1], peak))
+    peak = mm.window_peak(levels, start, len(levels))
+    return values, (peak, peak)
+
+
+def widen(current, value):
+    if current is None:
+        return value
+    return min(current[0], value[0]), max(current[1], value[1])
+
+
+# ------------------------------------------------------------------------------
 # One alternative outcome of the scenario
 # ------------------------------------------------------------------------------
 
@@ -100,9 +178,11 @@ class Outcome:
         self.held = (0, 0)
         self.read_state = "none"
         self.notes = []
+        self.peak_accesses = []
 
     def clone(self):
         other = Outcome(self.model.clone())
+        other.peak_accesses = list(self.peak_accesses)
         other.descriptors = list(self.descriptors)
         other.frame_checks = list(self.frame_checks)
         other.held = self.held
@@ -136,6 +216,7 @@ class Scenario:
         self.maps = []
         self.served = set()
         self.note_count = 0
+        self.landing_open = False
 
     # --------------------------------------------------------------------------
     # Emission
@@ -251,7 +332,8 @@ class Scenario:
             expected = (status(STATUS_OK) & ~DATA_MASK) | low
             if low == high:
                 return (expected, full, 0, 0, 0)
-            return (expected, full & ~DATA_MASK, 1, low, high)
+            # The range covers data bits [15:0], the mask the rest
+            return (expected, full & ~0xFFFF, 1, low, high)
         if address >= 0x80:
             if command == CMD_WRITE:
                 if address == mm.RING_RESET:
@@ -267,6 +349,16 @@ class Scenario:
             return (status(STATUS_OK), full, 0, 0, 0)
         if self.core_in_reset:
             return (status(STATUS_ERROR), full, 0, 0, 0)
+        if address == mm.DESC_PEAK and outcome.peak_accesses:
+            kind, expected = outcome.peak_accesses.pop(0)
+            if kind != command:
+                raise mm.ModelError("%s: DESC_PEAK accesses out of order" % self.name)
+            if command == CMD_READ:
+                outcome.held = expected
+                outcome.read_state = "ok"
+            return (status(STATUS_OK), full, 0, 0, 0)
+        if address == mm.DESC_PEAK and (self.map_end is not None or self.landing_open):
+            raise mm.ModelError("%s: DESC_PEAK access while a map may still change it" % self.name)
         if command == CMD_WRITE:
             model.write_register(address, data)
         else:
@@ -424,6 +516,10 @@ class Scenario:
         # landing: (send, bits) where send() queues ring frames that land
         # during the walk; the strobe goes out when 'bits' ring bits are
         # left to send, and their effect on the model follows the walk.
+
+        # Reports that may reach a lane during the walk can delay it
+        in_walk = (before is not None or straddle is not None or (not prepare and self.reports_since_strobe)
+                   or any(not isinstance(action[0], str) or action[0] == "report" for action in during))
         if prepare:
             self.prepare_strobe(end_margin)
         if before is not None:
@@ -440,6 +536,8 @@ class Scenario:
                 self.apply_report(action[1], action[2])
             elif action[0] == "ignored":
                 self.each(lambda model: model.strobe_ignored())
+        for outcome in self.outcomes:
+            outcome.model.walk_reports = in_walk
         results = [outcome.model.walk() for outcome in self.outcomes]
         lengths = self.agreed([len(result["descriptors"]) for result in results], "map length")
         start = self.next_index
@@ -453,7 +551,10 @@ class Scenario:
 
         if landing is not None:
             send, bits = landing
+            self.landing_bits = bits
+            self.landing_open = True
             send()
+            self.landing_open = False
             self.emit(OP_WAIT_RING_LEFT, bits, "%d ring bits left when the strobe goes out" % bits)
 
         flags = RX_ACCEPTED
@@ -494,6 +595,53 @@ class Scenario:
             self.rx_idle(1)
         self.map_end = end + 1
         return results[0]
+
+    # --------------------------------------------------------------------------
+    # DESC_PEAK accesses during a map
+    # --------------------------------------------------------------------------
+
+    def peak_frames(self, kinds):
+        # Writes and reads of DESC_PEAK sent from a strobe's landing hook.
+        # Each lands in a core cycle that the bench clocks fix only to within
+        # a few cycles of the strobe's time base, and every possible landing
+        # cycle is taken into account.
+        if not self.landing_open:
+            raise mm.ModelError("%s: DESC_PEAK frames outside a strobe's landing hook" % self.name)
+        accesses = [CMD_WRITE if kind == "write" else CMD_READ for kind in kinds]
+        total = sum(50 if command == CMD_WRITE else 100 for command in accesses)
+        ends = []
+        sent = 0
+        for command in accesses:
+            ends.append(total - sent - 50)
+            sent += 50 if command == CMD_WRITE else 100
+        landings = landing_cycles(self.landing_bits, ends)
+        for outcome in self.outcomes:
+            model = outcome.model
+            timing = model.map_timing
+            if not timing.exact:
+                raise mm.ModelError("%s: DESC_PEAK accessed during a map without fixed entry cycles" % self.name)
+            before = model.peak_before_map
+            reads = [None] * len(accesses)
+            final = None
+            for cycles in landings:
+                for levels in timing.profiles:
+                    values, last = peak_events(levels, accesses, cycles, before)
+                    for index, value in enumerate(values):
+                        if value is not None:
+                            reads[index] = widen(reads[index], value)
+                    final = widen(final, last)
+            outcome.peak_accesses = [(command, reads[index]) for index, command in enumerate(accesses)]
+            model.peak = final
+        notes = ", ".join("%s in cycle %d to %d" % (kind, min(cycles[index] for cycles in landings),
+                                                    max(cycles[index] for cycles in landings))
+                          for index, kind in enumerate(kinds))
+        for index, kind in enumerate(kinds):
+            if kind == "write":
+                self.ring(0, CMD_WRITE, mm.DESC_PEAK, 0xFFFFFFFF, comment="write DESC_PEAK during the map")
+            else:
+                self.ring(0, CMD_READ, mm.DESC_PEAK, comment="read DESC_PEAK during the map")
+                self.ring(0, CMD_FETCH, mm.DESC_PEAK, comment="fetch DESC_PEAK")
+        self.note("DESC_PEAK accesses land: " + notes)
 
     def rx_strobe_only(self, comment, before=None):
         if before is not None:

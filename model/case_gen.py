@@ -184,6 +184,10 @@ def case_workload():
         sc.strobe()
         report_polled(sc, backlog_of)
 
+    # The filling maps peak higher than the full maps, so DESC_PEAK is
+    # cleared before the window
+    sc.write(mm.DESC_PEAK, 0, landed=True)
+
     # Full maps with a few reports between them
     rng = random.Random(7)
     sc.emit(bp.OP_WINDOW, 1, "measured window starts")
@@ -201,6 +205,9 @@ def case_workload():
     sc.finish_map()
     sc.emit(bp.OP_WINDOW, 0, "measured window ends")
     check_counters(sc, ["STROBES_ACCEPTED", "GRANTS", "REFUSALS", "POLLS", "RX_OVERFLOW"])
+    sc.read([mm.DESC_PEAK], "after the full maps")
+    require(sc.model.peak[1] - sc.model.peak[0] <= 1 and sc.model.peak[0] > 200,
+            "workload: peak of the full maps is %s" % (sc.model.peak,))
 
     require(full == 4, "workload: the sustained maps are not full")
     require(len(sc.served) == mm.QUEUES,
@@ -682,7 +689,7 @@ def heard_then_silent(sc):
 
 def case_strobes():
     sc = Scenario("strobes", "strobe acceptance, ignored strobes and the bank swap")
-    power_up(sc, watchdog=70000)
+    power_up(sc, watchdog=90000)
     configure(sc, slots=[(1, 2), (3, 4), (5, 6), (7, 8)], poll_interval=1)
     sc.strobe()
     sc.strobe()
@@ -748,6 +755,7 @@ def case_strobes():
     check_counters(sc, ["STROBES_ACCEPTED", "STROBES_IGNORED", "REPORTS_ACCEPTED", "REPORTS_UNMATCHED",
                         "REPORTS_BUSY", "REPORTS_STALE", "MAPS"])
     full_map_end(sc)
+    desc_peak_writes(sc)
     return sc
 
 
@@ -779,6 +787,72 @@ def full_map_end(sc):
     check_counters(sc, ["STROBES_ACCEPTED", "STROBES_IGNORED", "MAPS"])
 
 
+# Core cycles from the strobe's time base to the landing of the first access
+# sent with it, for a strobe that leaves that access's last bit to send
+PEAK_LANDING_OFFSET = 9.5
+RING_BIT_CYCLES     = bp.RING_PERIOD / 7.2727
+
+
+def peak_landing(sc, kinds, first_cycle):
+    # Sends DESC_PEAK accesses with the next strobe, the first one landing
+    # near first_cycle; each later one lands 50 or 100 ring bits on
+    def send():
+        sc.peak_frames(kinds)
+
+    total = sum(50 if kind == "write" else 100 for kind in kinds)
+    bits = total - 50 + round((first_cycle - PEAK_LANDING_OFFSET) / RING_BIT_CYCLES)
+    return sc.strobe(landing=(send, bits))
+
+
+def desc_peak_writes(sc):
+    # Writes and reads of DESC_PEAK while full maps fill and drain. Once
+    # every queue has a backlog, every position requests and the walks run
+    # without delay. A full map's grants then enter one a cycle from cycle
+    # 12 to 260 and leave one every six cycles, so its occupancy rises to
+    # 207 and falls to 0 by cycle 1550. The rest of each map is its 7
+    # report opportunities and the end of map.
+    sc.note("backlog in every queue")
+    while sum(1 for queue in range(mm.QUEUES) if sc.model.effective_backlog(queue) > 0) < mm.QUEUES:
+        sc.strobe()
+        report_polled(sc, lambda queue: 30000)
+    beacons = sc.model.registers[mm.BEACON_SLOTS]
+
+    sc.note("DESC_PEAK written while idle")
+    sc.write(mm.DESC_PEAK, 0x1FF)
+    sc.read([mm.DESC_PEAK], "after a write while idle")
+
+    # Written as the map fills, where each new descriptor is a new peak, read
+    # after the peak, written again as it drains, and read after the map
+    sc.note("DESC_PEAK written as a full map fills and drains")
+    result = peak_landing(sc, ["write", "read", "write"], 100)
+    require(len(result["descriptors"]) == mm.MAP_LIMIT + 1, "strobes: the map of the DESC_PEAK writes is not full")
+    sc.read([mm.DESC_PEAK], "after a write as the map drains")
+    require(50 < sc.model.peak[0] and sc.model.peak[1] < 100, "strobes: drain write gives %s" % (sc.model.peak,))
+
+    # A new full map raises it again, and shorter maps leave it
+    sc.note("DESC_PEAK over shorter maps")
+    sc.strobe()
+    sc.read([mm.DESC_PEAK], "after the next full map")
+    sc.write(mm.BEACON_SLOTS, 0xFFFFFF00)
+    sc.strobe()
+    sc.read([mm.DESC_PEAK], "after a shorter map")
+
+    # Written early in a shorter map, and read after its peak, so that the
+    # full map's peak is gone
+    sc.note("DESC_PEAK written as a shorter map fills")
+    peak_landing(sc, ["write", "read"], 60)
+    short = sc.model.peak
+    sc.read([mm.DESC_PEAK], "after the shorter map")
+    require(short[1] < 150, "strobes: peak of the shorter map is %s" % (short,))
+
+    # Written as a full map fills once more, at another point of the fill
+    sc.note("DESC_PEAK written later in the fill of a full map")
+    sc.write(mm.BEACON_SLOTS, beacons)
+    sc.write(mm.DESC_PEAK, 0)
+    peak_landing(sc, ["write"], 170)
+    sc.read([mm.DESC_PEAK], "after a write as the map fills")
+
+
 # ------------------------------------------------------------------------------
 # reset_core: R6 and R7 for the core soft reset
 # ------------------------------------------------------------------------------
@@ -796,6 +870,8 @@ def case_reset_core():
     sc = Scenario("reset_core", "core soft reset in mid-traffic and at its release")
     power_up(sc, watchdog=90000)
     traffic_setup(sc)
+    sc.read([mm.DESC_PEAK], "before the reset")
+    require(sc.model.peak[0] > 0, "reset_core: no peak before the reset")
 
     # Reset asserted in mid-map with reports streaming
     sc.note("core reset in mid-map")
@@ -816,6 +892,8 @@ def case_reset_core():
     sc.ring(0, bp.CMD_READ, mm.RING_STATUS, comment="read RING_STATUS")
     sc.ring(0, bp.CMD_FETCH, mm.RING_STATUS, comment="fetch RING_STATUS")
     sc.ring(0, bp.CMD_WRITE, mm.RING_RESET, 0, comment="RESET.CORE = 0")
+    sc.ring(0, bp.CMD_READ, mm.DESC_PEAK, comment="read DESC_PEAK right after the release")
+    sc.ring(0, bp.CMD_FETCH, mm.DESC_PEAK, comment="fetch DESC_PEAK (0)")
     sc.ring(0, bp.CMD_WRITE, mm.BEACON_SLOTS, 3, comment="write right after the release")
     sc.sync_ring()
     sc.emit(bp.OP_TX_GUARD, 1, "tx checks on")
@@ -944,7 +1022,38 @@ def case_reset_rx():
         sc.reports([sc.report_word_for(terminal * 8 + 6, 3100) for terminal in sc.terminals_in_map()[:4]])
     sc.strobe()
     check_counters(sc, ["STROBES_ACCEPTED", "REPORTS_ACCEPTED", "REPORTS_UNMATCHED", "REPORTS_STALE", "MAPS"])
+    rx_reset_peak(sc)
     return sc
+
+
+def rx_reset_peak(sc):
+    # An rx reset in mid-map keeps DESC_PEAK, read right after the reset
+    # ends. After CONTROL.INIT only lane 0's queues get a backlog, so no two
+    # neighbours in walk order request and the walks run without delay.
+    sc.note("DESC_PEAK across an rx reset in mid-map")
+    initialize(sc)
+    sc.write(mm.DESC_PEAK, 0)
+
+    def lane_zero(queue):
+        return 3000 + queue if queue < mm.QUEUES // 2 else None
+
+    for _ in range(4):
+        sc.strobe()
+        report_polled(sc, lane_zero)
+    sc.read([mm.DESC_PEAK], "before the rx reset")
+    before = sc.model.peak
+
+    def send():
+        sc.ring(0, bp.CMD_WRITE, mm.RING_RESET, 2, comment="RESET.RX = 1")
+        sc.ring(0, bp.CMD_WRITE, mm.RING_RESET, 0, comment="RESET.RX = 0")
+        sc.peak_frames(["read"])
+
+    # The strobe goes out with one bit of the first reset frame left
+    report_polled(sc, lane_zero)
+    sc.strobe(landing=(send, 151))
+    require(sc.model.map_timing.exact and sc.model.peak[0] > 0 and before[0] > 0,
+            "reset_rx: no fixed peak across the rx reset")
+    sc.read([mm.DESC_PEAK], "after the map")
 
 
 # ------------------------------------------------------------------------------
@@ -979,6 +1088,8 @@ def case_reset_pad():
         outcome.held = (0, 0)
     sc.ring_outstanding = False
     sc.ring(0, bp.CMD_WRITE, mm.BEACON_SLOTS, 5, comment="write in the first ring cycle after the release")
+    sc.ring(0, bp.CMD_READ, mm.DESC_PEAK, comment="read DESC_PEAK right after the release")
+    sc.ring(0, bp.CMD_FETCH, mm.DESC_PEAK, comment="fetch DESC_PEAK (0)")
     sc.emit(bp.OP_RESET_PAD, 1, "rst_n high")
     sc.wait_rx(7)
     value = mm.report_word(0, 0, 0, 10)
@@ -1087,9 +1198,10 @@ def case_ring():
     sc.ring_gap(7)
     sc.ring(0, bp.CMD_WRITE, mm.ID, 0x12345678, comment="write to a read-only register")
     sc.ring_gap(1)
-    sc.ring(0, bp.CMD_WRITE, 0x17, 0xFFFFFFFF, comment="write to an unused address")
+    sc.ring(0, bp.CMD_WRITE, 0x18, 0xFFFFFFFF, comment="write to an unused address")
+    sc.ring(0, bp.CMD_WRITE, mm.DESC_PEAK, 0xFFFFFFFF, comment="write to DESC_PEAK before any map")
     sc.sync_ring()
-    sc.read([mm.DEFAULT_QUANTA, mm.ID, 0x17, 0x7F, 0xC4, mm.STATUS])
+    sc.read([mm.DEFAULT_QUANTA, mm.ID, 0x18, mm.DESC_PEAK, 0x7F, 0xC4, mm.STATUS])
 
     # Ring registers
     sc.read([mm.RING_RESET, mm.RING_STATUS])

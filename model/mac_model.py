@@ -37,10 +37,11 @@ MEM_CMD            = 0x13
 MEM_RDATA_LO       = 0x14
 MEM_RDATA_HI       = 0x15
 START_POSITION     = 0x16
+DESC_PEAK          = 0x17
 RING_RESET         = 0x80
 RING_STATUS        = 0x81
 
-ID_VALUE = 0x4D414301
+ID_VALUE = 0x4D414302
 
 COUNTER_NAMES = [
     "STROBES_ACCEPTED",
@@ -186,6 +187,133 @@ class Counters:
 
 
 # ------------------------------------------------------------------------------
+# Descriptor FIFO occupancy
+# ------------------------------------------------------------------------------
+
+# Cycles are counted from the strobe's time base, the first clk edge after the
+# rx_clk edge that follows the strobe time. A descriptor counts from the cycle
+# after the one in which it is formatted to the cycle in which its first byte
+# is launched, both included.
+GRANT_ENTRY       = 12
+OPPORTUNITY_ENTRY = 14
+DESCRIPTOR_CYCLES = 6
+TX_PHASES         = (0, 1)
+
+
+def walk_steps(requests):
+    # A step takes two positions, or one when both of them request
+    step_of = [0] * len(requests)
+    single = []
+    step = 0
+    offset = 0
+    while offset < len(requests):
+        step_of[offset] = step
+        if offset + 1 < len(requests) and not (requests[offset] and requests[offset + 1]):
+            step_of[offset + 1] = step
+            offset += 2
+        else:
+            single.append(step)
+            offset += 1
+        step += 1
+    return step_of, step - 1, single
+
+
+def leave_cycles(entries, phase):
+    # The transmitter takes a descriptor in a cycle after tx_clk rises, once
+    # the previous one has sent its three bytes
+    leaves = []
+    previous = None
+    for entry in entries:
+        take = entry if previous is None else max(entry, previous + DESCRIPTOR_CYCLES)
+        if (take - phase) % 2:
+            take += 1
+        leaves.append(take + 1)
+        previous = take
+    return leaves
+
+
+def occupancy(entries, leaves):
+    length = max(leaves) + 1 if leaves else 1
+    change = [0] * (length + 1)
+    for entry in entries:
+        change[entry] += 1
+    for leave in leaves:
+        change[leave] -= 1
+    levels = []
+    level = 0
+    for cycle in range(length):
+        level += change[cycle]
+        levels.append(level)
+    return levels
+
+
+def window_peak(levels, first, last):
+    # Highest occupancy over cycles first to last - 1
+    first = max(first, 0)
+    last = min(last, len(levels))
+    return max(levels[first:last], default=0)
+
+
+def lowest_peak(entries):
+    if not entries:
+        return 0
+    return min(max(occupancy(entries, leave_cycles(entries, phase))) for phase in TX_PHASES)
+
+
+def highest_peak(entries):
+    # Bound for entries that a delay may push apart. Descriptor k that starts
+    # a busy period is taken at most one cycle after it enters, and the
+    # transmitter then takes one every six cycles, so by the entry of
+    # descriptor i at least this many of k to i have left.
+    best = 0
+    for last in range(len(entries)):
+        for first in range(last + 1):
+            span = entries[last] - entries[first]
+            left = (span - 2) // DESCRIPTOR_CYCLES + 1 if span >= 2 else 0
+            best = max(best, last - first + 1 - left)
+    return best
+
+
+class MapTiming:
+    # The occupancy of one map. A walk that may be delayed has no fixed
+    # entry cycles, and gets bounds on its peak alone.
+
+    def __init__(self, requests, grant_offsets, opportunities, reports_in_walk):
+        step_of, last_step, single = walk_steps(requests)
+        self.count = len(grant_offsets) + opportunities + 1
+        grant_steps = [step_of[offset] for offset in grant_offsets]
+        tail = OPPORTUNITY_ENTRY + last_step
+        entries = [GRANT_ENTRY + step for step in grant_steps] + [tail + index for index in range(opportunities + 1)]
+        self.entries = entries
+
+        # Steps may wait after a single-position step where requesting and
+        # silent positions mix, and wherever a report reaches a lane
+        if reports_in_walk:
+            fixed = 0
+        elif all(requests) or not [step for step in single if step != last_step]:
+            fixed = len(grant_steps)
+        else:
+            first_wait = min(step for step in single if step != last_step) + 1
+            fixed = len([step for step in grant_steps if step < first_wait])
+        self.exact = fixed == len(grant_steps)
+        if self.exact:
+            self.profiles = [occupancy(entries, leave_cycles(entries, phase)) for phase in TX_PHASES]
+            peaks = [max(levels) for levels in self.profiles]
+            self.low, self.high = min(peaks), max(peaks)
+        else:
+            self.profiles = None
+            burst = list(range(opportunities + 1))
+            self.low = max(lowest_peak(entries[:fixed]), lowest_peak(burst))
+            self.high = min(highest_peak(entries), self.count, MAP_LIMIT)
+
+    def peak_range(self):
+        return self.low, self.high
+
+    def peak_after(self, before):
+        return max(before[0], self.low), max(before[1], self.high)
+
+
+# ------------------------------------------------------------------------------
 # Chip model
 # ------------------------------------------------------------------------------
 
@@ -218,6 +346,9 @@ class MacModel:
         self.last_parity = None
         self.late_reports = []
         self.equivalent_reports = []
+        self.walk_reports = False
+        self.peak = (0, 0)
+        self.map_timing = None
         self.sweep()
 
     def sweep(self):
@@ -254,6 +385,9 @@ class MacModel:
             self.memory_command(value & 3)
         elif COUNTER_BASE <= address < COUNTER_BASE + len(COUNTER_NAMES):
             self.counters.clear(COUNTER_NAMES[address - COUNTER_BASE])
+        elif address == DESC_PEAK:
+            # Loads the occupancy, which is 0 between maps
+            self.peak = (0, 0)
 
     def read_register(self, address):
         if address == ID:
@@ -262,6 +396,8 @@ class MacModel:
             return ((self.map_number & 0xFF) << 8) | (3 if self.sweeping else 0)
         if address == START_POSITION:
             return self.start_position
+        if address == DESC_PEAK:
+            return self.peak[0]
         if address == MEM_CMD:
             return 0
         if COUNTER_BASE <= address < COUNTER_BASE + len(COUNTER_NAMES):
@@ -273,6 +409,8 @@ class MacModel:
         if COUNTER_BASE <= address < COUNTER_BASE + len(COUNTER_NAMES):
             name = COUNTER_NAMES[address - COUNTER_BASE]
             return self.counters.low[name], self.counters.high[name]
+        if address == DESC_PEAK:
+            return self.peak
         value = self.read_register(address)
         return value, value
 
@@ -456,6 +594,8 @@ class MacModel:
         first_refused = None
         first_granted = False
         self.walk_log = []
+        requests = []
+        grant_offsets = []
         for step in range(QUEUES):
             position = (self.start_position + step) % QUEUES
             queue = position_queue(position)
@@ -481,6 +621,7 @@ class MacModel:
             # Request and placement
             placed = 0
             length = 0
+            requests.append(grant > 0)
             if grant > 0:
                 if fields["bytes_per_tile"] == 0 or fields["subchannels"] == 0:
                     self.counters.count("NO_SUBCHANNEL")
@@ -509,6 +650,7 @@ class MacModel:
                         occupied[subchannel] |= ((1 << length) - 1) << slot
                         placed = min(grant, length * bytes_per_tile)
                         grants.append(grant_descriptor(queue, subchannel, slot, length))
+                        grant_offsets.append(step)
                         self.counters.count("GRANTS")
                         if step == 0:
                             first_granted = True
@@ -546,6 +688,12 @@ class MacModel:
         self.counters.count("MAPS")
         self.map_number = (self.map_number + 1) & 0xFF
         self.walk_parity = None
+
+        # Descriptor FIFO peak over the map
+        self.map_timing = MapTiming(requests, grant_offsets, len(self.polls), self.walk_reports)
+        self.walk_reports = False
+        self.peak_before_map = self.peak
+        self.peak = self.map_timing.peak_after(self.peak)
         return {"descriptors": descriptors, "grants": len(grants), "first_granted": first_granted}
 
     def effective_backlog(self, queue):
@@ -586,7 +734,7 @@ class MacModel:
         return (queues, tuple(self.profile), self.counters.key(), self.map_number, self.start_position,
                 tuple(self.bank_valid), tuple(map(tuple, self.bank)), tuple(self.silence), tuple(self.heard),
                 self.poll_pointer, tuple(sorted(self.registers.items())), tuple(self.late_reports),
-                tuple(self.equivalent_reports), self.sweeping, self.walk_parity, self.last_parity)
+                tuple(self.equivalent_reports), self.sweeping, self.walk_parity, self.last_parity, self.peak)
 
     def clone(self):
         return copy.deepcopy(self)

@@ -10,6 +10,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import mac_model as mm
+import bench_program as bp
 
 failures = []
 
@@ -141,6 +142,78 @@ expect("taken backlog", model.backlog[22], 100)
 model.strobe_begin()
 expect("bank reused", model.report(mm.report_word(0, 0, 5, 100)), "unmatched")
 model.walk()
+
+# ------------------------------------------------------------------------------
+# Descriptor FIFO peak
+# ------------------------------------------------------------------------------
+
+# Steps take two positions unless both request: positions 0 and 1 request, so
+# step 0 takes position 0 alone, step 1 takes 1 and 2, step 2 takes 3 and 4,
+# and 5 and 6 go alone
+step_of, last_step, single = mm.walk_steps([True, True, False, True, False, True, True])
+expect("steps", (step_of, last_step, single), ([0, 1, 1, 2, 2, 3, 4], 4, [0, 3, 4]))
+expect("steps of a full walk", mm.walk_steps([True] * 512)[1], 511)
+expect("steps of an empty walk", mm.walk_steps([False] * 512)[1], 255)
+
+# Three descriptors in cycles 12 to 14: taken every six cycles from the first
+# cycle after tx_clk rises, and gone at the end of that cycle
+expect("leaves, phase 0", mm.leave_cycles([12, 13, 14], 0), [13, 19, 25])
+expect("leaves, phase 1", mm.leave_cycles([12, 13, 14], 1), [14, 20, 26])
+expect("occupancy", mm.occupancy([12, 13, 14], [13, 19, 25]), [0] * 12 + [1, 1] + [2] * 5 + [1] * 6 + [0])
+
+# Every position requests and the first 248 are placed: grant k enters in
+# cycle 12 + k, so 248 have entered by cycle 259, when 42 (phase 0) or 41
+# (phase 1) have left, the first at 13 or 14 and then one every six cycles.
+# The report opportunities come 266 cycles later and find the FIFO lower.
+full = mm.MapTiming([True] * 512, list(range(248)), 8, False)
+expect("full map entries", (full.entries[247], full.entries[248], full.entries[-1]), (259, 525, 533))
+expect("full map peak", full.peak_range(), (206, 207))
+
+# No position requests: the 8 report opportunities and the end of map enter
+# in cycles 269 to 277, two leave by then
+empty = mm.MapTiming([False] * 512, [], 8, False)
+expect("empty map peak", empty.peak_range(), (7, 7))
+
+# A report in the walk leaves only the burst of the last nine descriptors
+# fixed, and the peak may be anything from its 7 to the undelayed bound
+delayed = mm.MapTiming([True] * 512, list(range(248)), 8, True)
+expect("delayed map peak", (delayed.exact, delayed.peak_range()[0]), (False, 7))
+require_high = delayed.peak_range()[1]
+if not 207 <= require_high <= 209:
+    failures.append("delayed map bound: %d" % require_high)
+
+# A write loads the occupancy of its landing cycle, and a read sees the
+# cycles from there to the one before its own; before any write, the value
+# held when the map started counts too
+levels = [0, 1, 2, 3, 2, 1, 0]
+expect("write then read", bp.peak_events(levels, [bp.CMD_WRITE, bp.CMD_READ], (3, 5), (5, 5)),
+       ([None, (3, 3)], (3, 3)))
+expect("write in the drain", bp.peak_events(levels, [bp.CMD_WRITE], (4,), (5, 5)), ([None], (2, 2)))
+expect("read before a write", bp.peak_events(levels, [bp.CMD_READ], (2,), (0, 5)), ([(1, 5)], (3, 5)))
+
+# A frame whose last bit is sent 10 ring bits after the strobe's wait ends:
+# the ring edge after the one that samples it comes 600 ns after that wait's
+# ring edge, and its fourth clk edge 622 to 629 ns after. The time base comes
+# 37 to 58 ns after the same edge, so the access lands in cycle 77 to 80, or
+# 76 to 81 with a late synchronizer on either side.
+landings = bp.landing_cycles(10, [0])
+expect("landing cycles", (min(landings)[0], max(landings)[0]), (76, 81))
+
+# Register: reset value, write while idle and the peak after a map
+model = fresh()
+expect("ID", model.read_register(mm.ID), 0x4D414302)
+expect("peak after reset", model.read_range(mm.DESC_PEAK), (0, 0))
+model.write_register(mm.REPORT_SLOT0, (1 << 9) | (3 << 5) | 7)
+model.profile = [mm.profile_word(64, 0xFFFF, 1)] * mm.TERMINALS
+walk(model)
+# One opportunity and the end of map enter in cycles 269 and 270. The first
+# leaves at 270 when tx_clk rises at 269, else at 271.
+expect("peak of one opportunity", model.read_range(mm.DESC_PEAK), (1, 2))
+model.write_register(mm.DESC_PEAK, 0x1FF)
+expect("peak after a write", model.read_range(mm.DESC_PEAK), (0, 0))
+walk(model)
+model.core_reset()
+expect("peak after a core reset", model.read_range(mm.DESC_PEAK), (0, 0))
 
 if failures:
     for failure in failures:

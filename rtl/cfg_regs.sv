@@ -28,6 +28,7 @@ module cfg_regs (
     input  logic        map_active,
     input  logic [7:0]  map_number,
     input  logic [8:0]  start_position,
+    input  logic [8:0]  desc_occupancy,
     input  logic        count_strobe_accepted,
     input  logic        count_strobe_ignored,
     input  logic        count_report_accepted,
@@ -63,7 +64,7 @@ module cfg_regs (
     input  logic [23:0] history_data
 );
 
-    localparam logic [31:0] CHIP_ID = 32'h4D41_4301;
+    localparam logic [31:0] CHIP_ID = 32'h4D41_4302;
 
     typedef enum logic [1:0] {
         MEM_IDLE,
@@ -101,6 +102,10 @@ module cfg_regs (
     logic [31:0]  field_wdata;
     logic [15:0]  counter [12];
     logic [1:0]   counter_increment [12];
+    logic         peak_write;
+    logic         peak_rise;
+    logic         peak_clk;
+    logic [8:0]   desc_peak;
 
     // ------------------------------------------------------------------------
     // Ring handshake, core half
@@ -399,6 +404,35 @@ module cfg_regs (
     end
 
     // ------------------------------------------------------------------------
+    // Descriptor FIFO peak
+    // ------------------------------------------------------------------------
+
+    // Every branch loads the occupancy, so a write that meets a new peak gives
+    // the same value in either order. The branches stay apart because the
+    // coverage of the chip must show that cycle.
+    assign peak_write = write_select[7'h17];
+    assign peak_rise  = desc_occupancy > desc_peak;
+
+    clock_gate u_peak_gate (
+        .clk       (clk),
+        .enable    (peak_write | peak_rise),
+        .scan_en   (scan_en),
+        .gated_clk (peak_clk)
+    );
+
+    always_ff @(posedge peak_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            desc_peak <= 9'd0;
+        end else begin
+            case ({peak_write, peak_rise})
+                2'b11:   desc_peak <= desc_occupancy;
+                2'b10:   desc_peak <= desc_occupancy;
+                default: desc_peak <= desc_occupancy;
+            endcase
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // Register read
     // ------------------------------------------------------------------------
 
@@ -419,6 +453,7 @@ module cfg_regs (
             7'h14: read_value = mem_rdata[31:0];
             7'h15: read_value = mem_rdata[63:32];
             7'h16: read_value = {23'd0, start_position};
+            7'h17: read_value = {23'd0, desc_peak};
             default: begin
                 if (field_address[6:3] == 4'h1) begin
                     read_value = {22'd0, report_slots[field_address[2:0] * 10 +: 10]};

@@ -18,6 +18,7 @@ module desc_fmt (
     output logic        tx_desc_valid,
     output logic [23:0] tx_desc,
     input  logic        tx_desc_take,
+    output logic [8:0]  occupancy,
     input  logic        lookup_read,
     input  logic        lookup_bank,
     input  logic [7:0]  lookup_index,
@@ -45,6 +46,7 @@ module desc_fmt (
     logic        refill_stage1;
     logic        refill_stage2;
     logic        out_clk;
+    logic        occupancy_clk;
     logic [31:0] ram_rdata;
     logic [8:0]  map_base;
     logic [8:0]  copy_issued;
@@ -182,6 +184,22 @@ module desc_fmt (
             tx_desc <= 24'd0;
         end else begin
             tx_desc <= bypass ? new_desc : ram_rdata[23:0];
+        end
+    end
+
+    // Occupancy
+    clock_gate u_occupancy_gate (
+        .clk       (clk),
+        .enable    (new_valid ^ tx_desc_take),
+        .scan_en   (scan_en),
+        .gated_clk (occupancy_clk)
+    );
+
+    always_ff @(posedge occupancy_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            occupancy <= 9'd0;
+        end else begin
+            occupancy <= new_valid ? occupancy + 9'd1 : occupancy - 9'd1;
         end
     end
 

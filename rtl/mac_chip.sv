@@ -102,6 +102,7 @@ module mac_chip (
     logic        tx_desc_valid;
     logic [23:0] tx_desc;
     logic        tx_desc_take;
+    logic [8:0]  desc_occupancy;
     logic        count_map;
 
     // Packing
@@ -570,6 +571,7 @@ module mac_chip (
         .tx_desc_valid      (tx_desc_valid),
         .tx_desc            (tx_desc),
         .tx_desc_take       (tx_desc_take),
+        .occupancy          (desc_occupancy),
         .lookup_read        (lookup_read),
         .lookup_bank        (lookup_bank),
         .lookup_index       (lookup_index),
@@ -653,6 +655,7 @@ module mac_chip (
         .map_active             (map_active),
         .map_number             (map_number),
         .start_position         (start_position),
+        .desc_occupancy         (desc_occupancy),
         .count_strobe_accepted  (strobe_accepted),
         .count_strobe_ignored   (strobe_ignored),
         .count_report_accepted  (count_report_accepted),

@@ -1,6 +1,6 @@
 # ==============================================================================
 # mac_chip_rev2.toml
-# Sign-off configuration of revision 2, an ECO on release 1.0
+# Chip-level sign-off configuration, revision 2
 # ==============================================================================
 
 include = "signoff/mac_chip_rev2.limits.toml"
@@ -10,16 +10,15 @@ design  = "designs/mac_chip_rev2.json"
 patience = 3
 
 [vars]
-layout = "build/mac_chip/layout/results/ihp-sg13g2/mac_chip/rev2"
-release = "build/mac_chip/layout/results/ihp-sg13g2/mac_chip/eco"
+layout = "build/mac_chip/layout/results/ihp-sg13g2/mac_chip/eco"
 lane   = "build/sched_lane/layout/results/ihp-sg13g2/sched_lane/base"
 views  = "build/sched_lane/layout/views"
 io     = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib"
 
 [files]
-synth = "build/rev2/mac_chip/synth.v"
+synth = "build/mac_chip/synth.v"
 def   = "$layout/6_final.def"
-gds   = "build/rev2/mac_chip.gds"
+gds   = "build/mac_chip/mac_chip.gds"
 
 # ------------------------------------------------------------------------------
 # Corners
@@ -190,35 +189,3 @@ scheme = "reset"
 from   = ["rst_n", "u_reset_ctrl.u_core_reset.release_n", "u_reset_ctrl.rx_clear"]
 modes  = ["func"]
 reason = "pad reset, and the core reset that clears both halves of the report FIFO and the ring's handshake"
-
-# ------------------------------------------------------------------------------
-# Release 1.0 and the ECO
-# ------------------------------------------------------------------------------
-
-# Revision 2 is an ECO on release 1.0's final routed chip. The patch removes
-# the old input cones of the changed read-data registers, so placement does
-# not hold (removed cells count as moved), and repair resizes and buffers.
-# The clock tree keeps its cells and places and gains the new registers and
-# their clock gates as sinks.
-[frozen]
-start  = "$release/6_final.def"
-keep   = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["u_cfg_regs.u_peak_gate*", "u_cfg_regs.desc_peak*", "u_desc_fmt.u_occupancy_gate*", "u_desc_fmt.occupancy*", "rev2_clkbuf*"]
-reason = "the clock gates, their buffers and the flip-flops that revision 2 adds are new sinks of the core clock tree"
-
-# Size of the ECO, as the plan derives it from the cones before the run
-[[goal]]
-figure = "cells_added"
-max    = 900
-
-[[goal]]
-figure = "cells_removed"
-max    = 300
-
-[[goal]]
-figure = "cells_moved"
-max    = 100
-
-[[goal]]
-figure = "nets_rerouted"
-max    = 3000

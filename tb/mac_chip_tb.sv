@@ -100,6 +100,7 @@ module mac_chip_tb;
     real         period_ns;
     string       test_name;
     string       case_path;
+    string       case_folder;
     int          seed;
 
     logic [63:0] program_words [PROGRAM_WORDS];
@@ -765,10 +766,13 @@ module mac_chip_tb;
         if (!$value$plusargs("test=%s", test_name)) begin
             test_name = "basic";
         end
+        if (!$value$plusargs("cases=%s", case_folder)) begin
+            case_folder = "tests/cases";
+        end
         if ($value$plusargs("seed=%d", seed)) begin
-            case_path = $sformatf("tests/cases/%s_%0d.mem", test_name, seed);
+            case_path = $sformatf("%s/%s_%0d.mem", case_folder, test_name, seed);
         end else begin
-            case_path = $sformatf("tests/cases/%s.mem", test_name);
+            case_path = $sformatf("%s/%s.mem", case_folder, test_name);
         end
         load_case();
         if (expected_count == 0 && program_words[0][63:56] == OP_END) begin

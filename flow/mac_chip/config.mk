@@ -126,6 +126,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/scripts/chip_clock_tree.tcl
 export CHIP_TREE_SDC          = $(SDC_FILE)
 
+# Capture mode's recovery and removal at the reset pins are repaired beside
+# the flow's own constraints
+export CHIP_TREE_MODES        = capture
+export CHIP_TREE_SDC_capture  = $(PROJECT_ROOT)/constraints/mac_chip_capture.sdc
+
 # The memories' inputs need this much hold at the fast corner
 export HOLD_SLACK_MARGIN = 0.1
 

@@ -1,10 +1,10 @@
 # ==============================================================================
 # chip_eco.tcl
-# Timing ECO on the routed chip, both modes
+# Timing ECO on the routed chip, every mode
 # ==============================================================================
 
 set block_reports $::env(REPORTS_DIR)
-set modes         {func shift}
+set modes         $::env(ECO_MODES)
 set corners       {slow typ fast}
 
 # Sign-off extracts once with the nominal rules and scales capacitance for

@@ -1,175 +1,0 @@
-# ==============================================================================
-# mac_chip.toml
-# Chip-level sign-off configuration
-# ==============================================================================
-
-include = "signoff/mac_chip.limits.toml"
-design  = "designs/mac_chip.json"
-
-# The decks on a 2.4 mm die run far longer than on the lane
-patience = 3
-
-[vars]
-layout = "build/mac_chip/layout/results/ihp-sg13g2/mac_chip/eco"
-lane   = "build/sched_lane/layout/results/ihp-sg13g2/sched_lane/base"
-views  = "build/sched_lane/layout/views"
-io     = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib"
-
-[files]
-synth = "build/mac_chip/synth.v"
-def   = "$layout/6_final.def"
-gds   = "build/mac_chip/mac_chip.gds"
-
-# ------------------------------------------------------------------------------
-# Corners
-# ------------------------------------------------------------------------------
-
-# The kit's corners, with the pad ring's Liberty at the same supply
-[[corner]]
-name      = "slow_1p08V_125C"
-extra_lib = ["$io/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
-
-[[corner]]
-name      = "typ_1p20V_25C"
-extra_lib = ["$io/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
-
-[[corner]]
-name      = "fast_1p32V_m40C"
-extra_lib = ["$io/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
-
-# ------------------------------------------------------------------------------
-# Modes
-# ------------------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/mac_chip_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/mac_chip_shift.sdc"]
-
-# ------------------------------------------------------------------------------
-# Macros
-# ------------------------------------------------------------------------------
-
-# The pad ring's cells and bond pads come with the kit's technology and cell
-# views, as the layout flow reads them
-[platform]
-lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef",
-       "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
-       "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef",
-       "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
-
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
-
-[[macro]]
-name = "sched_lane"
-lef  = "$views/sched_lane.lef"
-gds  = "$lane/6_final.gds"
-lib  = { slow = "$views/sched_lane_slow.lib", typical = "$views/sched_lane_typ.lib", fast = "$views/sched_lane_fast.lib" }
-
-# ------------------------------------------------------------------------------
-# Ports
-# ------------------------------------------------------------------------------
-
-[timing]
-max_delay_ns = 7.2727
-
-# The board or the PHY drives every input
-[[timing.port]]
-name   = ["*"]
-driver = "sg13g2_buf_4"
-
-# Scan ports meet the tester's budget against clk at the pads, 5% to 40% of
-# the period in from the edge and 40% before the next one, into a load of
-# 10 pF. In functional mode they carry no meaning and keep the same shares.
-[[timing.port]]
-name       = ["scan_in*", "scan_en", "test_mode"]
-input_pct  = [5, 40]
-
-[[timing.port]]
-name       = ["scan_out*"]
-output_pct = [0, 40]
-load_ff    = 10000
-
-# The transmit registers launch at the falling edge, so in shift mode the
-# tester strobes their pads 10% of the period before the next rising edge
-[[timing.port]]
-name       = ["tx_data*", "tx_valid"]
-modes      = ["shift"]
-output_pct = [0, 10]
-
-# In shift mode the tester drives and strobes every other port alike
-[[timing.port]]
-name       = ["*"]
-modes      = ["shift"]
-input_pct  = [5, 40]
-output_pct = [0, 40]
-
-# Outputs with a board load lie beyond their pad's own capacitance limit but
-# within its delay tables, which reach 30 pF (15 pF for the scan outputs).
-[[timing.macro_pin]]
-name   = ["u_pad_tx_clk/pad", "u_pad_tx_data*/pad", "u_pad_tx_valid/pad", "u_pad_ring_dout/pad", "u_pad_scan_out*/pad"]
-reason = "board and tester loads of 8 to 10 pF, inside the pad's tables but above its Liberty limit"
-
-# ------------------------------------------------------------------------------
-# Scan
-# ------------------------------------------------------------------------------
-
-[[inserted]]
-hold   = { scan_en = 0, "sched_lane/scan_in*" = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "the chains are stitched after global placement through each lane's segments, and the RTL ties scan_out and the lanes' scan inputs low"
-
-# ------------------------------------------------------------------------------
-# Crossings
-# ------------------------------------------------------------------------------
-
-# Report FIFO, rx_clk into clk
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_rx_if.write_gray", "u_rx_if.strobe_toggle", "u_rx_if.overflow_toggle"]
-reason = "Gray write pointer of the report FIFO, and the strobe and overflow toggles"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_rx_if.g_entry*"]
-reason = "FIFO words, read only behind the synchronized write pointer"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_rx_if.read_gray"]
-reason = "Gray read pointer of the report FIFO, back into rx_clk"
-
-# Register ring handshake, ring_clk and clk
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_ring_if.core_request", "u_cfg_regs.acknowledge"]
-reason = "request and acknowledge of the ring's core access"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_ring_if.core_write", "u_ring_if.core_address", "u_ring_if.core_wdata", "u_cfg_regs.response_rdata"]
-reason = "access fields and read data, held from request to acknowledge"
-
-# Domain state
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_ring_if.reset_core", "u_ring_if.reset_rx", "u_reset_ctrl.core_running", "u_reset_ctrl.rx_running"]
-reason = "soft-reset bits of the RESET register and the running flags that RING_STATUS reads"
-
-# Resets
-[[crossing]]
-scheme = "reset"
-from   = ["rst_n", "u_reset_ctrl.u_core_reset.release_n", "u_reset_ctrl.rx_clear"]
-modes  = ["func"]
-reason = "pad reset, and the core reset that clears both halves of the report FIFO and the ring's handshake"
