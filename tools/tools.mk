@@ -27,7 +27,7 @@ SYNTH_FORWARDED_mac_chip := tx_data* tx_valid
 SYNTH_BLOCK_LIBS_mac_chip ?=
 
 $(BUILD)/%/synth.sum: FORCE
-	$(call content_stamp,tools/synth.tcl tools/tools.mk $(SYNTH_SDC_$*) designs/$*.json $(call design_files,$*) $(SYNTH_BLOCK_LIBS_$*),$(SYNTHESIS) --version)
+	$(call content_stamp,tools/synth.tcl tools/tools.mk $(SYNTH_SDC_$*) designs/$(call config_of,$*).json $(call design_files,$*) $(SYNTH_BLOCK_LIBS_$*),$(SYNTHESIS) --version)
 
 $(BUILD)/%/synth.v: $(BUILD)/%/synth.sum
 	rm -rf $(BUILD)/$*/synth
@@ -227,24 +227,3 @@ sram-unit-bad: $(SRAM_UNIT_RTL) tb/sram_2p_256x32_tb.sv scripts/four_state.py
 	@echo "sram-unit-bad: read_done held at 1 failed, as it must"
 
 include tools/mutant_proofs.mk
-
-# ------------------------------------------------------------------------------
-# Revision 2
-# ------------------------------------------------------------------------------
-
-# The patched copy of the sources is synthesized with the release's script
-# and constraints. The lane stays a black box, as in the release.
-REV2_SYNTH = $(BUILD)/rev2/mac_chip
-
-$(REV2_SYNTH)/synth.sum: $(BUILD)/rev2/src/applied FORCE
-	$(call content_stamp,tools/synth.tcl tools/tools.mk $(SYNTH_SDC_mac_chip) designs/mac_chip_rev2.json $(BUILD)/rev2/src/applied $(call design_files,mac_chip_rev2),$(SYNTHESIS) --version)
-
-$(REV2_SYNTH)/synth.v: $(REV2_SYNTH)/synth.sum
-	rm -rf $(REV2_SYNTH)/synth
-	mkdir -p $(REV2_SYNTH)/synth
-	SYNTH_BLACKBOX="$(SYNTH_BLACKBOX_mac_chip)" SYNTH_BLOCK_LIBS="$(SYNTH_BLOCK_LIBS_mac_chip)" \
-	    SYNTH_FORWARDED_DATA="$(SYNTH_FORWARDED_mac_chip)" \
-	    $(SYNTHESIS) tools/synth.tcl mac_chip $(SYNTH_SDC_mac_chip) $(REV2_SYNTH)/synth $@ $(call design_files,mac_chip_rev2) \
-	    > $(REV2_SYNTH)/synth/synth.log 2>&1 || { tail -20 $(REV2_SYNTH)/synth/synth.log; exit 1; }
-	@grep -E "FLOW-040|PROOF-001" $(REV2_SYNTH)/synth/synth.log
-	@cat $(REV2_SYNTH)/synth/counts.txt
