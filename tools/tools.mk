@@ -226,4 +226,49 @@ sram-unit-bad: $(SRAM_UNIT_RTL) tb/sram_2p_256x32_tb.sv scripts/four_state.py
 	@grep -q "^SRAM-UNIT FAIL" $(SRAM_UNIT)/bad/sim.log || { echo "sram-unit-bad: read_done held at 1 passed" >&2; exit 1; }
 	@echo "sram-unit-bad: read_done held at 1 failed, as it must"
 
+# ------------------------------------------------------------------------------
+# Descriptor FIFO peak
+# ------------------------------------------------------------------------------
+
+# cfg_regs alone, with writes to 0x17 landing in known cycles before, with
+# and after a new peak. The chip's bench accepts every landing cycle that a
+# ring write may have, so it passes a write that meets a new peak and clears
+# the peak or keeps the old one. The bad run makes each of these rules in a
+# copy, and the bench must fail on both.
+DESC_PEAK_UNIT      = $(BUILD)/desc_peak_unit
+DESC_PEAK_UNIT_RTL  = rtl/clock_gate.sv rtl/sync_2ff.sv rtl/cfg_register.sv rtl/cfg_counter.sv rtl/cfg_regs.sv
+DESC_PEAK_UNIT_DEPS = $(DESC_PEAK_UNIT_RTL) tb/desc_peak_unit_tb.sv scripts/four_state.py
+DESC_PEAK_RULE      = 2'b11:   desc_peak <= desc_occupancy;
+
+define desc_peak_unit_run
+	rm -rf $(1)
+	python3 scripts/four_state.py --out $(1) --bench tb/desc_peak_unit_tb.sv \
+	    --memory-models $(KIT_LIBS)/sg13g2_sram/verilog \
+	    --liberty $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(addprefix --design ,$(2))
+	$(SIMULATOR) sim -f $(1)/files.f --top desc_peak_unit_tb --seed 1 --threads 4 > $(1)/sim.log 2>&1; \
+	    echo $$? > $(1)/status
+	@grep -m 3 "^DESC-PEAK-UNIT error" $(1)/sim.log || true
+	@grep -E "^DESC-PEAK-UNIT (PASS|FAIL)" $(1)/sim.log || true
+endef
+
+define desc_peak_unit_bad
+	sed "s/$(DESC_PEAK_RULE)/2'b11:   desc_peak <= $(2);/" rtl/cfg_regs.sv > $(DESC_PEAK_UNIT)/cfg_regs_$(1).sv
+	! cmp -s rtl/cfg_regs.sv $(DESC_PEAK_UNIT)/cfg_regs_$(1).sv
+	$(call desc_peak_unit_run,$(DESC_PEAK_UNIT)/$(1),$(patsubst rtl/cfg_regs.sv,$(DESC_PEAK_UNIT)/cfg_regs_$(1).sv,$(DESC_PEAK_UNIT_RTL)))
+	@grep -q "^DESC-PEAK-UNIT FAIL" $(DESC_PEAK_UNIT)/$(1)/sim.log && ! grep -qx 0 $(DESC_PEAK_UNIT)/$(1)/status \
+	    || { echo "desc-peak-unit-bad: a write that meets a new peak and $(3) passed" >&2; exit 1; }
+	@echo "desc-peak-unit-bad: a write that meets a new peak and $(3) failed, as it must"
+endef
+
+.PHONY: desc-peak-unit desc-peak-unit-bad
+desc-peak-unit: $(DESC_PEAK_UNIT_DEPS)
+	$(call desc_peak_unit_run,$(DESC_PEAK_UNIT)/rtl,$(DESC_PEAK_UNIT_RTL))
+	@grep -qx 0 $(DESC_PEAK_UNIT)/rtl/status && grep -q "^DESC-PEAK-UNIT PASS" $(DESC_PEAK_UNIT)/rtl/sim.log \
+	    || { tail -20 $(DESC_PEAK_UNIT)/rtl/sim.log; exit 1; }
+
+desc-peak-unit-bad: $(DESC_PEAK_UNIT_DEPS)
+	@mkdir -p $(DESC_PEAK_UNIT)
+	$(call desc_peak_unit_bad,clear,9'd0,clears it)
+	$(call desc_peak_unit_bad,keep,desc_peak,keeps the old peak)
+
 include tools/mutant_proofs.mk
