@@ -188,7 +188,7 @@ a timing mode, so it was reviewed in the same way: against the requirements,
 the plan and the change, by working concrete cases through them. Items E1
 to E5 were found in the plan of the change and fixed before it was built.
 Items E6 to E8 were found in the change as built, with a trial ECO layout
-and its configuration.
+and its configuration. Item E9 was found later, in the chip's testbench.
 
 The findings, their fixes and their coverage are listed in the next table.
 
@@ -271,3 +271,17 @@ The findings, their fixes and their coverage are listed in the next table.
      - The plan's limits stand as goals on cells_added, cells_removed,
        cells_moved and nets_rerouted.
      - The sign-off's ``goals`` item
+   * - E9
+     - The chip's bench accepts a read of DESC_PEAK anywhere in the range
+       of values that the possible landing cycles of a ring write give.
+       With the occupancy moving by one a cycle, a write that meets a new
+       peak and clears the peak, or keeps the old one, reads back as a
+       write one cycle later would, so both wrong rules pass the bench.
+     - minor
+     - ``cfg_regs`` has a bench of its own, in which a write to 0x17 lands
+       in a known cycle with the occupancy rising in that cycle, the one
+       before or the one after. It compares ``desc_peak`` with the rule of
+       the interface specification (section 7.6) in every cycle, and reads
+       of 0x17 with the read rule.
+     - ``desc-peak-unit``, and ``desc-peak-unit-bad``, which fails both
+       wrong rules
