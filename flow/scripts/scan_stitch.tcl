@@ -160,14 +160,26 @@ puts "Scan stitch: [llength $falling] falling-edge flip-flops"
 # Paths through the nodes
 # ------------------------------------------------------------------------------
 
-# Link cost: the distance, and a penalty where the clock domain changes
+# Link cost: the distance, and a penalty where the clock domain changes.
+# Two domains other than the main one never meet directly: the timer checks
+# a scan input's setup whatever the scan enable holds, and the constraints
+# bound the crossings of the main clock with each other clock, but not every
+# crossing between the others (at the chip, ring_clk into rx_clk has no
+# functional path and no bound). A chain passes through the main domain
+# between them.
 set ::domain_penalty 2000.0
+set ::side_domain_penalty 1.0e6
 
 proc link_cost {a b} {
     set cost [expr {abs([lindex $::scan_x $a] - [lindex $::scan_x $b])
                     + abs([lindex $::scan_y $a] - [lindex $::scan_y $b])}]
-    if {[lindex $::scan_domain $a] != [lindex $::scan_domain $b]} {
+    set domain_a [lindex $::scan_domain $a]
+    set domain_b [lindex $::scan_domain $b]
+    if {$domain_a != $domain_b} {
         set cost [expr {$cost + $::domain_penalty}]
+        if {$domain_a != $::main_domain && $domain_b != $::main_domain} {
+            set cost [expr {$cost + $::side_domain_penalty}]
+        }
     }
     return $cost
 }
@@ -279,6 +291,64 @@ proc order_path {start nodes end} {
         }
     }
     return [lrange $path 1 end-1]
+}
+
+# A link between two side domains, which the ordering above can still be
+# left with when only such nodes remain. Each side run that follows another
+# side domain is moved, whole and in either direction, between the two main
+# domain nodes where it costs least, behind the falling-edge lead.
+proc side_link {a b} {
+    set domain_a [lindex $::scan_domain $a]
+    set domain_b [lindex $::scan_domain $b]
+    return [expr {$domain_a != $domain_b && $domain_a != $::main_domain && $domain_b != $::main_domain}]
+}
+
+proc separate_side_domains {order falling} {
+    for {set round 0} {$round < 1000} {incr round} {
+        set first -1
+        for {set i 0} {$i < [llength $order] - 1} {incr i} {
+            if {[side_link [lindex $order $i] [lindex $order [expr {$i + 1}]]]} {
+                set first [expr {$i + 1}]
+                break
+            }
+        }
+        if {$first < 0} {
+            return $order
+        }
+        set domain [lindex $::scan_domain [lindex $order $first]]
+        set last $first
+        while {$last + 1 < [llength $order] && [lindex $::scan_domain [lindex $order [expr {$last + 1}]]] == $domain} {
+            incr last
+        }
+        set run [lrange $order $first $last]
+        set order [lreplace $order $first $last]
+
+        set best_cost Inf
+        set best_place -1
+        set best_run $run
+        for {set i 0} {$i < [llength $order] - 1} {incr i} {
+            set a [lindex $order $i]
+            set b [lindex $order [expr {$i + 1}]]
+            if {[lindex $::scan_domain $a] != $::main_domain || [lindex $::scan_domain $b] != $::main_domain
+                || [lsearch -exact $falling $b] >= 0} {
+                continue
+            }
+            foreach candidate [list $run [lreverse $run]] {
+                set cost [expr {[link_cost $a [lindex $candidate 0]] + [link_cost [lindex $candidate end] $b]
+                                - [link_cost $a $b]}]
+                if {$cost < $best_cost} {
+                    set best_cost $cost
+                    set best_place [expr {$i + 1}]
+                    set best_run $candidate
+                }
+            }
+        }
+        if {$best_place < 0} {
+            utl::error FLW 415 "no place between main domain flip-flops for a run of [llength $run]"
+        }
+        set order [linsert $order $best_place {*}$best_run]
+    }
+    utl::error FLW 416 "side domain runs still meet after 1000 moves"
 }
 
 # ------------------------------------------------------------------------------
@@ -416,6 +486,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         set nodes [lsearch -all -inline -not -exact $nodes $order]
     }
     lappend order {*}[order_path [lindex $order end] $nodes $last] $last
+    set order [separate_side_domains $order $falling]
 
     # Stitch along the order
     set net [$input getNet]
