@@ -26,6 +26,10 @@ CLOCK_TREE_COPIES          := u_lane0 u_lane1
 CLOCK_TREE_MODES   = $(FLAT_MODES)
 CLOCK_TREE_CORNERS = $(FLAT_CORNERS)
 
+# The flat skew of clk over every flip-flop of both levels is bounded in
+# functional mode at the slow corner, by release 1.0's 0.45 ns
+CLOCK_TREE_SKEW_LIMITS_func_slow_1p08V_125C = clk 0.45
+
 # ------------------------------------------------------------------------------
 # Report
 # ------------------------------------------------------------------------------
@@ -35,7 +39,7 @@ define clock_tree_session
 DESIGN=mac_chip MODE=$(1) CORNER=$(2) LIB_FILES="$(FLAT_LIBS_$(2))" \
     TOP_NETLIST=$(3) TOP_SPEF=$(CLOCK_TREE_TOP_PARASITICS)/$(2).spef BLOCK_NETLIST=$(CLOCK_TREE_LANE_NETLIST) \
     BLOCK_SPEFS="$(foreach copy,$(CLOCK_TREE_COPIES),$(copy) $(CLOCK_TREE_LANE_PARASITICS)/$(2).spef)" \
-    SDC_FILE=$(FLAT_SDC_$(1)) REPORT_FILE=$(4) \
+    SDC_FILE=$(FLAT_SDC_$(1)) REPORT_FILE=$(4) SKEW_LIMITS="$(CLOCK_TREE_SKEW_LIMITS_$(1)_$(2))" \
     $(ROUTER_EXE) -no_splash -exit scripts/clock_tree_report.tcl > $(basename $(4)).log 2>&1
 endef
 
@@ -123,3 +127,44 @@ clock-tree-bad:
 	@if ( $(call clock_tree_check,$(CLOCK_TREE_BAD_RELABELLED)) ); then \
 	    echo "clock-tree-bad: the row check passed a report without a row for u_lane1"; exit 1; fi
 	@echo "clock-tree-bad: the row check failed on the relabelled report"
+
+# Both lanes with their capacitances scaled fivefold clock their flip-flops
+# far later than the top's, and must fail the flat skew bound
+CLOCK_TREE_SKEW_BAD_SPEF   = $(CLOCK_TREE_BAD_WORK)/sched_lane_scaled.spef
+CLOCK_TREE_SKEW_BAD_REPORT = $(CLOCK_TREE_BAD_WORK)/skew_func_slow_1p08V_125C.rpt
+
+.PHONY: clock-tree-skew-bad
+clock-tree-skew-bad:
+	@mkdir -p $(CLOCK_TREE_BAD_WORK)
+	@rm -f $(CLOCK_TREE_SKEW_BAD_REPORT)
+	@awk '/^\*C_UNIT / { $$2 = $$2 * 5; scaled = 1 } { print } END { exit !scaled }' \
+	    $(CLOCK_TREE_LANE_PARASITICS)/slow_1p08V_125C.spef > $(CLOCK_TREE_SKEW_BAD_SPEF) \
+	    || { echo "clock-tree-skew-bad: no C_UNIT to scale"; exit 1; }
+	@if DESIGN=mac_chip MODE=func CORNER=slow_1p08V_125C LIB_FILES="$(FLAT_LIBS_slow_1p08V_125C)" \
+	    TOP_NETLIST=$(CLOCK_TREE_TOP_NETLIST) TOP_SPEF=$(CLOCK_TREE_TOP_PARASITICS)/slow_1p08V_125C.spef \
+	    BLOCK_NETLIST=$(CLOCK_TREE_LANE_NETLIST) \
+	    BLOCK_SPEFS="$(foreach copy,$(CLOCK_TREE_COPIES),$(copy) $(CLOCK_TREE_SKEW_BAD_SPEF))" \
+	    SDC_FILE=$(FLAT_SDC_func) REPORT_FILE=$(CLOCK_TREE_SKEW_BAD_REPORT) \
+	    SKEW_LIMITS="$(CLOCK_TREE_SKEW_LIMITS_func_slow_1p08V_125C)" \
+	    $(ROUTER_EXE) -no_splash -exit scripts/clock_tree_report.tcl > $(basename $(CLOCK_TREE_SKEW_BAD_REPORT)).log 2>&1; then \
+	    echo "clock-tree-skew-bad: the scaled lanes passed"; exit 1; fi
+	@grep "^FAIL: clk: flat skew" $(CLOCK_TREE_SKEW_BAD_REPORT) || { \
+	    tail -3 $(basename $(CLOCK_TREE_SKEW_BAD_REPORT)).log; echo "clock-tree-skew-bad: the report failed for another reason"; exit 1; }
+	@echo "clock-tree-skew-bad: the scaled lanes failed the flat skew bound"
+
+# Clock network cells and their power, per level and clock, from the power
+# run's instance table of each level's sign-off
+CLOCK_POWER_WORK ?= $(CLOCK_TREE_WORK)/power
+CLOCK_POWER_TOP_DEF  ?= $(CLOCK_TREE_TOP_DIR)/layout/final.def
+CLOCK_POWER_LANE_DEF ?= $(CLOCK_TREE_LANE_DIR)/layout/final.def
+
+.PHONY: clock-power
+clock-power:
+	@mkdir -p $(CLOCK_POWER_WORK)
+	$(foreach clock,clk rx_clk ring_clk,python3 scripts/clock_power.py --netlist $(CLOCK_TREE_TOP_NETLIST) --top mac_chip \
+	    --power $(CLOCK_TREE_TOP_DIR)/power/instances.tsv --root $(clock) --def $(CLOCK_POWER_TOP_DEF) \
+	    --output $(CLOCK_POWER_WORK)/mac_chip_$(clock).txt > /dev/null &&) true
+	python3 scripts/clock_power.py --netlist $(CLOCK_TREE_LANE_NETLIST) --top sched_lane \
+	    --power $(CLOCK_TREE_LANE_DIR)/power/instances.tsv --root clk --def $(CLOCK_POWER_LANE_DEF) \
+	    --output $(CLOCK_POWER_WORK)/sched_lane_clk.txt > /dev/null
+	@cat $(CLOCK_POWER_WORK)/mac_chip_clk.txt $(CLOCK_POWER_WORK)/sched_lane_clk.txt

@@ -21,6 +21,12 @@ foreach variable {DESIGN MODE CORNER LIB_FILES TOP_NETLIST TOP_SPEF BLOCK_NETLIS
     }
 }
 set block_spefs $::env(BLOCK_SPEFS)
+
+# Optional skew bounds, pairs of clock and limit in ns
+set skew_limits [expr {[info exists ::env(SKEW_LIMITS)] ? $::env(SKEW_LIMITS) : {}}]
+if {[llength $skew_limits] % 2 != 0} {
+    fail "SKEW_LIMITS must pair each clock with a limit"
+}
 if {[llength $block_spefs] % 2 != 0} {
     fail "BLOCK_SPEFS must pair each instance with a file"
 }
@@ -537,6 +543,23 @@ foreach clock_name $clocks {
         $least $mean $largest [expr {$largest - $least}] $macro_least $macro_largest \
         [expr {[lindex $top_tree 0] + [lindex $top_tree 1]}] [lindex $top_tree 5] \
         $gates_all $gated_all $share]
+
+    # Skew bound over every flip-flop of both levels, where the session is
+    # given one for this clock
+    if {[dict exists $skew_limits $clock_name]} {
+        set limit [dict get $skew_limits $clock_name]
+        if {$largest - $least > $limit} {
+            lappend failures [format "%s: flat skew %.3f ns over %d flip-flops exceeds %.3f ns" \
+                $clock_name [expr {$largest - $least}] $flops $limit]
+        }
+    }
+}
+
+set clock_names [lmap row $clock_rows {lindex $row 0}]
+foreach {clock_name limit} $skew_limits {
+    if {[lsearch -exact $clock_names $clock_name] < 0} {
+        lappend failures "a skew limit names $clock_name, which clocks no flip-flop here"
+    }
 }
 
 # Each lane as the top's tree balanced it, and its port flip-flops
@@ -756,6 +779,9 @@ out ""
 out "7. Checks"
 out $rule
 out "[dict size $registers] register clock pins, [llength $unclocked] without a clock"
+foreach {clock_name limit} $skew_limits {
+    out [format "Flat skew of %s bounded at %.3f ns in this session" $clock_name $limit]
+}
 foreach failure $failures {
     out "FAIL: $failure"
 }
