@@ -526,3 +526,41 @@ modes at three corners at once. Release 1.0's flow repaired func and shift
 only, and missed capture removal by 0.498 ns at 13 reset synchronizer pins
 (run 009).
 
+14.2 Power baseline and targets
+-------------------------------
+
+The baseline is revision 2 laid out by the flow of release 1.1 with capture
+repaired, measured by the sign-off's power item on the locked workload run
+at the typical corner (run 011). The chip draws 30.33 mW, of which the pads
+take 15.10 mW into the board's loads and the rest 15.22 mW: the lanes
+4.39 mW each (their own runs), the top's four SRAMs 1.12 mW, the top's clock
+network 3.46 mW, its registers 1.71 mW and its gates 0.14 mW. A lane's clock
+network takes 1.25 mW and its three SRAMs 1.74 mW.
+
+Most clock power is spent above the gates, where every cell toggles in every
+cycle: 2.75 of 3.44 mW at the top and 0.89 of 1.25 mW in a lane, in trees of
+many small buffers that balance the top's registers against the lanes'
+insertion of up to 1.86 ns. The SRAM wrappers hold REN or WEN high in nearly
+every idle cycle, which the macros' Liberty charges at 0.30 and 0.50 pJ a
+clock edge, 0.70 mW over both levels.
+
+The targets set from the baseline are given in the next table. They stand
+as goals in both levels' sign-off configurations, except the last two, which
+the own checks judge.
+
+=================================== ============================= ===========================
+Figure                              Target                        Baseline
+=================================== ============================= ===========================
+clock_power_mw, top                 2.418 mW at most (-30 %)      3.455 mW
+clock_power_mw, lane                0.877 mW at most (-30 %)      1.253 mW
+power_mw less pad_power_mw, chip    12.732 mW at most             15.223 mW
+Setup, func, slow, each level       +0.30 ns at least             +0.495 ns, +0.534 ns
+Hold, every mode, slow and fast     +0.03 ns at least             +0.067 ns, +0.085 ns
+Flat clock skew, clk, func, slow    0.45 ns at most               0.366 ns
+Unused reads and idle enables       none without a timing reason  402, 800,872 pin-cycles
+=================================== ============================= ===========================
+
+The chip's power target is the baseline less the planned savings: 30 % of
+the top's clock (1.037 mW), 30 % of each lane's clock (0.376 mW each) and
+the held enables (0.703 mW), 2.491 mW in all, or 16.4 %.
+

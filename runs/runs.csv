@@ -13,6 +13,8 @@ run,date,commit,level,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow_track
 008,2026-12-23,490be48,sched_lane,sign-off,0.534,0.00,0.085,,0,167124,release 1.0: SIGNOFF PASS in make signoff and in signoff run --release; 4.44 mW; IR 0.055 %
 008,2026-12-23,490be48,mac_chip,sign-off,0.369,0.00,0.031,,0,466631,release 1.0: SIGNOFF PASS in make signoff and in signoff run --release; Metal2 37.66 %; 30.66 mW; IR 0.134 %
 009,2026-12-23,e775aec,mac_chip,capture timing of release 1.0,4.469,0.00,-0.498,,,,make capture-timing: removal misses at 13 reset pins in capture at the slow corner; release 1.0 is not changed
-009,2026-12-23,d499092,mac_chip_rev2,ECO and sign-off to LVS,0.488,0.00,0.032,,,473381,revision 2 ECO: 741 cells added, 232 removed; 28 sign-off items passed with LVS clean, stopped in DRC; 30.51 mW; IR 0.135 %
+009,2026-12-23,d499092,mac_chip_rev2,ECO and sign-off to LVS,0.488,0.00,0.032,,,473381,revision 2 ECO: 741 cells added and 232 removed; 28 sign-off items passed with LVS clean and stopped in DRC; 30.51 mW; IR 0.135 %
 010,2026-12-23,540abe1,sched_lane,sign-off,0.534,0.00,0.085,,0,167124,release 1.0's lane signed off again in make rev2-signoff: SIGNOFF PASS
 010,2026-12-23,540abe1,mac_chip_rev2,sign-off and release,0.488,0.00,0.032,,0,473381,release 1.1: SIGNOFF PASS in make rev2-signoff and in signoff run --release (func/shift/capture); 741 added 232 removed; 30.51 mW; IR 0.134 %
+011,2026-12-23,631107e,sched_lane,power baseline,0.534,0.00,0.085,,0,167124,whole sign-off: 29 passed; record failed (locked bench window); clock 1.253 mW of 4.394 mW
+011,2026-12-23,631107e,mac_chip_rev2,power baseline,0.495,0.00,0.067,,,469601,power/ir/slack/clocks/electrical/placement/routing passed; 30.326 mW; pads 15.103 mW; clock 3.455 mW; IR 0.129 %

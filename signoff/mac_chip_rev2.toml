@@ -189,3 +189,50 @@ scheme = "reset"
 from   = ["rst_n", "u_reset_ctrl.u_core_reset.release_n", "u_reset_ctrl.rx_clear"]
 modes  = ["func"]
 reason = "pad reset, and the core reset that clears both halves of the report FIFO and the ring's handshake"
+
+# ------------------------------------------------------------------------------
+# Release 1.2 targets
+# ------------------------------------------------------------------------------
+
+# Set from the baseline of run 011 (revision 2 laid out by the flow as it
+# stood, design specification, section 14.2) before the first power change.
+# The top's clock network drew 3.455 mW and the chip 15.223 mW outside the
+# pads. The planned savings are 30 % of the top's clock (1.037 mW), 30 % of
+# each lane's clock (2 x 0.376 mW) and the memories' held enables
+# (0.703 mW), 2.491 mW in all.
+[[goal]]
+figure = "clock_power_mw"
+max    = 2.418
+
+[[goal]]
+figure = "power_less_pads_mw"
+value  = "power_mw - pad_power_mw"
+max    = 12.732
+
+[[goal]]
+figure = "setup_slack_func_slow_1p08V_125C_ns"
+min    = 0.30
+
+[[goal]]
+figure = "hold_slack_func_slow_1p08V_125C_ns"
+min    = 0.03
+
+[[goal]]
+figure = "hold_slack_func_fast_1p32V_m40C_ns"
+min    = 0.03
+
+[[goal]]
+figure = "hold_slack_shift_slow_1p08V_125C_ns"
+min    = 0.03
+
+[[goal]]
+figure = "hold_slack_shift_fast_1p32V_m40C_ns"
+min    = 0.03
+
+[[goal]]
+figure = "hold_slack_capture_slow_1p08V_125C_ns"
+min    = 0.03
+
+[[goal]]
+figure = "hold_slack_capture_fast_1p32V_m40C_ns"
+min    = 0.03

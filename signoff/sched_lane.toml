@@ -96,3 +96,34 @@ reason = "the lane has no clock mux and no reset of its own to bypass in test mo
 what   = "unread_input"
 names  = ["vrd_bytes[14]", "vrd_bytes[15]"]
 reason = "PLACED is at most 32 tiles of at most 511 bytes, 16,352, so it fits the 14 bits of CHARGE that the lane keeps, and the two top bits of the specification's 16-bit port are always 0"
+
+# ------------------------------------------------------------------------------
+# Release 1.2 targets
+# ------------------------------------------------------------------------------
+
+# Set from the baseline of run 011 (the lane laid out by the flow as it
+# stood, design specification, section 14.2) before the first power change:
+# the lane's clock network drew 1.253 mW in its own run.
+[[goal]]
+figure = "clock_power_mw"
+max    = 0.877
+
+[[goal]]
+figure = "setup_slack_func_slow_1p08V_125C_ns"
+min    = 0.30
+
+[[goal]]
+figure = "hold_slack_func_slow_1p08V_125C_ns"
+min    = 0.03
+
+[[goal]]
+figure = "hold_slack_func_fast_1p32V_m40C_ns"
+min    = 0.03
+
+[[goal]]
+figure = "hold_slack_shift_slow_1p08V_125C_ns"
+min    = 0.03
+
+[[goal]]
+figure = "hold_slack_shift_fast_1p32V_m40C_ns"
+min    = 0.03

@@ -62,11 +62,14 @@ Closed: releases 1.0 and 1.1 as their records give them.
 
 Open on this branch:
 
-- Release 1.2 (design specification, section 14): its baseline, power targets, clock trees,
-  memory enables, review, sign-off and release run are not yet made. The
-  sign-off's record item compares with `runs/signoff.csv`, whose rows for
-  the lane and the chip come from release 1.0's lane and release 1.1's ECO;
-  both are renewed from the first full run of this branch.
+- Release 1.2 (design specification, section 14): the power baseline and
+  its targets are set (run 011: the chip draws 15.22 mW outside the pads,
+  the top's clock network 3.46 mW and each lane's 1.25 mW). The clock trees
+  built from the sinks, the memory enables, the review, the sign-off and the
+  release run are not yet made, so the goals on clock power and on the
+  chip's power stand in `signoff/pending`. The sign-off's record item
+  compares with `runs/signoff.csv`, whose rows come from release 1.0's lane
+  and release 1.1's ECO; both are renewed by the release's `--record` run.
 - Two wrong rules for a write to DESC_PEAK that meets a new peak in the same
   cycle pass the chip's bench, since the pads allow either landing cycle
   (run 010, section 7).
