@@ -271,4 +271,47 @@ desc-peak-unit-bad: $(DESC_PEAK_UNIT_DEPS)
 	$(call desc_peak_unit_bad,clear,9'd0,clears it)
 	$(call desc_peak_unit_bad,keep,desc_peak,keeps the old peak)
 
+# ------------------------------------------------------------------------------
+# SRAM accesses
+# ------------------------------------------------------------------------------
+
+# The chip's workload run on the kit's memory models, with a counter bound
+# into each owner of an SRAM. Every unused read and every enable that serves
+# no needed access must stand in the allowance list with its reason. The bad
+# run holds MEN of the single-port 256 x 32 wrapper at 1, and must fail and
+# name those macros.
+SRAM_ACCESS       = $(BUILD)/sram_access
+SRAM_ACCESS_ALLOW = tb/sram_access_allow.txt
+SRAM_ACCESS_TB    = tb/sram_access_port.sv tb/sram_access_lane.sv tb/sram_access_formatter.sv \
+                    tb/sram_access_profile.sv tb/sram_access_bind.sv
+SRAM_ACCESS_DEPS  = $(SRAM_ACCESS_TB) $(SRAM_ACCESS_ALLOW) tb/mac_chip_tb.sv tests/cases/workload.mem \
+                    scripts/sram_access.py scripts/four_state.py
+
+define sram_access_run
+	rm -rf $(1)
+	python3 scripts/four_state.py --out $(1) --bench tb/mac_chip_tb.sv \
+	    --memory-models $(KIT_LIBS)/sg13g2_sram/verilog $(addprefix --liberty ,$(FOUR_STATE_LIBS)) \
+	    $(addprefix --design ,$(2) $(SRAM_ACCESS_TB))
+	$(SIMULATOR) sim -f $(1)/files.f -D FUNCTIONAL --top mac_chip_tb --seed 1 --threads 4 +test=workload \
+	    > $(1)/sim.log 2>&1; echo $$? > $(1)/sim.status
+	python3 scripts/sram_access.py --log $(1)/sim.log --status $(1)/sim.status \
+	    --allow $(SRAM_ACCESS_ALLOW) --table $(1)/table.rst > $(1)/check.log 2>&1; echo $$? > $(1)/check.status
+	@cat $(1)/check.log
+endef
+
+.PHONY: sram-access sram-access-bad
+sram-access: $$(call design_files,mac_chip) $(SRAM_ACCESS_DEPS)
+	$(call sram_access_run,$(SRAM_ACCESS)/workload,$(call design_files,mac_chip))
+	cp $(SRAM_ACCESS)/workload/table.rst $(SRAM_ACCESS)/table.rst
+	@test "$$(cat $(SRAM_ACCESS)/workload/check.status)" = 0
+
+sram-access-bad: $$(call design_files,mac_chip) $(SRAM_ACCESS_DEPS)
+	mkdir -p $(SRAM_ACCESS)/held
+	sed "s/\.A_MEN       (access)/.A_MEN       (1'b1)/" rtl/sram_1p_256x32.sv > $(SRAM_ACCESS)/held/sram_1p_256x32.sv
+	! cmp -s rtl/sram_1p_256x32.sv $(SRAM_ACCESS)/held/sram_1p_256x32.sv
+	$(call sram_access_run,$(SRAM_ACCESS)/bad,$(patsubst rtl/sram_1p_256x32.sv,$(SRAM_ACCESS)/held/sram_1p_256x32.sv,$(call design_files,mac_chip)))
+	@test "$$(cat $(SRAM_ACCESS)/bad/check.status)" != 0 || { echo "sram-access-bad: MEN held at 1 passed" >&2; exit 1; }
+	@grep -q "u_lane0.u_rate_ram port A: [0-9]* idle MEN" $(SRAM_ACCESS)/bad/check.log || { echo "sram-access-bad: the held MEN was not named" >&2; exit 1; }
+	@echo "sram-access-bad: MEN held at 1 failed and named the macros, as it must"
+
 include tools/mutant_proofs.mk
