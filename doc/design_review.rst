@@ -285,3 +285,80 @@ The findings, their fixes and their coverage are listed in the next table.
        of 0x17 with the read rule.
      - ``desc-peak-unit``, and ``desc-peak-unit-bad``, which fails both
        wrong rules
+
+4 Release 1.2
+=============
+
+Release 1.2 (section 14 of the plan) lays revision 2 out anew with clock
+trees built from their sinks and memory enables cut to the needed accesses.
+Items F1 to F5 were found in the plan of the change and fixed before it was
+built. The findings, their fixes and their coverage are listed in the next
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - F1
+     - The locked bench and cases are revision 2's while the branch still
+       held revision 1's bench and older cases, so the lock item fails at
+       CI's first sign-off step, and a rebuild of 540abe1 or 490be48 beside
+       the locked files stops at the lane's lock item before any figure.
+     - serious
+     - The fold of revision 2 into the sources is the first commit, and
+       takes the ECO's bench and patch checks out of ``make test``. Older
+       releases are rebuilt from clones placed where no locked file lies
+       beside them (README, releases table). The baseline comes from the
+       folded sources.
+     - CI at the landing of the fold; the lock item of every run since
+       (LOCK PASS, 0 of 18 files changed)
+   * - F2
+     - With the locked row that lets any item stand open, a pending list
+       holding the bench and gatesim items passes the lock, and a run with
+       those items failing ends OPEN, so an enable change that breaks the
+       locked bench could land.
+     - serious
+     - The plan rules that the bench, gatesim, equiv, coverage and mutants
+       items are never listed for a power change, which is reverted
+       instead (section 14.1). The project keeps one list,
+       ``signoff/pending``.
+     - The release run, where nothing may be open, and the pending list at
+       each landing
+   * - F3
+     - The flat skew target had no figure that can fail: the sign-off's
+       skew counts one level's registers, and the own clock tree report
+       never judged skew (release 1.1 passed it at 0.683 ns).
+     - serious
+     - The own clock tree report bounds the flat skew of clk at 0.45 ns in
+       func at the slow corner and fails above it.
+     - ``make clock-tree`` in ``make signoff``; ``clock-tree-skew-bad``
+       (3.965 ns with both lanes' capacitance scaled fivefold)
+   * - F4
+     - Retiring the ECO removed the only capture-mode repair: the flow
+       repaired func and shift only, and release 1.0 from it missed capture
+       removal by 0.498 ns at 13 reset synchronizer pins.
+     - serious
+     - The post-tree repair reads the capture constraints as a second mode
+       at both corners, and the routed ECO stage repairs all three modes at
+       three corners (section 14.1).
+     - The ECO stage's report (capture hold +0.058 ns at the slow corner in
+       run 011); the sign-off's ``slack`` item in capture; the own flat
+       timing in three modes
+   * - F5
+     - Release 1.1's lanes were measured on revision 1's workload and its
+       top on revision 2's, and neither run recorded clock power. A total
+       target alone followed from the clock targets, so the memories had
+       none.
+     - serious
+     - The baseline is measured anew at both levels on the locked workload
+       (run 011). The memories get their own target, no unused read and no
+       idle enable per macro, counted by ``make sram-access``, and the total
+       goal is the baseline less the sum of the planned savings
+       (section 14.2).
+     - Run 011; ``sram-access`` and ``sram-access-bad``; the goals at the
+       release

@@ -71,6 +71,51 @@ Read data leaves a macro 5.3 ns after its clock at the slow corner, so every
 DOUT bit is registered by a flip-flop at the macro with no logic in between.
 A_DLY and B_DLY are tied to 1 and the BIST pins are tied inactive.
 
+Each enable pin is asserted only in a cycle whose access is needed, and no
+enable is asserted while ``scan_en`` is 1. In the kit's typical Liberty a
+port whose MEN is low still draws 0.30 pJ a clock edge while REN is high and
+0.50 pJ while WEN is high (0.25 and 2.59 pJ on the 64 x 64 macro), against
+26 to 50 pJ for a read or a write. REN and WEN are therefore raised only together
+with MEN. Each owner decodes its enables from registers of the same cycle,
+and the wrapper adds one gate for ``scan_en``. A_WEN and B_REN of the two-port macros
+are tied to 0. The rule of each pin is given in the next table.
+
+================== ==== ======== ===============================================================
+Instance           Port Pin      Asserted for
+================== ==== ======== ===============================================================
+u_backlog_ram      A    MEN, REN Walk read of each step, configuration read of target 1
+u_backlog_ram      B    MEN, WEN Sweep, report write, backlog write-back, configuration write of
+                                 target 1
+u_credit_ram       A    MEN, REN Walk read of each step, configuration read of target 2
+u_credit_ram       B    MEN, WEN Sweep, credit write-back after the verdict, configuration write
+                                 of target 2
+u_rate_ram         A    MEN      Walk read, sweep, configuration access of target 0
+u_rate_ram         A    WEN      Sweep, configuration write
+u_rate_ram         A    REN      Walk read, configuration read
+u_profile_ram      A    MEN      Sweep after a reset or INIT, never during the reset, read of
+                                 the current and next terminal of each lane up to the lane's
+                                 last terminal, configuration access
+u_profile_ram      A    WEN      Sweep, configuration write
+u_profile_ram      A    REN      Terminal read, configuration read
+u_history_ram0, 1  A    MEN      Copy write of the bank being built, report lookup, register
+                                 read
+u_history_ram0, 1  A    WEN      Copy write
+u_history_ram0, 1  A    REN      Report lookup, register read
+u_desc_ram         A    MEN, REN Refill of the transmit register, history copy
+u_desc_ram         B    MEN, WEN Every data grant and report opportunity, and the end-of-map
+                                 descriptor unless it bypasses to the transmit register
+================== ==== ======== ===============================================================
+
+A lane's 256 steps cover 32 terminals when its first step is a multiple of 8
+and 33 otherwise, so each lane's converter counts the terminals that are
+still to be read ahead from the walk start. A bypassing end-of-map
+descriptor keeps its FIFO slot unwritten, since only the refill and the
+history copy read the FIFO and the copy stops at the map's last data grant
+or report opportunity. The profile of a terminal whose eight steps give no
+grant is still read ahead, because the converter needs it in the cycle after
+the merge takes the terminal's first grant, which is before the merge can
+know that no grant comes.
+
 4 Lane ports
 ============
 
@@ -564,3 +609,54 @@ The chip's power target is the baseline less the planned savings: 30 % of
 the top's clock (1.037 mW), 30 % of each lane's clock (0.376 mW each) and
 the held enables (0.703 mW), 2.491 mW in all, or 16.4 %.
 
+14.3 Memory accesses
+--------------------
+
+The accesses of the ten macros are counted in the testbench's workload run
+by counters bound into the owner of each macro (``make sram-access``). A
+read is used when its owner takes the read register before the next read
+replaces it: the step arithmetic or the configuration return in the lane,
+the transmit register or the history copy for the FIFO, a report lookup or a
+register read for the history banks, and a conversion for a profile, which
+is followed through the current and next profile registers. An enable is
+idle when it serves no needed access, that is REN or WEN while MEN is low,
+any enable while the owner is in reset or ``scan_en`` is 1, MEN without WEN
+or REN, and a write of a word that is never read. The check fails on every
+unused read and idle enable that its allowance list does not give with a
+reason.
+
+Before release 1.2 the wrappers tied A_REN and B_WEN of the two-port macros
+to 1 and drove A_REN of the single-port macros from the inverted write, so
+one of them was held in nearly every idle cycle. The profile sweep wrote address 0 in every
+cycle of a core reset, the read-ahead fetched one or two terminals past
+each lane's last terminal in every walk, and a bypassing end-of-map
+descriptor was written to a FIFO word that is never read. The last case
+does not occur in the workload run, but occurs in the basic, caps, ring,
+reset_pad and random runs.
+
+The counts of the workload run (57,020 cycles) before and after the change
+are given in the next table. Idle enables add up the cycles of each pin.
+
+========================= ============ =========== ============= ============ =========== ==========
+Instance                  Reads before Reads after Unused before Unused after Idle before Idle after
+========================= ============ =========== ============= ============ =========== ==========
+u_desc_fmt.u_desc_ram     5,449        5,449       0             0            105,849     0
+u_desc_fmt.u_history_ram0 280          280         0             0            55,436      0
+u_desc_fmt.u_history_ram1 280          280         0             0            55,316      0
+u_tile_conv.u_profile_ram 952          902         402           352          55,797      0
+u_lane0.u_backlog_ram     3,588        3,588       0             0            105,694     0
+u_lane0.u_credit_ram      3,588        3,588       0             0            105,983     0
+u_lane0.u_rate_ram        3,584        3,584       0             0            52,551      0
+u_lane1.u_backlog_ram     3,588        3,588       0             0            105,712     0
+u_lane1.u_credit_ram      3,588        3,588       0             0            105,983     0
+u_lane1.u_rate_ram        3,584        3,584       0             0            52,551      0
+========================= ============ =========== ============= ============ =========== ==========
+
+By the clock-pin energies of the typical Liberty, the held REN and WEN cost
+about 0.71 mW over the run, against 3.9 mW for the accesses themselves. The
+profile writes in reset cost 6.9 mW for as long as a core reset is held.
+Both are estimates from the typical corner alone. The 352 unused reads that
+remain are profile read-aheads of terminals whose steps give no grant
+(section 3). The profile sweep now writes its first word in the second
+cycle after the reset ends, one cycle later than before, so the profile
+memory is busy for 65 cycles instead of 64.

@@ -41,7 +41,9 @@ module desc_fmt (
     logic [8:0]  assign_pointer;
     logic [8:0]  tx_pointer;
     logic        out_free;
+    logic        out_empty;
     logic        bypass;
+    logic        fifo_write;
     logic        refill_read;
     logic        refill_stage1;
     logic        refill_stage2;
@@ -127,8 +129,13 @@ module desc_fmt (
     // Every descriptor takes a FIFO slot, also when it bypasses to the
     // transmit register, so that the history copy finds the whole map there.
     assign out_free    = ~tx_desc_valid | tx_desc_take;
-    assign bypass      = new_valid & out_free & (tx_pointer == assign_pointer) & ~refill_stage1 & ~refill_stage2;
+    assign out_empty   = out_free & (tx_pointer == assign_pointer) & ~refill_stage1 & ~refill_stage2;
+    assign bypass      = new_valid & out_empty;
     assign refill_read = out_free & (tx_pointer != assign_pointer) & ~refill_stage1 & ~refill_stage2;
+
+    // The end-of-map descriptor is not copied to the history, so when it
+    // bypasses, its slot is never read and is left unwritten
+    assign fifo_write = new_counted | (opportunities_done & ~out_empty);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -209,7 +216,7 @@ module desc_fmt (
         .a_read    (refill_read | copy_read),
         .a_address (refill_read ? tx_pointer[7:0] : copy_address[7:0]),
         .a_rdata   (ram_rdata),
-        .b_write   (new_valid),
+        .b_write   (fifo_write),
         .b_address (assign_pointer[7:0]),
         .b_wdata   ({8'd0, new_desc}),
         .b_mask    (32'hFFFF_FFFF)

@@ -14,15 +14,25 @@ module sram_1p_256x32 (
     output logic [31:0] rdata
 );
 
+    logic        access;
+    logic        access_write;
+    logic        access_read;
     logic [31:0] dout;
     logic        read_done;
     logic        rdata_clk;
 
+    // WEN and REN are raised only with MEN, because the macro's clock draws
+    // power on either of them while MEN is low. Scan shift never opens the
+    // macro.
+    assign access       = enable & ~scan_en;
+    assign access_write = access & write;
+    assign access_read  = access & ~write;
+
     RM_IHPSG13_1P_256x32_c2_bm_bist u_macro (
         .A_CLK       (clk),
-        .A_MEN       (enable),
-        .A_WEN       (write),
-        .A_REN       (~write),
+        .A_MEN       (access),
+        .A_WEN       (access_write),
+        .A_REN       (access_read),
         .A_ADDR      (address),
         .A_DIN       (wdata),
         .A_DLY       (1'b1),

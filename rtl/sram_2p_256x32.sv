@@ -15,18 +15,25 @@ module sram_2p_256x32 (
     input  logic [31:0] b_mask
 );
 
+    logic        a_access;
+    logic        b_access;
     logic [31:0] a_dout;
     logic [31:0] b_dout;
     logic        read_done;
     logic        rdata_clk;
 
+    // REN and WEN follow MEN, because the macro's clock draws power on either
+    // of them while MEN is low. Scan shift opens neither port.
+    assign a_access = a_read & ~scan_en;
+    assign b_access = b_write & ~scan_en;
+
     // Port A reads and port B writes, so one owner per port and no
     // same-address conflict handling is needed inside the macro.
     RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
         .A_CLK       (clk),
-        .A_MEN       (a_read),
+        .A_MEN       (a_access),
         .A_WEN       (1'b0),
-        .A_REN       (1'b1),
+        .A_REN       (a_access),
         .A_ADDR      (a_address),
         .A_DIN       (32'd0),
         .A_DLY       (1'b1),
@@ -41,8 +48,8 @@ module sram_2p_256x32 (
         .A_BIST_DIN  (32'd0),
         .A_BIST_BM   (32'd0),
         .B_CLK       (clk),
-        .B_MEN       (b_write),
-        .B_WEN       (1'b1),
+        .B_MEN       (b_access),
+        .B_WEN       (b_access),
         .B_REN       (1'b0),
         .B_ADDR      (b_address),
         .B_DIN       (b_wdata),

@@ -66,6 +66,7 @@ module tile_conv #(
     logic                        idle;
     logic                        sweep_start;
     logic [1:0][4:0]             terminal;
+    logic [1:0]                  ahead_more;
     logic [1:0]                  pending_current;
     logic [1:0]                  pending_next;
     logic                        ahead_read;
@@ -156,10 +157,12 @@ module tile_conv #(
         end
     end
 
+    // The reset leaves the sweep pending rather than running, so the macro
+    // is not written in every cycle of a held reset
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            sweep_active  <= 1'b1;
-            sweep_pending <= 1'b0;
+            sweep_active  <= 1'b0;
+            sweep_pending <= 1'b1;
         end else begin
             sweep_active  <= sweep_start | (sweep_active & (sweep_index != 6'd63));
             sweep_pending <= init_request | (sweep_pending & ~idle);
@@ -206,14 +209,17 @@ module tile_conv #(
         end else begin
             for (int l = 0; l < 2; l++) begin
                 pending_current[l] <= pending_current[l] & ~((issue_kind == READ_CURRENT) & (issue_lane == 1'(l)));
-                pending_next[l]    <= term_advance[l] | (pending_next[l] & ~((issue_kind == READ_NEXT) & (issue_lane == 1'(l))));
+                pending_next[l]    <= (term_advance[l] & ahead_more[l]) | (pending_next[l] & ~((issue_kind == READ_NEXT) & (issue_lane == 1'(l))));
             end
         end
     end
 
-    // Current terminal within the lane
+    // Current terminal within the lane, and the read-aheads still needed. A
+    // lane's 256 steps cover 32 terminals when the walk starts at a terminal
+    // boundary and 33 otherwise, so no terminal is read past the last one.
     for (genvar l = 0; l < 2; l++) begin : g_terminal
         logic [4:0] terminal_q;
+        logic [4:0] ahead_left;
 
         clock_gate u_terminal_gate (
             .clk       (clk),
@@ -225,14 +231,18 @@ module tile_conv #(
         always_ff @(posedge terminal_clk[l] or negedge rst_n) begin
             if (!rst_n) begin
                 terminal_q <= 5'd0;
+                ahead_left <= 5'd0;
             end else if (walk_start) begin
                 terminal_q <= walk_first_step[l][7:3];
+                ahead_left <= (walk_first_step[l][2:0] == 3'd0) ? 5'd30 : 5'd31;
             end else begin
                 terminal_q <= terminal_q + 5'd1;
+                ahead_left <= ahead_left - 5'(ahead_more[l]);
             end
         end
 
-        assign terminal[l] = terminal_q;
+        assign terminal[l]   = terminal_q;
+        assign ahead_more[l] = ahead_left != 5'd0;
     end
 
     // Walk-start reads landed

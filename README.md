@@ -73,21 +73,27 @@ Open on this branch:
 - Two wrong rules for a write to DESC_PEAK that meets a new peak in the same
   cycle pass the chip's bench, since the pads allow either landing cycle
   (run 010, section 7).
+- Mutants in the present draw: the chip's survivor is 30
+  (`report_parity == current_parity` stuck at 0 in `u_lane1`'s stale-report
+  test), and the lane's are 14, 98, 103 and 104; the bars (26 of 30, 14 of
+  20) are met at both levels, with no better test for these yet.
+- The profile memory still reads ahead 352 terminals that get no grant in the
+  workload run, since the converter needs a terminal's profile before the
+  merge can know that no grant comes (design specification, section 3).
 - Standing since release 1.0 (runs 007 and 008): the lane alone stands under
-  the kit's density floors on Metal2; the lane's mutants 14, 103 and 104
-  survive; crosstalk is not analysed; the lead order is not checked against
-  the board (`doc/pad_list.rst`).
+  the kit's density floors on Metal2; crosstalk is not analysed; the lead
+  order is not checked against the board (`doc/pad_list.rst`).
 
 ## Building and testing
 
 `make test` is the test command, and `.ci/run` calls it on every landing. It
 checks the reference model and its cases, parses the documents, runs the
-locked testbench with coverage and mutants at both levels, synthesizes both
-levels, takes the lane to GDS and the chip through global placement with the
-flow's own checks, proves the placed netlists equal to the RTL, simulates the
-scan shift and a four-state reset on RTL and placed netlists, runs the
-sign-off's early checks, and shows each own check failing once on a bad
-input.
+locked testbench with coverage and mutants at both levels, counts the
+memories' accesses in its workload run, synthesizes both levels, takes the
+lane to GDS and the chip through global placement with the flow's own checks,
+proves the placed netlists equal to the RTL, simulates the scan shift and a
+four-state reset on RTL and placed netlists, runs the sign-off's early
+checks, and shows each own check failing once on a bad input.
 
 `make gds` takes both levels to GDS. `make signoff` builds that, signs off
 the lane and then the chip (`signoff/mac_chip_rev2.toml`, func, shift and
