@@ -10,10 +10,12 @@
 # a driver, clustered by location, before repair sizes the rest.
 set tree_fanout 8
 
-# Buffers and inverters of a net's standing tree, and its loads beyond them
+# Buffers and inverters of a net's standing tree, and its loads beyond them,
+# apart by polarity. The memories' enables take scan_en inverted.
 proc tree_cells_and_loads {net} {
     set cells {}
     set loads {}
+    set inverted_loads {}
     set pending [list $net 0]
     while {[llength $pending] > 0} {
         set pending [lassign $pending current inversions]
@@ -33,11 +35,11 @@ proc tree_cells_and_loads {net} {
             } elseif {$inversions % 2 == 0} {
                 lappend loads $term
             } else {
-                error "chip_control_trees: [$inst getName] takes [$net getName] inverted"
+                lappend inverted_loads $term
             }
         }
     }
-    return [list $cells $loads]
+    return [list $cells $loads $inverted_loads]
 }
 
 proc term_location {term} {
@@ -68,10 +70,10 @@ proc rebuild_tree {driver_name} {
     lassign [split $driver_name /] inst_name pin_name
     set root [[[$block findInst $inst_name] findITerm $pin_name] getNet]
     set root_name [$root getName]
-    lassign [tree_cells_and_loads $root] cells loads
+    lassign [tree_cells_and_loads $root] cells loads inverted_loads
 
     # Standing tree out
-    foreach term $loads {
+    foreach term [concat $loads $inverted_loads] {
         $term disconnect
     }
     foreach inst $cells {
@@ -115,8 +117,25 @@ proc rebuild_tree {driver_name} {
     foreach point $points {
         [lindex $point 0] connect $root
     }
-    puts [format "Control tree %s: %d loads, %d old cells out, %d levels" \
-        $root_name [llength $loads] [llength $cells] $level]
+
+    # Inverted loads on one inverter from the root, at their centroid, for
+    # repair to buffer
+    if {[llength $inverted_loads] > 0} {
+        set name ${prefix}_inverted
+        set inverter [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_inv_2] $name]
+        set locations [lmap term $inverted_loads {term_location $term}]
+        $inverter setLocation [expr {round([tcl::mathop::+ {*}[lmap point $locations {lindex $point 0}]] / double([llength $locations]))}] \
+            [expr {round([tcl::mathop::+ {*}[lmap point $locations {lindex $point 1}]] / double([llength $locations]))}]
+        $inverter setPlacementStatus PLACED
+        [$inverter findITerm A] connect $root
+        set net [odb::dbNet_create $block ${name}_net]
+        [$inverter findITerm Y] connect $net
+        foreach term $inverted_loads {
+            $term connect $net
+        }
+    }
+    puts [format "Control tree %s: %d loads, %d inverted, %d old cells out, %d levels" \
+        $root_name [llength $loads] [llength $inverted_loads] [llength $cells] $level]
 }
 
 # Hooks run inside a procedure, so the list of new cells is global
