@@ -81,6 +81,22 @@ gds  = "$lane/6_final.gds"
 lib  = { slow = "$views/sched_lane_slow.lib", typical = "$views/sched_lane_typ.lib", fast = "$views/sched_lane_fast.lib" }
 
 # ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+
+# The timer weighs an SRAM's clock-pin energy by the product of the MEN, WEN
+# and REN probabilities, as if they were independent. The wrappers raise REN
+# and WEN only together with MEN, so a read or a write counts at about
+# P(MEN) of its energy. The difference that the counted accesses of the
+# workload run give, the mean over this level's instances of each macro, is
+# added to each instance; make sram-power recomputes it from the count and
+# fails on a value more than 5 % away.
+[power]
+macro_mw.RM_IHPSG13_2P_256x32_c2_bm_bist = 0.5128
+macro_mw.RM_IHPSG13_1P_256x32_c2_bm_bist = 0.1221
+macro_mw.RM_IHPSG13_1P_64x64_c2_bm_bist = 0.1132
+
+# ------------------------------------------------------------------------------
 # Ports
 # ------------------------------------------------------------------------------
 

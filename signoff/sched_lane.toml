@@ -60,6 +60,22 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
 # ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+
+# The timer weighs an SRAM's clock-pin energy by the product of the MEN, WEN
+# and REN probabilities, as if they were independent. The wrappers raise REN
+# and WEN only together with MEN, so a read or a write counts at about
+# P(MEN) of its energy. The difference that the counted accesses of the
+# workload run give (u_lane0's, whose activity the lane's run takes), the
+# mean over the lane's instances of each macro, is added to each instance;
+# make sram-power recomputes it from the count and fails on a value more
+# than 5 % away.
+[power]
+macro_mw.RM_IHPSG13_2P_256x32_c2_bm_bist = 0.5452
+macro_mw.RM_IHPSG13_1P_256x32_c2_bm_bist = 0.2697
+
+# ------------------------------------------------------------------------------
 # Ports
 # ------------------------------------------------------------------------------
 
