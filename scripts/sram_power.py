@@ -96,7 +96,7 @@ def port_power(energies, count, frequency_mhz):
     cycles = count["cycles"]
     states = {(True, False, True): count["reads"], (True, True, False): count["writes"],
               (False, False, True): count["idle_ren"], (False, True, False): count["idle_wen"],
-              (True, False, False): count["idle_men"]}
+              (True, False, False): count["men"] - count["reads"] - count["writes"]}
     states[False, False, False] = cycles - sum(states.values())
     if states[False, False, False] < 0:
         fail("counts of more states than cycles")
