@@ -234,3 +234,13 @@ renewed by the release's ``--record`` run. The chip was not signed off as a
 whole in this run: only placement, routing, power, IR drop, slack, clocks
 and electrical ran, so the chip's DRC, LVS, bench, coverage, mutants and
 equivalence items were not run on the baseline.
+
+The macros' figures of this run are the timer's, which weighs each
+clock-pin energy of an SRAM by the product of its MEN, WEN and REN
+probabilities. The two-port macros had REN and WEN tied, so their figures
+are exact, but the single-port ones drive REN from the inverted write, and
+``make sram-power`` on this run's count gives 23.0, 25.2 and 7.6 uW more
+for the history banks and the profile and 17.2 uW more for each lane's rate
+memory: the baseline outside the pads was about 15.313 mW, 0.09 mW above
+the figure that the goals were set from, so the goal on the chip's power is
+that much stricter than the plan.
