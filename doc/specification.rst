@@ -591,7 +591,9 @@ clock edge, 0.70 mW over both levels.
 
 The targets set from the baseline are given in the next table. They stand
 as goals in both levels' sign-off configurations, except the last two, which
-the own checks judge.
+the own checks judge. The sign-off's hold figures leave removal out, so the
+own flat timing holds every early check, removal included, to +0.03 ns in all
+three modes at both corners.
 
 =================================== ============================= ===========================
 Figure                              Target                        Baseline
@@ -600,7 +602,7 @@ clock_power_mw, top                 2.418 mW at most (-30 %)      3.455 mW
 clock_power_mw, lane                0.877 mW at most (-30 %)      1.253 mW
 power_mw less pad_power_mw, chip    12.732 mW at most             15.223 mW
 Setup, func, slow, each level       +0.30 ns at least             +0.495 ns, +0.534 ns
-Hold, every mode, slow and fast     +0.03 ns at least             +0.067 ns, +0.085 ns
+Hold, removal, every mode          +0.03 ns at least             +0.067 ns, +0.085 ns
 Flat clock skew, clk, func, slow    0.45 ns at most               0.366 ns
 Unused reads and idle enables       none without a timing reason  402, 800,872 pin-cycles
 =================================== ============================= ===========================

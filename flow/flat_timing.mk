@@ -46,6 +46,9 @@ FLAT_LIBS_fast_1p32V_m40C = $(FLAT_CELL_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib 
                             $(FLAT_IO_LIB)/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
                             $(foreach m,$(FLAT_SRAMS),$(FLAT_SRAM_LIB)/$(m)_fast_1p32V_m55C.lib)
 
+# Release 1.2 holds hold and removal to +0.03 ns in every mode and corner
+FLAT_HOLD_TARGET ?= 0.03
+
 # Drivers left without parasitics before a run fails. Nets without a load,
 # and nets that only join a port to its pad, are not counted.
 FLAT_UNANNOTATED_LIMIT ?= 10
@@ -60,7 +63,7 @@ define flat_session
 DESIGN=mac_chip MODE=$(1) CORNER=$(2) LIB_FILES="$(FLAT_LIBS_$(2))" \
     TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF_$(2)) \
     BLOCK_NETLIST=$(FLAT_LANE_NETLIST) BLOCK_SPEFS="$(3)" SDC_FILE=$(FLAT_SDC_$(1)) \
-    REPORT_FILE=$(4) UNANNOTATED_LIMIT=$(FLAT_UNANNOTATED_LIMIT) \
+    REPORT_FILE=$(4) UNANNOTATED_LIMIT=$(FLAT_UNANNOTATED_LIMIT) HOLD_TARGET_NS=$(FLAT_HOLD_TARGET) \
     $(ROUTER_EXE) -no_splash -exit scripts/flat_timing.tcl > $(basename $(4)).log 2>&1
 endef
 
@@ -173,3 +176,19 @@ bus-plan-table: bus-report-routed
 	     $$0 == "$(BUS_PLAN_END)" { skip = 0 } !skip { print }' $(BUS_PLAN) > $(BUS_ROUTED_WORK)/bus_plan.rst
 	@mv $(BUS_ROUTED_WORK)/bus_plan.rst $(BUS_PLAN_OUT)
 	@echo "bus-plan-table: $(BUS_PLAN_OUT) holds the table of $(BUS_ROUTED_TABLE)"
+
+# The hold target's own failure: the func session at the fast corner, held to
+# 0.5 ns, above any hold that the layout gives, must fail on the target
+FLAT_HOLD_BAD_REPORT := $(FLAT_BAD_WORK)/hold_func_fast_1p32V_m40C.rpt
+
+.PHONY: flat-timing-hold-bad
+flat-timing-hold-bad: FLAT_HOLD_TARGET = 0.5
+flat-timing-hold-bad:
+	@mkdir -p $(FLAT_BAD_WORK)
+	@rm -f $(FLAT_HOLD_BAD_REPORT)
+	@if $(call flat_session,func,fast_1p32V_m40C,$(call flat_copies,fast_1p32V_m40C),$(FLAT_HOLD_BAD_REPORT)); then \
+	    echo "flat-timing-hold-bad: the session passed"; exit 1; fi
+	@grep -q "under the target of 0.500 ns" $(FLAT_HOLD_BAD_REPORT) || { \
+	    tail -3 $(basename $(FLAT_HOLD_BAD_REPORT)).log; echo "flat-timing-hold-bad: the session failed for another reason"; exit 1; }
+	@head -1 $(FLAT_HOLD_BAD_REPORT)
+	@echo "flat-timing-hold-bad: the session failed on the hold target, as it must"

@@ -118,6 +118,9 @@ dict for {instance spef} $block_spefs {
 }
 
 set failures {}
+
+# Hold, removal and the other early checks may be held to a margin above 0
+set hold_target [expr {[info exists ::env(HOLD_TARGET_NS)] && $::env(HOLD_TARGET_NS) ne "" ? $::env(HOLD_TARGET_NS) : 0.0}]
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
@@ -241,6 +244,8 @@ foreach {side check} {max setup min hold} {
     lappend rows [list $check $worst $total $violations [dict size $endpoint_slack] $by_region]
     if {$violations > 0} {
         lappend failures "$violations $check violations"
+    } elseif {$check eq "hold" && $worst < $hold_target} {
+        lappend failures [format "hold or removal %.3f ns under the target of %.3f ns" $worst $hold_target]
     }
 
     # Ten worst endpoints
@@ -322,6 +327,7 @@ dict for {cell count} $physical {
 }
 out ""
 
+out [format "Hold, removal and other early checks are held to %.3f ns" $hold_target]
 set format "%-6s %10s %10s %10s %10s  %s"
 out [format $format Check "Worst" "TNS" "Failing" "Endpoints" "Failing by region"]
 out $rule
