@@ -278,12 +278,14 @@ desc-peak-unit-bad: $(DESC_PEAK_UNIT_DEPS)
 # The chip's workload run on the kit's memory models, with a counter bound
 # into each owner of an SRAM. Every unused read and every enable that serves
 # no needed access must stand in the allowance list with its reason. The bad
-# run holds MEN of the single-port 256 x 32 wrapper at 1, and must fail and
-# name those macros.
+# runs must fail and name the macro: one holds MEN of the single-port
+# 256 x 32 wrapper at 1, the other reads each lane's current profile again
+# at every terminal advance.
 SRAM_ACCESS       = $(BUILD)/sram_access
 SRAM_ACCESS_ALLOW = tb/sram_access_allow.txt
 SRAM_ACCESS_TB    = tb/sram_access_port.sv tb/sram_access_lane.sv tb/sram_access_formatter.sv \
-                    tb/sram_access_profile.sv tb/sram_access_bind.sv
+                    tb/sram_access_profile.sv tb/sram_access_words.sv tb/sram_access_bind.sv
+SRAM_ACCESS_REREAD = pending_current[l] <= (term_advance[l] \& ahead_more[l]) | pending_current[l] \& 
 SRAM_ACCESS_DEPS  = $(SRAM_ACCESS_TB) $(SRAM_ACCESS_ALLOW) tb/mac_chip_tb.sv tests/cases/workload.mem \
                     scripts/sram_access.py scripts/four_state.py
 
@@ -306,12 +308,60 @@ sram-access: $$(call design_files,mac_chip) $(SRAM_ACCESS_DEPS)
 	@test "$$(cat $(SRAM_ACCESS)/workload/check.status)" = 0
 
 sram-access-bad: $$(call design_files,mac_chip) $(SRAM_ACCESS_DEPS)
-	mkdir -p $(SRAM_ACCESS)/held
-	sed "s/\.A_MEN       (access)/.A_MEN       (1'b1)/" rtl/sram_1p_256x32.sv > $(SRAM_ACCESS)/held/sram_1p_256x32.sv
-	! cmp -s rtl/sram_1p_256x32.sv $(SRAM_ACCESS)/held/sram_1p_256x32.sv
-	$(call sram_access_run,$(SRAM_ACCESS)/bad,$(patsubst rtl/sram_1p_256x32.sv,$(SRAM_ACCESS)/held/sram_1p_256x32.sv,$(call design_files,mac_chip)))
-	@test "$$(cat $(SRAM_ACCESS)/bad/check.status)" != 0 || { echo "sram-access-bad: MEN held at 1 passed" >&2; exit 1; }
-	@grep -q "u_lane0.u_rate_ram port A: [0-9]* idle MEN" $(SRAM_ACCESS)/bad/check.log || { echo "sram-access-bad: the held MEN was not named" >&2; exit 1; }
+	mkdir -p $(SRAM_ACCESS)/copies
+	sed "s/\.A_MEN       (access)/.A_MEN       (1'b1)/" rtl/sram_1p_256x32.sv > $(SRAM_ACCESS)/copies/sram_1p_256x32.sv
+	! cmp -s rtl/sram_1p_256x32.sv $(SRAM_ACCESS)/copies/sram_1p_256x32.sv
+	$(call sram_access_run,$(SRAM_ACCESS)/held,$(patsubst rtl/sram_1p_256x32.sv,$(SRAM_ACCESS)/copies/sram_1p_256x32.sv,$(call design_files,mac_chip)))
+	@test "$$(cat $(SRAM_ACCESS)/held/check.status)" != 0 || { echo "sram-access-bad: MEN held at 1 passed" >&2; exit 1; }
+	@grep -q "u_lane0.u_rate_ram port A: [0-9]* idle MEN" $(SRAM_ACCESS)/held/check.log || { echo "sram-access-bad: the held MEN was not named" >&2; exit 1; }
 	@echo "sram-access-bad: MEN held at 1 failed and named the macros, as it must"
+	sed "s/pending_current\[l\] <= pending_current\[l\] & /$(SRAM_ACCESS_REREAD)/" rtl/tile_conv.sv > $(SRAM_ACCESS)/copies/tile_conv.sv
+	! cmp -s rtl/tile_conv.sv $(SRAM_ACCESS)/copies/tile_conv.sv
+	$(call sram_access_run,$(SRAM_ACCESS)/reread,$(patsubst rtl/tile_conv.sv,$(SRAM_ACCESS)/copies/tile_conv.sv,$(call design_files,mac_chip)))
+	@test "$$(cat $(SRAM_ACCESS)/reread/check.status)" != 0 || { echo "sram-access-bad: the profile read again passed" >&2; exit 1; }
+	@grep -q "u_tile_conv.u_profile_ram port A: [0-9]* unused reads (duplicate)" $(SRAM_ACCESS)/reread/check.log || { echo "sram-access-bad: the profile read again was not named" >&2; exit 1; }
+	@echo "sram-access-bad: the profile read again failed and named the macro, as it must"
+
+# ------------------------------------------------------------------------------
+# SRAM enables in scan shift
+# ------------------------------------------------------------------------------
+
+# The chip in test mode with scan_en at 1 for 600 cycles of the core clock,
+# broken by a capture cycle every 37, and a check bound into every SRAM
+# wrapper. No MEN, WEN or REN may be 1 or unknown at either clock edge while
+# scan_en is 1. The bad run takes the scan_en gate out of copies of all
+# three wrappers, and every macro must fail.
+SRAM_SCAN      = $(BUILD)/sram_scan
+SRAM_SCAN_DEPS = tb/sram_scan_check.sv tb/sram_scan_tb.sv scripts/four_state.py
+
+define sram_scan_run
+	rm -rf $(1)
+	python3 scripts/four_state.py --out $(1) --bench tb/sram_scan_tb.sv \
+	    --memory-models $(KIT_LIBS)/sg13g2_sram/verilog $(addprefix --liberty ,$(FOUR_STATE_LIBS)) \
+	    $(addprefix --design ,$(2) tb/sram_scan_check.sv)
+	$(SIMULATOR) sim -f $(1)/files.f -D FUNCTIONAL --top sram_scan_tb --seed 1 --threads 4 > $(1)/sim.log 2>&1; \
+	    echo $$? > $(1)/status
+	@grep -m 3 "^SRAM-SCAN error" $(1)/sim.log || true
+	@grep -E "^SRAM-SCAN (PASS|FAIL)" $(1)/sim.log || true
+endef
+
+.PHONY: sram-scan sram-scan-bad
+sram-scan: $$(call design_files,mac_chip) $(SRAM_SCAN_DEPS)
+	$(call sram_scan_run,$(SRAM_SCAN)/rtl,$(call design_files,mac_chip))
+	@grep -qx 0 $(SRAM_SCAN)/rtl/status && grep -q "^SRAM-SCAN PASS" $(SRAM_SCAN)/rtl/sim.log \
+	    || { tail -20 $(SRAM_SCAN)/rtl/sim.log; exit 1; }
+
+sram-scan-bad: $$(call design_files,mac_chip) $(SRAM_SCAN_DEPS)
+	mkdir -p $(SRAM_SCAN)/copies
+	sed "s/ & ~scan_en;/;/" rtl/sram_2p_256x32.sv > $(SRAM_SCAN)/copies/sram_2p_256x32.sv
+	sed "s/ & ~scan_en;/;/" rtl/sram_1p_256x32.sv > $(SRAM_SCAN)/copies/sram_1p_256x32.sv
+	sed "s/ & ~scan_en;/;/" rtl/sram_1p_64x64.sv > $(SRAM_SCAN)/copies/sram_1p_64x64.sv
+	! cmp -s rtl/sram_2p_256x32.sv $(SRAM_SCAN)/copies/sram_2p_256x32.sv
+	! cmp -s rtl/sram_1p_256x32.sv $(SRAM_SCAN)/copies/sram_1p_256x32.sv
+	! cmp -s rtl/sram_1p_64x64.sv $(SRAM_SCAN)/copies/sram_1p_64x64.sv
+	$(call sram_scan_run,$(SRAM_SCAN)/bad,$(patsubst rtl/%,$(SRAM_SCAN)/copies/%,$(filter rtl/sram_%,$(call design_files,mac_chip))) $(filter-out rtl/sram_%,$(call design_files,mac_chip)))
+	@grep -q "^SRAM-SCAN FAIL: 10 of 10 macros enabled" $(SRAM_SCAN)/bad/sim.log \
+	    || { echo "sram-scan-bad: wrappers without the scan_en gate passed" >&2; exit 1; }
+	@echo "sram-scan-bad: wrappers without the scan_en gate failed at every macro, as it must"
 
 include tools/mutant_proofs.mk
