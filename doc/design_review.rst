@@ -292,8 +292,12 @@ The findings, their fixes and their coverage are listed in the next table.
 Release 1.2 (section 14 of the plan) lays revision 2 out anew with clock
 trees built from their sinks and memory enables cut to the needed accesses.
 Items F1 to F5 were found in the plan of the change and fixed before it was
-built. The findings, their fixes and their coverage are listed in the next
-table.
+built. The change as built was then reviewed by working concrete cases
+through it: the trees in shift and capture, the clock gates' test enables,
+the lanes' latency balancing, the memory enables after a core reset and
+during a reset of one domain alone, and the access count itself. Items F6
+onwards were found there. The findings, their fixes and their coverage are
+listed in the next table.
 
 .. list-table::
    :header-rows: 1
@@ -362,3 +366,41 @@ table.
        (section 14.2).
      - Run 011; ``sram-access`` and ``sram-access-bad``; the goals at the
        release
+   * - F6
+     - A doubled profile read passed the bench and the count. Any unused
+       read in the walk's range was allowed as a terminal with no
+       conversion, and a conversion marked whichever read the current
+       register held as used. Re-reading each current terminal at its
+       advance (``tile_conv.sv``, ``pending_current`` set like
+       ``pending_next``) took the reads from 902 to 1,748 with every read
+       allowed.
+     - serious
+     - A profile read of a word that a register or a read in flight holds
+       is a copy, never used, and within one walk a duplicate, which the
+       allowance list may not give. Only reads of terminals whose eight
+       steps give no grant at the merge, and the walk start's read of a
+       terminal held from the last walk, are allowed (section 14.3).
+     - ``sram-access`` (353 unused reads, none a duplicate);
+       ``sram-access-bad``, whose second run re-reads each current terminal
+       and fails with 846 duplicates
+   * - F7
+     - Nothing tested that a memory port stays closed while ``scan_en`` is
+       1. With the ``scan_en`` gate taken out of all three wrappers, the
+       bench and the count passed, since the bench holds ``scan_en`` at 0.
+     - minor
+     - A chip bench in test mode holds ``scan_en`` at 1 with capture cycles
+       and fails on any enable of a macro while ``scan_en`` is 1
+       (section 14.3).
+     - ``sram-scan``; ``sram-scan-bad``, which takes the gate out of copies
+       of the three wrappers and fails at all ten macros
+   * - F8
+     - The idle write of section 14.3, a write of a word that is never
+       read, was broader than the count, which judges only the bypassing
+       end-of-map slot. Writes overwritten before any read (992 and 1,112
+       in the history banks, 373 in each rate memory) and write-backs that
+       leave the word unchanged were not shown.
+     - minor
+     - The rule reads a write that no later access can read. Overwritten
+       and unchanged writes are counted per macro and shown in the count's
+       table, not judged (section 14.3).
+     - ``sram-access`` table, columns Overwritten and Unchanged

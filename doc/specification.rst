@@ -114,7 +114,8 @@ history copy read the FIFO and the copy stops at the map's last data grant
 or report opportunity. The profile of a terminal whose eight steps give no
 grant is still read ahead, because the converter needs it in the cycle after
 the merge takes the terminal's first grant, which is before the merge can
-know that no grant comes.
+know that no grant comes. The walk start reads each lane's first terminal
+even when the profile registers still hold it from the last walk.
 
 4 Lane ports
 ============
@@ -602,7 +603,7 @@ clock_power_mw, top                 2.418 mW at most (-30 %)      3.455 mW
 clock_power_mw, lane                0.877 mW at most (-30 %)      1.253 mW
 power_mw less pad_power_mw, chip    12.732 mW at most             15.223 mW
 Setup, func, slow, each level       +0.30 ns at least             +0.495 ns, +0.534 ns
-Hold, removal, every mode          +0.03 ns at least             +0.067 ns, +0.085 ns
+Hold and removal, every mode        +0.03 ns at least             +0.067 ns, +0.085 ns
 Flat clock skew, clk, func, slow    0.45 ns at most               0.366 ns
 Unused reads and idle enables       none without a timing reason  402, 800,872 pin-cycles
 =================================== ============================= ===========================
@@ -620,12 +621,23 @@ read is used when its owner takes the read register before the next read
 replaces it: the step arithmetic or the configuration return in the lane,
 the transmit register or the history copy for the FIFO, a report lookup or a
 register read for the history banks, and a conversion for a profile, which
-is followed through the current and next profile registers. An enable is
-idle when it serves no needed access, that is REN or WEN while MEN is low,
-any enable while the owner is in reset or ``scan_en`` is 1, MEN without WEN
-or REN, and a write of a word that is never read. The check fails on every
-unused read and idle enable that its allowance list does not give with a
-reason.
+is followed through the current and next profile registers. A profile read
+of a word that a profile register or a read in flight already holds is a
+copy and is never used, because the first read serves the conversions. A
+copy within one walk is a duplicate, which the allowance list may not give.
+An enable is idle when it serves no needed access, that is REN or WEN while
+MEN is low, any enable while the owner is in reset or ``scan_en`` is 1, MEN
+without WEN or REN, and a write that no later access can read. The only
+such write is the FIFO slot of a bypassing end-of-map descriptor. The check
+fails on every unused read and idle enable that its allowance list does not
+give with a reason.
+
+``make sram-scan`` holds the chip in test mode with ``scan_en`` at 1 for
+600 cycles of the core clock, broken by a capture cycle every 37, and fails
+on any MEN, WEN or REN that is 1 or unknown at either clock edge while
+``scan_en`` is 1. The chip's inputs move at random, and every owner's
+request is forced to 1 for the last 64 cycles, because the history banks
+see no request in the random run.
 
 Before release 1.2 the wrappers tied A_REN and B_WEN of the two-port macros
 to 1 and drove A_REN of the single-port macros from the inverted write, so
@@ -645,7 +657,7 @@ Instance                  Reads before Reads after Unused before Unused after Id
 u_desc_fmt.u_desc_ram     5,449        5,449       0             0            105,849     0
 u_desc_fmt.u_history_ram0 280          280         0             0            55,436      0
 u_desc_fmt.u_history_ram1 280          280         0             0            55,316      0
-u_tile_conv.u_profile_ram 952          902         402           352          55,797      0
+u_tile_conv.u_profile_ram 952          902         402           353          55,797      0
 u_lane0.u_backlog_ram     3,588        3,588       0             0            105,694     0
 u_lane0.u_credit_ram      3,588        3,588       0             0            105,983     0
 u_lane0.u_rate_ram        3,584        3,584       0             0            52,551      0
@@ -657,8 +669,39 @@ u_lane1.u_rate_ram        3,584        3,584       0             0            52
 By the clock-pin energies of the typical Liberty, the held REN and WEN cost
 about 0.71 mW over the run, against 3.9 mW for the accesses themselves. The
 profile writes in reset cost 6.9 mW for as long as a core reset is held.
-Both are estimates from the typical corner alone. The 352 unused reads that
-remain are profile read-aheads of terminals whose steps give no grant
-(section 3). The profile sweep now writes its first word in the second
-cycle after the reset ends, one cycle later than before, so the profile
-memory is busy for 65 cycles instead of 64.
+Both are estimates from the typical corner alone. Of the 353 unused reads
+that remain, 342 are read-aheads and 9 walk-start reads of terminals whose
+steps give no grant, and 2 are walk-start reads of a terminal that the
+registers hold from the last walk (section 3). The profile sweep now writes
+its first word in the second cycle after the reset ends, one cycle later
+than before, so the profile memory is busy for 65 cycles instead of 64.
+
+Two kinds of write are counted beside the check and not judged: a write
+whose every bit is written again before any read (overwritten), and a write
+outside an initialization sweep that leaves the word as it was (unchanged).
+Neither is idle by the rule above, because whether a read comes before the
+next write depends on the traffic, and an unchanged word is still read
+later. Their counts in the workload run after the change are given in the
+next table.
+
+========================= ====== =========== =========
+Instance                  Writes Overwritten Unchanged
+========================= ====== =========== =========
+u_desc_fmt.u_desc_ram     2,742  0           0
+u_desc_fmt.u_history_ram0 1,304  992         64
+u_desc_fmt.u_history_ram1 1,424  1,112       128
+u_tile_conv.u_profile_ram 270    142         0
+u_lane0.u_backlog_ram     4,758  629         256
+u_lane0.u_credit_ram      4,469  629         196
+u_lane0.u_rate_ram        885    373         0
+u_lane1.u_backlog_ram     4,740  629         256
+u_lane1.u_credit_ram      4,469  629         704
+u_lane1.u_rate_ram        885    373         0
+========================= ====== =========== =========
+
+Every overwritten write in the lanes and the profile memory is overwritten
+by an initialization sweep, and every overwritten history word is one that
+no report looked up before the copy of a later map replaced it. The
+unchanged writes are the lanes' write-backs of queues whose backlog or
+credit did not move, and history copies of a descriptor equal to the one
+already in the word.

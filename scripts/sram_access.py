@@ -19,24 +19,31 @@ PORTS = [("u_desc_fmt.u_desc_ram", "A"), ("u_desc_fmt.u_desc_ram", "B"),
     + [("%s.%s" % (lane, macro), port) for lane in ("u_lane0", "u_lane1") for macro, port in LANE_PORTS]
 
 FIELDS = ["cycles", "men", "writes", "reads", "used", "unused", "idle_men", "idle_wen", "idle_ren", "errors"]
+WORD_FIELDS = ["writes", "overwritten", "unchanged", "errors"]
+
+# A copy of a profile that a register or a read in flight already holds
+NEVER_ALLOWED = {"duplicate"}
 
 WORD = r"(\S+)"
 SUMMARY = re.compile(r"^SRAM-ACCESS scope=%s macro=%s port=([AB]) " % (WORD, WORD)
                      + " ".join(r"%s=(\d+)" % field for field in FIELDS) + r"$")
 UNUSED = re.compile(r"^SRAM-ACCESS-UNUSED scope=%s macro=%s port=([AB]) count=(\d+) category=(.+)$" % (WORD, WORD))
 IDLE = re.compile(r"^SRAM-ACCESS-IDLE scope=%s macro=%s port=([AB]) pin=(MEN|WEN|REN) count=(\d+) category=(.+)$" % (WORD, WORD))
+WORDS = re.compile(r"^SRAM-ACCESS-WORDS scope=%s macro=%s " % (WORD, WORD)
+                   + " ".join(r"%s=(\d+)" % field for field in WORD_FIELDS) + r"$")
 
 
 def fail(text):
     sys.exit("sram-access: " + text)
 
 
-def instance(scope, macro):
-    # mac_chip_tb.dut.<owner>.u_sram_access.<port counter>
+def instance(scope, macro, depth=2):
+    # mac_chip_tb.dut.<owner>.u_sram_access.<port counter>, or
+    # mac_chip_tb.dut.<owner>.<word counter>
     parts = scope.split(".")
-    if len(parts) < 4 or parts[1] != "dut":
+    if len(parts) < 2 + depth or parts[1] != "dut":
         fail("unexpected scope %s" % scope)
-    return ".".join(parts[2:-2] + [macro])
+    return ".".join(parts[2:-depth] + [macro])
 
 
 # ------------------------------------------------------------------------------
@@ -45,6 +52,7 @@ def instance(scope, macro):
 
 def read_log(path):
     counts = {}
+    words = {}
     details = []
     errors = []
     passed = False
@@ -62,6 +70,13 @@ def read_log(path):
             if key in counts:
                 fail("%s port %s reported twice" % key)
             counts[key] = dict(zip(FIELDS, (int(value) for value in match.groups()[3:])))
+            continue
+        match = WORDS.match(line)
+        if match:
+            macro = instance(match.group(1), match.group(2), depth=1)
+            if macro in words:
+                fail("%s word count reported twice" % macro)
+            words[macro] = dict(zip(WORD_FIELDS, (int(value) for value in match.groups()[2:])))
             continue
         match = UNUSED.match(line)
         if match:
@@ -86,6 +101,19 @@ def read_log(path):
     extra = [key for key in counts if key not in PORTS]
     if extra:
         fail("unknown port %s" % ", ".join("%s port %s" % key for key in extra))
+    macros = list(dict.fromkeys(macro for macro, _ in PORTS))
+    missing = [macro for macro in macros if macro not in words]
+    if missing:
+        fail("no word count for %s" % ", ".join(missing))
+    extra = [macro for macro in words if macro not in macros]
+    if extra:
+        fail("unknown macro %s" % ", ".join(extra))
+    for macro, values in words.items():
+        if values["errors"]:
+            fail("%s: %d word count errors" % (macro, values["errors"]))
+        writes = sum(counts[key]["writes"] for key in PORTS if key[0] == macro)
+        if values["writes"] != writes:
+            fail("%s: %d writes in the word count against %d at the ports" % (macro, values["writes"], writes))
     for key, _, _, _, _ in details:
         if key not in counts:
             fail("detail for %s port %s without its count" % key)
@@ -94,7 +122,7 @@ def read_log(path):
             fail("%s port %s counted no cycle" % key)
         if values["errors"]:
             fail("%s port %s: %d monitor errors" % (key[0], key[1], values["errors"]))
-    return counts, details
+    return counts, words, details
 
 
 def read_allowance(path):
@@ -106,6 +134,8 @@ def read_allowance(path):
         fields = [field.strip() for field in text.split("|")]
         if len(fields) != 5 or not all(fields) or fields[2] not in ("unused", "MEN", "WEN", "REN"):
             fail("%s:%d: expected 'macro | port | unused, MEN, WEN or REN | category | reason'" % (path, number))
+        if fields[3] in NEVER_ALLOWED:
+            fail("%s:%d: %s reads are never allowed" % (path, number, fields[3]))
         allowed[tuple(fields[:4])] = fields[4]
     return allowed
 
@@ -124,7 +154,7 @@ def rst_table(header, rows):
     return "\n".join(lines)
 
 
-def macro_rows(counts):
+def macro_rows(counts, words):
     rows = []
     for macro in dict.fromkeys(macro for macro, _ in PORTS):
         ports = [counts[key] for key in PORTS if key[0] == macro]
@@ -133,7 +163,8 @@ def macro_rows(counts):
         rows.append([macro, total["cycles"] // len(ports),
                      ports[0]["men"], ports[1]["men"] if both else "-",
                      total["writes"], total["reads"], total["used"], total["unused"],
-                     total["idle_men"], total["idle_wen"], total["idle_ren"]])
+                     total["idle_men"], total["idle_wen"], total["idle_ren"],
+                     words[macro]["overwritten"], words[macro]["unchanged"]])
     return rows
 
 
@@ -148,20 +179,21 @@ def main():
     status = Path(args.status).read_text().strip()
     if status != "0":
         fail("the simulator exited with %s" % status)
-    counts, details = read_log(args.log)
+    counts, words, details = read_log(args.log)
     allowed = read_allowance(args.allow)
 
     header = ["Macro", "Cycles", "MEN A", "MEN B", "Writes", "Reads", "Used", "Unused",
-              "Idle MEN", "Idle WEN", "Idle REN"]
+              "Idle MEN", "Idle WEN", "Idle REN", "Overwritten", "Unchanged"]
     detail_rows = sorted([key[0], key[1], "idle %s" % pin if pin else "unused read", category, count]
                          for key, _, pin, category, count in details)
-    text = rst_table(header, macro_rows(counts)) + "\n"
+    text = rst_table(header, macro_rows(counts, words)) + "\n"
     if detail_rows:
         text += "\n" + rst_table(["Macro", "Port", "Count of", "Category", "Count"], detail_rows) + "\n"
     Path(args.table).write_text(text)
     print(text, end="")
 
-    # Every unused read and idle enable needs an entry in the allowance list
+    # Every unused read and idle enable needs an entry in the allowance list.
+    # Overwritten and unchanged writes are shown and not judged.
     faults = []
     for key, kind, pin, category, count in details:
         entry = (key[0], key[1], pin if kind == "idle" else "unused", category)

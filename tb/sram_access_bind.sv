@@ -34,6 +34,7 @@ bind tile_conv sram_access_profile u_sram_access (
     .men             (u_profile_ram.u_macro.A_MEN),
     .wen             (u_profile_ram.u_macro.A_WEN),
     .ren             (u_profile_ram.u_macro.A_REN),
+    .address         (u_profile_ram.u_macro.A_ADDR),
     .issue_kind      (issue_kind),
     .issue_lane      (issue_lane),
     .kind_2          (kind_2),
@@ -72,4 +73,124 @@ bind mac_chip sram_access_formatter u_sram_access (
     .read_bank2      (u_desc_fmt.read_bank2),
     .lookup_decode   (u_report_rx.state == 3'd3),
     .register_return (u_cfg_regs.mem_reading & u_cfg_regs.mem_returned & u_cfg_regs.mem_unit[2])
+);
+
+// Writes that no read reaches, or that leave the word as it was
+bind sched_lane sram_access_words #(.MACRO("u_backlog_ram"), .WIDTH(32), .ADDRESS_BITS(8)) u_backlog_words (
+    .clk       (clk),
+    .sweep     (sweep_running),
+    .a_men     (u_backlog_ram.u_macro.A_MEN),
+    .a_wen     (u_backlog_ram.u_macro.A_WEN),
+    .a_ren     (u_backlog_ram.u_macro.A_REN),
+    .a_address (u_backlog_ram.u_macro.A_ADDR),
+    .a_wdata   (u_backlog_ram.u_macro.A_DIN),
+    .a_mask    (u_backlog_ram.u_macro.A_BM),
+    .b_men     (u_backlog_ram.u_macro.B_MEN),
+    .b_wen     (u_backlog_ram.u_macro.B_WEN),
+    .b_ren     (u_backlog_ram.u_macro.B_REN),
+    .b_address (u_backlog_ram.u_macro.B_ADDR),
+    .b_wdata   (u_backlog_ram.u_macro.B_DIN),
+    .b_mask    (u_backlog_ram.u_macro.B_BM)
+);
+
+bind sched_lane sram_access_words #(.MACRO("u_credit_ram"), .WIDTH(32), .ADDRESS_BITS(8)) u_credit_words (
+    .clk       (clk),
+    .sweep     (sweep_running),
+    .a_men     (u_credit_ram.u_macro.A_MEN),
+    .a_wen     (u_credit_ram.u_macro.A_WEN),
+    .a_ren     (u_credit_ram.u_macro.A_REN),
+    .a_address (u_credit_ram.u_macro.A_ADDR),
+    .a_wdata   (u_credit_ram.u_macro.A_DIN),
+    .a_mask    (u_credit_ram.u_macro.A_BM),
+    .b_men     (u_credit_ram.u_macro.B_MEN),
+    .b_wen     (u_credit_ram.u_macro.B_WEN),
+    .b_ren     (u_credit_ram.u_macro.B_REN),
+    .b_address (u_credit_ram.u_macro.B_ADDR),
+    .b_wdata   (u_credit_ram.u_macro.B_DIN),
+    .b_mask    (u_credit_ram.u_macro.B_BM)
+);
+
+bind sched_lane sram_access_words #(.MACRO("u_rate_ram"), .WIDTH(32), .ADDRESS_BITS(8)) u_rate_words (
+    .clk       (clk),
+    .sweep     (sweep_running),
+    .a_men     (u_rate_ram.u_macro.A_MEN),
+    .a_wen     (u_rate_ram.u_macro.A_WEN),
+    .a_ren     (u_rate_ram.u_macro.A_REN),
+    .a_address (u_rate_ram.u_macro.A_ADDR),
+    .a_wdata   (u_rate_ram.u_macro.A_DIN),
+    .a_mask    (u_rate_ram.u_macro.A_BM),
+    .b_men     (1'b0),
+    .b_wen     (1'b0),
+    .b_ren     (1'b0),
+    .b_address (8'd0),
+    .b_wdata   (32'd0),
+    .b_mask    (32'd0)
+);
+
+bind tile_conv sram_access_words #(.MACRO("u_profile_ram"), .WIDTH(64), .ADDRESS_BITS(6)) u_profile_words (
+    .clk       (clk),
+    .sweep     (sweep_active),
+    .a_men     (u_profile_ram.u_macro.A_MEN),
+    .a_wen     (u_profile_ram.u_macro.A_WEN),
+    .a_ren     (u_profile_ram.u_macro.A_REN),
+    .a_address (u_profile_ram.u_macro.A_ADDR),
+    .a_wdata   (u_profile_ram.u_macro.A_DIN),
+    .a_mask    (u_profile_ram.u_macro.A_BM),
+    .b_men     (1'b0),
+    .b_wen     (1'b0),
+    .b_ren     (1'b0),
+    .b_address (6'd0),
+    .b_wdata   (64'd0),
+    .b_mask    (64'd0)
+);
+
+bind mac_chip sram_access_words #(.MACRO("u_desc_fmt.u_desc_ram"), .WIDTH(32), .ADDRESS_BITS(8)) u_desc_words (
+    .clk       (clk_in),
+    .sweep     (1'b0),
+    .a_men     (u_desc_fmt.u_desc_ram.u_macro.A_MEN),
+    .a_wen     (u_desc_fmt.u_desc_ram.u_macro.A_WEN),
+    .a_ren     (u_desc_fmt.u_desc_ram.u_macro.A_REN),
+    .a_address (u_desc_fmt.u_desc_ram.u_macro.A_ADDR),
+    .a_wdata   (u_desc_fmt.u_desc_ram.u_macro.A_DIN),
+    .a_mask    (u_desc_fmt.u_desc_ram.u_macro.A_BM),
+    .b_men     (u_desc_fmt.u_desc_ram.u_macro.B_MEN),
+    .b_wen     (u_desc_fmt.u_desc_ram.u_macro.B_WEN),
+    .b_ren     (u_desc_fmt.u_desc_ram.u_macro.B_REN),
+    .b_address (u_desc_fmt.u_desc_ram.u_macro.B_ADDR),
+    .b_wdata   (u_desc_fmt.u_desc_ram.u_macro.B_DIN),
+    .b_mask    (u_desc_fmt.u_desc_ram.u_macro.B_BM)
+);
+
+bind mac_chip sram_access_words #(.MACRO("u_desc_fmt.u_history_ram0"), .WIDTH(32), .ADDRESS_BITS(8)) u_history0_words (
+    .clk       (clk_in),
+    .sweep     (1'b0),
+    .a_men     (u_desc_fmt.u_history_ram0.u_macro.A_MEN),
+    .a_wen     (u_desc_fmt.u_history_ram0.u_macro.A_WEN),
+    .a_ren     (u_desc_fmt.u_history_ram0.u_macro.A_REN),
+    .a_address (u_desc_fmt.u_history_ram0.u_macro.A_ADDR),
+    .a_wdata   (u_desc_fmt.u_history_ram0.u_macro.A_DIN),
+    .a_mask    (u_desc_fmt.u_history_ram0.u_macro.A_BM),
+    .b_men     (1'b0),
+    .b_wen     (1'b0),
+    .b_ren     (1'b0),
+    .b_address (8'd0),
+    .b_wdata   (32'd0),
+    .b_mask    (32'd0)
+);
+
+bind mac_chip sram_access_words #(.MACRO("u_desc_fmt.u_history_ram1"), .WIDTH(32), .ADDRESS_BITS(8)) u_history1_words (
+    .clk       (clk_in),
+    .sweep     (1'b0),
+    .a_men     (u_desc_fmt.u_history_ram1.u_macro.A_MEN),
+    .a_wen     (u_desc_fmt.u_history_ram1.u_macro.A_WEN),
+    .a_ren     (u_desc_fmt.u_history_ram1.u_macro.A_REN),
+    .a_address (u_desc_fmt.u_history_ram1.u_macro.A_ADDR),
+    .a_wdata   (u_desc_fmt.u_history_ram1.u_macro.A_DIN),
+    .a_mask    (u_desc_fmt.u_history_ram1.u_macro.A_BM),
+    .b_men     (1'b0),
+    .b_wen     (1'b0),
+    .b_ren     (1'b0),
+    .b_address (8'd0),
+    .b_wdata   (32'd0),
+    .b_mask    (32'd0)
 );

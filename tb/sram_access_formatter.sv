@@ -35,7 +35,8 @@ module sram_access_formatter (
 
     // FIFO words go to the transmit register or to the history copy. The
     // end-of-map descriptor is never copied, so when it bypasses to the
-    // transmit register its FIFO word is never read.
+    // transmit register no later access can read its FIFO word. This is
+    // the only write that the count judges idle.
     assign desc_take  = refill_stage2 | copy_stage2;
     assign eom_bypass = new_valid & ~new_counted & bypass;
 

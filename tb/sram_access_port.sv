@@ -135,8 +135,8 @@ module sram_access_port #(
         end else if (~wen_on & ~ren_on) begin
             note_idle("MEN", "no read or write");
         end else if (wen_on & (write_needed !== 1'b1)) begin
-            note_idle("MEN", "write never read");
-            note_idle("WEN", "write never read");
+            note_idle("MEN", "write no access can read");
+            note_idle("WEN", "write no access can read");
         end
         if (men_on & wen_on & ren_on) begin
             note_idle("REN", "write-through");

@@ -10,6 +10,7 @@ module sram_access_profile (
     input  logic            men,
     input  logic            wen,
     input  logic            ren,
+    input  logic [5:0]      address,
     input  logic [1:0]      issue_kind,
     input  logic            issue_lane,
     input  logic [1:0]      kind_2,
@@ -28,6 +29,7 @@ module sram_access_profile (
     localparam logic [1:0] READ_NEXT    = 2'd3;
 
     logic   read_issue;
+    logic   write_issue;
 
     // Reads in flight and in the profile registers, by number
     int     next_id  = 0;
@@ -38,12 +40,23 @@ module sram_access_profile (
     bit     taken    [int];
     string  category [int];
 
+    // What each read holds. A copy points at the first read of its word,
+    // which is still held or in flight.
+    int         origin       [int];
+    logic [1:0] kind_of      [int];
+    int         address_of   [int];
+    bit         stale        [int];
+    longint     terminal_key [int];
+
     // A reset pulse between two edges clears the registers as well
     bit     reset_seen = 1'b0;
 
-    // Walk position of each lane
-    int     advances [2] = '{0, 0};
-    bit     aligned  [2] = '{1'b1, 1'b1};
+    // Walk position of each lane, and the terminals that the merge granted
+    int         walks = 0;
+    int         advances       [2] = '{0, 0};
+    bit         aligned        [2] = '{1'b1, 1'b1};
+    logic [4:0] first_terminal [2] = '{5'd0, 5'd0};
+    bit         granted        [longint];
 
     sram_access_port #(.MACRO("u_profile_ram"), .PORT("A"), .DEFERRED(1'b1)) u_profile (
         .clk          (clk),
@@ -57,28 +70,98 @@ module sram_access_profile (
         .read_issue   (read_issue)
     );
 
+    assign write_issue = (men === 1'b1) && (wen === 1'b1);
+
+    function automatic longint walk_key(input int walk, input int lane, input int relative);
+        return longint'(walk) * 128 + lane * 64 + relative;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Reads and their copies
+    // ------------------------------------------------------------------------
+
+    function automatic bit holds(input int tag, input int id);
+        return (tag >= 0) && ((tag == id) || (origin[tag] == id));
+    endfunction
+
     function automatic bit held(input int id);
-        return (current_tag[0] == id) || (current_tag[1] == id) || (next_tag[0] == id) || (next_tag[1] == id);
+        for (int l = 0; l < 2; l++) begin
+            if (holds(current_tag[l], id) || holds(next_tag[l], id)) begin
+                return 1'b1;
+            end
+        end
+        return holds(stage1, id) || holds(stage2, id);
+    endfunction
+
+    // A profile read of the word that a register or a read in flight
+    // already holds
+    function automatic int copy_of(input int word);
+        int tags [6];
+
+        tags = '{current_tag[0], current_tag[1], next_tag[0], next_tag[1], stage1, stage2};
+        foreach (tags[i]) begin
+            if (tags[i] >= 0 && kind_of[tags[i]] != READ_ACCESS && !stale[tags[i]] && address_of[tags[i]] == word) begin
+                return origin[tags[i]];
+            end
+        end
+        return -1;
     endfunction
 
     function automatic void take(input int id);
-        if (!taken[id]) begin
-            taken[id] = 1'b1;
+        int first;
+
+        first = origin[id];
+        if (taken.exists(first) && !taken[first]) begin
+            taken[first] = 1'b1;
             u_profile.note_used();
         end
     endfunction
 
-    // A read is closed once no register holds its data
+    function automatic string unused_category(input int id);
+        if (category[id] != "") begin
+            return category[id];
+        end
+        if (granted.exists(terminal_key[id])) begin
+            return "granted terminal not converted";
+        end
+        if (kind_of[id] == READ_NEXT) begin
+            return "read-ahead of a terminal with no grant";
+        end
+        if (terminal_key[id] % 64 == 0) begin
+            return "walk-start read of a terminal with no grant";
+        end
+        return "current read of a terminal with no grant";
+    endfunction
+
+    // A read is closed once no register holds its data or a copy of it. A
+    // copy is never used, since its first read counts the conversion.
     function automatic void release_read(input int id, input bit reset = 1'b0);
-        if (id < 0 || held(id) || !taken.exists(id)) begin
+        int first;
+
+        if (id < 0 || !taken.exists(id) || held(id)) begin
             return;
         end
-        if (!taken[id]) begin
-            u_profile.note_unused(reset ? "lost in a reset" : category[id]);
+        first = origin[id];
+        if (first != id) begin
+            u_profile.note_unused(category[id]);
+        end else if (!taken[id]) begin
+            u_profile.note_unused(reset ? "lost in a reset" : unused_category(id));
         end
         taken.delete(id);
         category.delete(id);
+        origin.delete(id);
+        kind_of.delete(id);
+        address_of.delete(id);
+        stale.delete(id);
+        terminal_key.delete(id);
+        if (first != id) begin
+            release_read(first, reset);
+        end
     endfunction
+
+    // ------------------------------------------------------------------------
+    // Every cycle
+    // ------------------------------------------------------------------------
 
     always @(negedge rst_n) begin
         reset_seen = 1'b1;
@@ -87,36 +170,36 @@ module sram_access_profile (
     always @(posedge clk) begin
         int old_current [2];
         int old_next    [2];
+        int tags        [6];
         int landing;
         int id;
         int relative;
+        int copy;
 
         if (rst_n !== 1'b1 || reset_seen) begin
-            for (int l = 0; l < 2; l++) begin
-                old_current[l] = current_tag[l];
-                old_next[l]    = next_tag[l];
-                current_tag[l] = -1;
-                next_tag[l]    = -1;
-                release_read(old_current[l], 1'b1);
-                release_read(old_next[l], 1'b1);
+            tags        = '{current_tag[0], current_tag[1], next_tag[0], next_tag[1], stage1, stage2};
+            current_tag = '{-1, -1};
+            next_tag    = '{-1, -1};
+            stage1      = -1;
+            stage2      = -1;
+            foreach (tags[i]) begin
+                release_read(tags[i], 1'b1);
             end
-            old_current[0] = stage1;
-            old_current[1] = stage2;
-            stage1 = -1;
-            stage2 = -1;
-            release_read(old_current[0], 1'b1);
-            release_read(old_current[1], 1'b1);
             reset_seen = 1'b0;
         end
 
         if (rst_n === 1'b1) begin
             // Stage 1 of the converter takes the lane's current profile
-            if (conv_valid === 1'b1 && current_tag[conv_lane] >= 0) begin
-                take(current_tag[conv_lane]);
+            if (conv_valid === 1'b1) begin
+                granted[walk_key(walks, conv_lane, advances[conv_lane])] = 1'b1;
+                if (current_tag[conv_lane] >= 0) begin
+                    take(current_tag[conv_lane]);
+                end
             end
 
             // Landing read
             landing = stage2;
+            stage2  = -1;
             if (landing >= 0 && kind_2 == READ_ACCESS && pcfg_rvalid === 1'b1) begin
                 take(landing);
             end
@@ -146,11 +229,23 @@ module sram_access_profile (
             end
             release_read(landing);
 
+            // A write leaves the copies of its word stale
+            if (write_issue) begin
+                tags = '{current_tag[0], current_tag[1], next_tag[0], next_tag[1], stage1, -1};
+                foreach (tags[i]) begin
+                    if (tags[i] >= 0 && address_of[tags[i]] == int'(address)) begin
+                        stale[tags[i]] = 1'b1;
+                    end
+                end
+            end
+
             // Walk position, counted as the lane merge moves each lane on
             if (walk_start === 1'b1) begin
+                walks++;
                 for (int l = 0; l < 2; l++) begin
-                    advances[l] = 0;
-                    aligned[l]  = walk_first_step[l][2:0] == 3'd0;
+                    advances[l]       = 0;
+                    aligned[l]        = walk_first_step[l][2:0] == 3'd0;
+                    first_terminal[l] = walk_first_step[l][7:3];
                 end
             end
 
@@ -159,14 +254,29 @@ module sram_access_profile (
             if (read_issue) begin
                 id = next_id;
                 next_id++;
-                taken[id] = 1'b0;
-                relative = advances[issue_lane] + ((issue_kind == READ_NEXT) ? 1 : 0);
+                taken[id]        = 1'b0;
+                origin[id]       = id;
+                kind_of[id]      = issue_kind;
+                address_of[id]   = address;
+                stale[id]        = 1'b0;
+                category[id]     = "";
+                terminal_key[id] = -1;
                 if (issue_kind == READ_ACCESS) begin
                     category[id] = "register read never returned";
-                end else if (relative > (aligned[issue_lane] ? 31 : 32)) begin
-                    category[id] = "read ahead past the last terminal";
                 end else begin
-                    category[id] = "terminal with no conversion";
+                    relative = advances[issue_lane] + ((issue_kind == READ_NEXT) ? 1 : 0);
+                    terminal_key[id] = walk_key(walks, issue_lane, relative);
+                    if (address !== {issue_lane, 5'(first_terminal[issue_lane] + 5'(relative))}) begin
+                        u_profile.note_error("profile read of a terminal outside the walk order");
+                    end
+                    copy = copy_of(address);
+                    if (copy >= 0) begin
+                        origin[id]   = copy;
+                        category[id] = (terminal_key[copy] / 128 == walks) ? "duplicate"
+                                                                           : "first terminal held from the last walk";
+                    end else if (relative > (aligned[issue_lane] ? 31 : 32)) begin
+                        category[id] = "read ahead past the last terminal";
+                    end
                 end
             end
 
@@ -189,6 +299,8 @@ module sram_access_profile (
         end
         current_tag = '{-1, -1};
         next_tag    = '{-1, -1};
+        stage1      = -1;
+        stage2      = -1;
         foreach (open[i]) begin
             release_read(open[i]);
         end

@@ -77,9 +77,11 @@ Open on this branch:
   (`report_parity == current_parity` stuck at 0 in `u_lane1`'s stale-report
   test), and the lane's are 14, 98, 103 and 104; the bars (26 of 30, 14 of
   20) are met at both levels, with no better test for these yet.
-- The profile memory still reads ahead 352 terminals that get no grant in the
-  workload run, since the converter needs a terminal's profile before the
-  merge can know that no grant comes (design specification, section 3).
+- The profile memory still makes 353 reads whose data is not used in the
+  workload run: 351 of terminals that get no grant, since the converter
+  needs a terminal's profile before the merge can know that no grant comes,
+  and 2 at a walk start of a terminal that the registers hold from the last
+  walk (design specification, sections 3 and 14.3).
 - Standing since release 1.0 (runs 007 and 008): the lane alone stands under
   the kit's density floors on Metal2; crosstalk is not analysed; the lead
   order is not checked against the board (`doc/pad_list.rst`).
@@ -89,11 +91,12 @@ Open on this branch:
 `make test` is the test command, and `.ci/run` calls it on every landing. It
 checks the reference model and its cases, parses the documents, runs the
 locked testbench with coverage and mutants at both levels, counts the
-memories' accesses in its workload run, synthesizes both levels, takes the
-lane to GDS and the chip through global placement with the flow's own checks,
-proves the placed netlists equal to the RTL, simulates the scan shift and a
-four-state reset on RTL and placed netlists, runs the sign-off's early
-checks, and shows each own check failing once on a bad input.
+memories' accesses in its workload run, checks that scan shift opens no
+memory, synthesizes both levels, takes the lane to GDS and the chip through
+global placement with the flow's own checks, proves the placed netlists equal
+to the RTL, simulates the scan shift and a four-state reset on RTL and placed
+netlists, runs the sign-off's early checks, and shows each own check failing
+once on a bad input.
 
 `make gds` takes both levels to GDS. `make signoff` builds that, signs off
 the lane and then the chip (`signoff/mac_chip_rev2.toml`, func, shift and
