@@ -272,6 +272,74 @@ desc-peak-unit-bad: $(DESC_PEAK_UNIT_DEPS)
 	$(call desc_peak_unit_bad,keep,desc_peak,keeps the old peak)
 
 # ------------------------------------------------------------------------------
+# Lane at its pins
+# ------------------------------------------------------------------------------
+
+# The lane alone on the kit's memory models, driven as the top's units drive
+# it and checked against the bench's own reference. The bad run makes each
+# mutant that the chip's bench leaves alive as a sed edit of a copy of one
+# source, and the bench must fail on every one. Mutant 98 inverts bit 1 of
+# the sweep address at its register's output, so the copy keeps the inverted
+# value in the register, with reset value 2 and the bit inverted after the
+# increment.
+LANE_UNIT      = $(BUILD)/lane_unit
+LANE_UNIT_RTL  = $(call design_files,sched_lane)
+LANE_UNIT_DEPS = $(LANE_UNIT_RTL) tb/sched_lane_unit_tb.sv scripts/four_state.py
+
+LANE_MUTANTS := 30 14 98 103 104
+
+LANE_MUTANT_FILE_30 := rtl/sched_lane.sv
+LANE_MUTANT_EDIT_30 := s/report_read & (report_parity == current_parity)/report_read \& 1'b0/
+LANE_MUTANT_TEXT_30 := report_stale's parity comparison held at 0
+
+LANE_MUTANT_FILE_14 := rtl/sched_lane.sv
+LANE_MUTANT_EDIT_14 := s/(access_execute & access_rate)/(1'b1 \& access_rate)/
+LANE_MUTANT_TEXT_14 := access_execute held at 1 in rate_enable
+
+LANE_MUTANT_FILE_98 := rtl/sched_lane.sv
+LANE_MUTANT_EDIT_98 := s/sweep_address <= '0;/sweep_address <= 8'd2;/; s/sweep_address <= sweep_address + 8'd1;/sweep_address <= (sweep_address + 8'd1) ^ 8'd2;/
+LANE_MUTANT_TEXT_98 := sweep_address[1] inverted
+
+LANE_MUTANT_FILE_103 := rtl/sched_lane.sv
+LANE_MUTANT_EDIT_103 := s/~rpt_ready & ~walk_busy;/~rpt_ready \& ~1'b0;/
+LANE_MUTANT_TEXT_103 := walk_busy held at 0 in rpt_ready
+
+LANE_MUTANT_FILE_104 := rtl/sram_1p_256x32.sv
+LANE_MUTANT_EDIT_104 := s/read_done <= enable & ~write;/read_done <= enable \& 1'b1;/
+LANE_MUTANT_TEXT_104 := ~write held at 1 in the rate memory's read_done
+
+define lane_unit_run
+	rm -rf $(1)
+	python3 scripts/four_state.py --out $(1) --bench tb/sched_lane_unit_tb.sv \
+	    --memory-models $(KIT_LIBS)/sg13g2_sram/verilog \
+	    --liberty $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(addprefix --design ,$(2))
+	$(SIMULATOR) sim -f $(1)/files.f -D FUNCTIONAL --top sched_lane_unit_tb --seed 1 --threads 4 > $(1)/sim.log 2>&1; \
+	    echo $$? > $(1)/status
+	@grep -m 3 "^LANE-UNIT error" $(1)/sim.log || true
+	@grep -E "^LANE-UNIT (PASS|FAIL)" $(1)/sim.log || true
+endef
+
+define lane_unit_bad
+	mkdir -p $(LANE_UNIT)/source_$(1)
+	sed "$(LANE_MUTANT_EDIT_$(1))" $(LANE_MUTANT_FILE_$(1)) > $(LANE_UNIT)/source_$(1)/$(notdir $(LANE_MUTANT_FILE_$(1)))
+	! cmp -s $(LANE_MUTANT_FILE_$(1)) $(LANE_UNIT)/source_$(1)/$(notdir $(LANE_MUTANT_FILE_$(1)))
+	$(call lane_unit_run,$(LANE_UNIT)/mutant_$(1),$(patsubst $(LANE_MUTANT_FILE_$(1)),$(LANE_UNIT)/source_$(1)/$(notdir $(LANE_MUTANT_FILE_$(1))),$(LANE_UNIT_RTL)))
+	@grep -q "^LANE-UNIT FAIL" $(LANE_UNIT)/mutant_$(1)/sim.log && ! grep -qx 0 $(LANE_UNIT)/mutant_$(1)/status \
+	    || { echo "lane-unit-bad: mutant $(1), $(LANE_MUTANT_TEXT_$(1)), passed" >&2; exit 1; }
+	@echo "lane-unit-bad: mutant $(1), $(LANE_MUTANT_TEXT_$(1)), failed, as it must"
+
+endef
+
+.PHONY: lane-unit lane-unit-bad
+lane-unit: $(LANE_UNIT_DEPS)
+	$(call lane_unit_run,$(LANE_UNIT)/rtl,$(LANE_UNIT_RTL))
+	@grep -qx 0 $(LANE_UNIT)/rtl/status && grep -q "^LANE-UNIT PASS" $(LANE_UNIT)/rtl/sim.log \
+	    || { tail -20 $(LANE_UNIT)/rtl/sim.log; exit 1; }
+
+lane-unit-bad: $(LANE_UNIT_DEPS)
+	$(foreach number,$(LANE_MUTANTS),$(call lane_unit_bad,$(number)))
+
+# ------------------------------------------------------------------------------
 # SRAM accesses
 # ------------------------------------------------------------------------------
 
