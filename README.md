@@ -76,7 +76,10 @@ Open on this branch:
 - Mutants in the present draw: the chip's survivor is 30
   (`report_parity == current_parity` stuck at 0 in `u_lane1`'s stale-report
   test), and the lane's are 14, 98, 103 and 104; the bars (26 of 30, 14 of
-  20) are met at both levels, with no better test for these yet.
+  20) are met at both levels. A bench of the lane at its own pins
+  (`make lane-unit`, `lane-unit-bad`) fails on each of the five; 14 and 104
+  show only at the memory pins it watches, and the sign-off's count does not
+  include that bench, since it reaches inside the lane.
 - The profile memory still makes 353 reads whose data is not used in the
   workload run: 351 of terminals that get no grant, since the converter
   needs a terminal's profile before the merge can know that no grant comes,
