@@ -262,7 +262,8 @@ ring_clk   144        2.21 to 2.36 0.15     50        9       50.0 %
 
 Between each lane's port registers and the top registers that talk to them,
 the skew is at most 0.24 ns (``u_lane0``) and 0.35 ns (``u_lane1``) at the
-slow corner, and 0.09 and 0.11 ns at the fast one.
+slow corner, and 0.09 and 0.11 ns at the fast one. Release 1.2 builds the
+lane's tree anew, as section 14.4 describes.
 
 7 Pipeline and latency
 ======================
@@ -705,3 +706,131 @@ no report looked up before the copy of a later map replaced it. The
 unchanged writes are the lanes' write-backs of queues whose backlog or
 credit did not move, and history copies of a descriptor equal to the one
 already in the word.
+
+14.4 Lane clock tree
+--------------------
+
+Each lane's ``clk`` tree is built from the positions of its sinks by the
+clock-tree hook of the lane's flow, and the tree builder only keeps it. The
+hook finds the sinks of ``clk`` by query: 129 free flip-flops, 51 clock
+gates (``sg13g2_slgcp_1``) ahead of the other 1,646 and the five clock pins
+of the three SRAMs. Gates that share their enable and test enable give one
+clock and are merged. The synthesized lane has 51 gates on 51 enables, and
+no gate is merged.
+
+A gate whose flip-flops spread over more than 1,000 um (half perimeter)
+gets a copy for each half of them. Only the 16 in-flight result gates are
+copied. Each of them clocks 64 flip-flops, of which the grant and effective
+values lie in the west half of the strip and the deficit and tokens values
+in the east half. A copy takes the same clock, enable and test enable as
+its gate, and the sign-off's equivalence check proves the clock of every
+flip-flop unchanged. With one gate for each slot, the tree behind the gate
+crossed the strip and reached its flip-flops 0.35 ns after the others.
+
+Every gate stands at the centroid of its flip-flops, which are split into
+leaves of at most 8 within 200 um by halving their box. A gate with one
+leaf drives it itself and hangs on a group buffer. Any other gate drives
+its leaves through gate buffers beside it and hangs on a branch buffer, so
+that every gate's flip-flops are three cells behind the branch. The free
+flip-flops are split into leaves alike, and group buffers take runs of at
+most six leaves along the strip. Branch buffers take runs of at most 8
+gates, group buffers and SRAM clock pins, and root buffers on the clock pin
+take runs of at most 8 branch buffers. The cells between the clock pin and
+each kind of sink are given in the next table.
+
+=============================== ===== ==========================================
+Sinks                           Count Cells from the clock pin
+=============================== ===== ==========================================
+SRAM clock pins                 5     root, branch
+Free flip-flops                 129   root, branch, group, leaf
+Flip-flops of one-leaf gates    43    root, branch, group, gate, leaf
+Other gated flip-flops          1,603 root, branch, gate, gate buffer, leaf
+=============================== ===== ==========================================
+
+The roots are the smallest buffer of ``sg13g2_buf_4`` to ``_16`` whose
+drive resistance times its load stays within 0.12 ns at the slow corner.
+The other levels are balanced by size. The hook times the tree on a global
+route of the whole block, priced by the extraction rules that the sign-off
+uses, with every branch buffer, gate buffer, group buffer and leaf at the
+largest size of its list, and takes the registers' mean arrival as the
+target. Each of these cells in turn, from the branches down, then takes the
+size that brings the mean arrival of its registers closest to the target,
+and the smaller of two sizes within 15 ps. Early flip-flops are so delayed
+by smaller cells and not by delay cells. The lists are ``sg13g2_buf_2`` and
+``_4`` for the branches, ``_1`` to ``_4`` for groups and leaves and ``_1``
+to ``_8`` for gate buffers. A leaf keeps the clock slew at its flip-flops
+within 0.18 ns at the slow corner, which holds the typical corner's clock
+slew below its limit of 150 ps. The placement's estimate puts the nets of
+the roots, groups and gate buffers 35 to 55 % below their routed
+capacitance and those of the leaves 20 % above it, and a tree balanced on it showed 0.27 ns of skew at sign-off
+where 0.22 ns was foreseen. On the global route, 0.146 ns was foreseen and
+0.137 ns measured. Clock nets that reach no register or SRAM pin are
+routed on Metal4 and Metal5, whose capacitance is lower than that of
+Metal3.
+
+The arrivals were derived from the slow corner's Liberty at the loads of
+typical cells of each level: 0.19 ns for a root ``buf_8`` at 150 fF,
+0.28 ns for a branch ``buf_4`` at 85 fF, 0.22 ns for a gate at 12 fF,
+0.18 ns for a gate buffer ``buf_8`` at 90 fF, 0.21 to 0.23 ns for a leaf at
+45 to 50 fF and 0.26 to 0.28 ns for a group buffer ``buf_2`` at 45 to
+55 fF. The derived
+and measured arrivals of each kind of sink are compared in the next table.
+The measured ones are read on the final layout at the slow corner with the
+sign-off's parasitics and without derates, from the clock pin.
+
+=============================== ========== ===================
+Sinks                           Derived ns Measured ns
+=============================== ========== ===================
+SRAM clock pins                 0.49       0.49 to 0.52
+Free flip-flops                 0.96, 1.05 1.05 to 1.12
+Flip-flops of one-leaf gates    1.12       1.07 to 1.15
+In-flight results               1.11       1.02 to 1.15
+Other gated flip-flops          1.11       1.02 to 1.14
+=============================== ========== ===================
+
+The free flip-flops come at 0.96 ns with their largest cells and at
+1.05 ns with ``buf_2`` groups and leaves, and the balance gives them
+``buf_1`` and ``buf_2`` groups. The SRAM clock pins lead the flip-flops by
+about 0.6 ns, which the read paths gain. Hold into the SRAMs at the fast
+corner, where their hold time is 0.38 ns, is the lane's worst hold path
+(0.090 ns, from ``credit_update_data`` into ``u_credit_ram``).
+
+The stock tree of release 1.0's flow (``CTS_CLUSTER_SIZE`` 8,
+``CTS_BUF_DISTANCE`` 100), the first tree of release 1.2 with one gate for
+each in-flight slot and the tree builder behind the larger gates, and the
+tree of this section are compared in the next table on the same RTL and
+flow otherwise (``make views-lane-final`` on 4 threads, then ``signoff
+run --only power`` and ``--only slack,electrical,clocks``). Arrivals are
+read as in the table above.
+
+=================================== ==================== ==================== ===================
+Figure                              Stock tree           One gate a slot      Release 1.2
+=================================== ==================== ==================== ===================
+Clock cells, gates included         847                  468                  438
+Buffers buf_1, _2, _4, _8, _16      21, 7, 24, 31, 2     10, 84, 236, 87, 0   42, 156, 126, 47, 0
+Inverters inv_1, _2, _4, _8, _16    90, 261, 262, 87, 11 none                 none
+Clock gates                         51                   51                   67
+Flip-flop arrival, slow (ns)        1.72 to 1.92         0.86 to 1.64         1.02 to 1.15
+Mean arrival, slow (ns)             1.81                 1.29                 1.09
+SRAM clock pins, slow (ns)          0.63 to 1.03         0.50 to 0.53         0.49 to 0.52
+Flip-flop arrival, fast (ns)        0.71 to 0.78         0.36 to 0.67         0.40 to 0.47
+Clock skew, sign-off (ns)           0.209                0.785                0.137
+Port skew, slow (limit 0.5 ns)      0.096                0.430                0.075
+Clock slew, typical (limit 150 ps)  61.0                 108.3                107.4
+Clock wire, routed (mm)             90.4                 85.1                 69.5
+Clock power (mW)                    1.434                0.759                0.828
+Lane power (mW)                     4.348                3.663                3.729
+Setup slack, func slow (ns)         0.504                0.661                0.463
+Hold slack, func fast and slow (ns) 0.091, 0.277         0.070, 0.203         0.090, 0.260
+Hold buffers added                  227                  255                  158
+=================================== ==================== ==================== ===================
+
+The stock tree draws more on this RTL than the 1.253 mW of the baseline in
+section 14.2, which stands as the reference of the targets. Of the
+0.828 mW, the roots take 0.060 mW, the branches 0.161 mW, the groups
+0.066 mW, the leaves of the free flip-flops 0.173 mW, the 67 gates
+0.151 mW and the trees behind them 0.218 mW. The 16 copies take 0.033 mW
+of the gates' share, and their clock pins load the branches with another
+74 fF. The trees behind ``u_access_gate`` and ``u_report_gate`` take
+0.168 mW, because their enables (``access_load`` and ``report_load``) are
+high in most cycles of the workload and these gates save little.

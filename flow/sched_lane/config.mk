@@ -95,10 +95,36 @@ export SCAN_OUTPUTS           = scan_out[0] scan_out[1]
 # Clock tree
 # ------------------------------------------------------------------------------
 
-# The kit's fanout limit of 8 holds on clock nets too, at the leaves and
-# along the trunk across the 1,450 um strip
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# The hook builds the whole tree: roots on the clock pin, branch buffers
+# along the strip, gates and group buffers, gate buffers and leaves. The
+# tree builder then only keeps it. The kit's fanout limit of 8 holds on
+# clock nets too, at every level.
+export PRE_CTS_TCL        = $(PROJECT_ROOT)/flow/scripts/lane_clock_tree.tcl
+export CTS_CLUSTER_SIZE   = 8
+export CLOCK_GROUP_LEAVES = 6
+
+# A gate whose registers spread over more than CLOCK_GATE_SPAN (half
+# perimeter, um) gets a copy for each half, and a leaf spans at most
+# CLOCK_LEAF_SPAN. Only the in-flight result gates, whose registers lie at
+# both ends of the strip, are copied.
+export CLOCK_GATE_SPAN = 1000
+export CLOCK_LEAF_SPAN = 200
+
+# The roots are sized for a slew at the slow corner, fast enough that both
+# ends of the strip see the same edge. The other levels are balanced by
+# size within their lists, keeping the smaller of two sizes within
+# CLOCK_SIZE_TOLERANCE (ns). The leaves' slew at the slow corner is bounded
+# so that the registers' clock slew at the typical corner stays under its
+# 150 ps. A gate's clock pin power is flat up to a slew of 0.33 ns, so the
+# branches may be slow.
+export CLOCK_ROOT_BUFFERS   = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CLOCK_ROOT_SLEW      = 0.12
+export CLOCK_BRANCH_BUFFERS = sg13g2_buf_2 sg13g2_buf_4
+export CLOCK_GROUP_BUFFERS  = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4
+export CLOCK_GATE_BUFFERS   = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+export CLOCK_LEAF_BUFFERS   = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4
+export CLOCK_LEAF_SLEW      = 0.18
+export CLOCK_SIZE_TOLERANCE = 0.015
 
 # Port delays count from the registers' mean clock arrival, which exists
 # only once the tree stands, so timing is repaired in the hook after the
@@ -113,6 +139,10 @@ export HOLD_SLACK_MARGIN = 0.1
 # ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
+
+# Clock nets that reach no register or memory pin, from the roots to the
+# gate buffers, run on the two upper layers
+export CLOCK_TRUNK_LAYERS = Metal4-Metal5
 
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

@@ -3,7 +3,15 @@
 # Signal layers and global-route capacity
 # ==============================================================================
 
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+# Clock nets that reach no register or memory, the lane's trunk, branches
+# and inner tree levels, may be kept to the upper layers, whose capacitance
+# is lower
+if {[info exists ::env(CLOCK_TRUNK_LAYERS)]} {
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+        -clock $::env(CLOCK_TRUNK_LAYERS)
+} else {
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+}
 
 # Metal2 carries most pin access and is kept light, so that detailed routing
 # converges. The upper layers lose only the share that their straps take.
