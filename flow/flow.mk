@@ -152,8 +152,12 @@ $(CHIP_RESULTS)/1_2_yosys.v: layout-inputs $(CHIP_NETLIST)
 
 CHIP_TREE_SDCS = constraints/mac_chip_capture.sdc
 
+# The lane's views are inputs of the chip's layout too, so a lane laid out
+# anew reruns the chip from its first stage
+CHIP_LANE_VIEWS = $(LANE_VIEW_DIR)/sched_lane.lef $(foreach corner,slow typ fast,$(LANE_VIEW_DIR)/sched_lane_$(corner).lib)
+
 $(CHIP_RESULTS)/1_2_yosys.sdc: layout-inputs $(CHIP_SDC) $(CHIP_TREE_SDCS)
-	$(call layout_input,$(CHIP_SDC) $(CHIP_CONFIG) $(LAYOUT_SCRIPTS) $(CHIP_TREE_SDCS))
+	$(call layout_input,$(CHIP_SDC) $(CHIP_CONFIG) $(LAYOUT_SCRIPTS) $(CHIP_TREE_SDCS) $(CHIP_LANE_VIEWS))
 
 .PHONY: place-chip
 place-chip: $(LANE_VIEW_TARGET) $(CHIP_RESULTS)/1_2_yosys.v $(CHIP_RESULTS)/1_2_yosys.sdc
