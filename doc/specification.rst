@@ -249,7 +249,8 @@ lanes' clock pins in 10 levels and balances each lane's own tree, of
 15 levels, against the top's registers. Memories are clocked from the same
 tree, ahead of the registers. The trees of the chip, counted flat with both
 lanes, are summarized in the next table, for functional mode at the slow
-corner (run 008, ``make clock-tree``).
+corner (run 008, ``make clock-tree``). Release 1.2 builds the top's tree
+from its sinks as section 14.5 describes.
 
 ========== ========== ============ ======== ========= ======= =============
 Clock      Flip-flops Insertion ns Skew ns  Buffers   Levels  Behind a gate
@@ -834,3 +835,164 @@ of the gates' share, and their clock pins load the branches with another
 74 fF. The trees behind ``u_access_gate`` and ``u_report_gate`` take
 0.168 mW, because their enables (``access_load`` and ``report_load``) are
 high in most cycles of the workload and these gates save little.
+
+14.5 Top clock tree
+-------------------
+
+The top's ``clk`` tree is built by the tree step's hook from the positions of
+its sinks, which it finds by query on the pad's output net: the two lanes'
+``clk`` pins, the four top SRAMs' five clock pins, 245 clock gates
+(``sg13g2_slgcp_1``), 210 registers without a gate and the test inputs of the
+two clock muxes. The tree builder builds only the trees of ``rx_clk`` and
+``ring_clk`` behind their muxes.
+
+A trunk of five ``sg13g2_buf_8`` runs from ``u_pad_clk`` into the core at the
+lane's west end, down the channel between the core edge and ``u_lane0`` and
+east along the middle of the band to the split, the point midway between the
+lanes' clock pins (960, 1189 um), 1,519 um in all. At the split a
+``sg13g2_buf_4`` halfway to each lane pin drives that pin, and the branch to
+the top leaves through the delay cells. The branch root drives two levels of
+cells, clustered by location with eight loads to a cell at most and sized
+for the pins and wire they drive (``sg13g2_buf_2`` at the lower level,
+``sg13g2_buf_4`` above it and for the memories). Their loads are the gates,
+the leaves of the ungated registers and the memory clock pins, all at the
+same depth.
+
+Each gate stands at the centroid of its registers. Behind it one cell beside
+the gate takes its output and drives leaves of eight registers at most, each
+sized for its load, with a further level where a gate has more than 64
+registers. Every cell behind a gate switches only with the enable. Branches
+that end early get an ``sg13g2_buf_1`` behind the gate until they reach the
+90th percentile of all branch ends, so the balance costs no power that
+switches every cycle. The ungated registers hang in leaves of eight at most,
+split where their spread would need a cell larger than ``sg13g2_buf_4``,
+straight from the branch. The gate of the falling-edge transmit registers
+takes its clock from the branch root, because the pad passes a falling edge
+0.58 ns later than a rising one at the slow corner.
+
+The synthesized netlist drives two enables through two gates each, in
+different modules. The hook merges them as the next table shows, since gates
+on one enable and one scan enable pass the same clock.
+
+========================= ========================================== ==========================================
+Enable                    Gate kept (registers)                      Gate removed (registers)
+========================= ========================================== ==========================================
+``verdict_grant[0]``      ``u_tile_conv.u_s1_gate`` (54)             ``u_lane_merge.g_verdict_stage[1].u_verdict_gate`` (9)
+strobe accepted           ``u_poll_ctrl.u_slots_gate`` (80)          ``u_lane_merge.u_map_gate`` (8)
+========================= ========================================== ==========================================
+
+14.5.1 Lane latency
+~~~~~~~~~~~~~~~~~~~
+
+The top's late registers meet the lanes' latest register. The hook reads the
+lane's ``max_clock_tree_path`` from its slow timing view at the slew that
+reaches the lane pin (1.735 ns for the present lane), adds the arrival at
+the pin, and inserts ``sg13g2_buf_2`` cells between the split and the branch
+root until the top's 90th-percentile register lies within half a cell's
+delay of that sum. When the lane is the faster side, as it will be at a
+latency of 0.8 to 1.0 ns, the cells go in front of the lane pins instead.
+The present lane needed none: its pins and the top's 90th-percentile
+register met within 0.04 ns.
+
+14.5.2 Derivation
+~~~~~~~~~~~~~~~~~
+
+The stages were derived before the first run from the kit's slow and typical
+Liberty and the flow's clock wire values (2.49 ohm and 0.145 fF per um), and
+are compared in the next table with the first sign-off timing of the final
+layout (func, slow corner, signoff's extraction). Delays count each stage
+from its input to the next stage's input. Energy is the cell's internal
+energy per cycle at the typical corner.
+
+====================== ========== ======= ======= ========= ========= ========
+Stage                  Cell       Wire um Load fF Derived   Measured  Energy
+                                                  delay ns  delay ns  pJ
+====================== ========== ======= ======= ========= ========= ========
+Pad ``p2c``            pad        110     21      0.13      0.13      -
+Trunk, each of five    buf_8      340     57      0.19      0.14-0.15 0.074
+Split                  buf_8      550     95      0.26      0.18      0.075
+Lane pin driver        buf_4      225     97      0.32      0.34      0.039
+Branch root            buf_8      1,200   214     0.64      0.30      0.079
+Level 2                buf_4      840     139     0.49      0.48-0.50 0.039
+Level 1                buf_2      320     86      0.38      0.50-0.51 0.021
+Clock gate             slgcp_1    10      4       0.17      0.26      0.015
+Cell behind the gate   buf_2      160     33      0.22      0.16      0.020
+Leaf                   buf_2      120     41      0.24      0.20      0.020
+====================== ========== ======= ======= ========= ========= ========
+
+The derivation put the lane pins at 1.96 ns from the port and the top's
+late registers at 3.78 ns, against 3.68 ns for the lanes' latest registers
+(1.96 plus 1.72), so no delay cells were expected. The trunk and the branch
+root route on the upper layers and came out faster than derived, while the
+two lower levels, whose small cells drive the longest wires of the tree,
+came out slower, and the sum agreed to 0.04 ns.
+
+The power that switches every cycle was derived from the same tables at
+137.5 MHz and 1.2 V, with the register, gate and memory pins and the
+estimated wire of each level. The next table gives it beside the sign-off
+power of the final layout (``signoff run --only power``, by instance).
+
+==================================== ===== ========= ==========
+Part                                 Cells Derived   Measured
+                                           mW        mW
+==================================== ===== ========= ==========
+Trunk, split, lane drivers, root     8     0.25      0.22
+Levels 2 and 1                       42    0.90      0.90
+Clock gates                          245   0.49      0.50
+Ungated leaves                       47    0.47      0.46
+Trees of ``rx_clk`` and ``ring_clk`` 26    -         0.10
+Cells behind the gates               1,334 -         0.15
+Total (``clock_power_mw``)           -     2.11      2.32
+==================================== ===== ========= ==========
+
+14.5.3 Capture removal
+~~~~~~~~~~~~~~~~~~~~~~
+
+In capture mode ``rst_n`` reaches every reset pin straight through the test
+muxes. At a reset synchronizer the release arrives at 2.35 ns (2.0 ns of
+input delay, port and pad, early), and the clock at 0.44 ns at the pad's
+output plus the tree's delay T to the synchronizer, late. With the removal
+time of 0.20 ns and the hold uncertainty of 0.05 ns the slack is
+2.05 + D - T, where D is the delay of the reset path from the pad, so a
+margin of 0.03 ns needs D >= T - 2.02 ns. The top meets the lanes' latency,
+so the tree was derived to hold the synchronizers at T = 2.6 to 2.75 ns,
+and the reset path needs 0.6 to 0.75 ns. In the final layout the
+synchronizers hang from ungated leaves, at 2.87 ns from the port
+(T = 2.44 ns), so the path needs 0.42 ns, which the post-tree repair adds in
+capture mode. A lane latency of 0.8 to 1.0 ns lowers T by about 0.7 ns and
+removes that need.
+
+14.5.4 Results
+~~~~~~~~~~~~~~
+
+The next table compares the release 1.1 tree, as the same checkout built it
+before this change, with release 1.2's. Figures come from the sign-off runs
+named in the last column and from the flat clock report (``make clock-tree``'s
+script) on their exported netlists and parasitics, func mode at the slow
+corner.
+
+================================== ============== ============== ==================
+Figure                             Release 1.1    Release 1.2    Source
+================================== ============== ============== ==================
+Top clock buffers and inverters    1,377          1,395          flat clock report
+Of them switching every cycle,     271            121            power, by instance
+all clocks
+Levels, pad to register            19 to 24       9 to 15        flat clock report
+Top registers' insertion, ns       2.86 to 3.15   2.51 to 3.44   flat clock report
+Lane pins, ns                      1.30, 1.35     1.54, 1.55     flat clock report
+Lanes' registers, ns               2.84 to 3.21   3.12 to 3.45   flat clock report
+Skew over every flip-flop, ns      0.37           0.94           flat clock report
+``clock_power_mw``                 3.455          2.318          power
+``power_mw``                       21.54          20.40          power
+Worst setup, func slow, ns         0.495          0.340          slack
+Worst hold and removal, ns         0.067          0.079          slack
+================================== ============== ============== ==================
+
+The clock power fell by 33 %, most of it in cells that switch every cycle:
+121 in place of 271, small cells at the two lower levels, and the balance
+moved behind the gates. The skew over every flip-flop missed its aim of
+0.45 ns. The ungated registers (``u_poll_ctrl.heard`` earliest, at 2.51 ns)
+hang one gate's delay ahead of the gated ones, and the four gates with more
+than 64 registers end latest (``u_frame_packer.row_runs``, 3.44 ns). Every
+cell that closes that gap in front of an ungated leaf switches each cycle:
+a layout with one buffer there, and larger leaves, used 2.450 mW.

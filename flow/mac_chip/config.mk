@@ -113,11 +113,30 @@ export POST_DETAIL_PLACE_TCL  = $(PROJECT_ROOT)/flow/scripts/chip_free_regions.t
 # Clock tree
 # ------------------------------------------------------------------------------
 
-# The kit's fanout limit of 8 holds on clock nets too, at the leaves and
-# along the trunks across the 1,652 um core. The tree builder takes no
-# distance under 40 rows.
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 160
+# The clock trees are built by the hook from the positions of the sinks,
+# and sized by slew at the slow corner (section 14.5 of the specification
+# derives the sizes and the skew budget). The kit's fanout limit of 8 holds
+# on clock nets too.
+export PRE_CTS_TCL            = $(PROJECT_ROOT)/flow/scripts/chip_clock_structure.tcl
+export CLOCK_ROOT_PORT        = clk
+export CLOCK_TRUNK_CELL       = sg13g2_buf_8
+export CLOCK_PARTITION_CELL   = sg13g2_buf_4
+export CLOCK_STAGE_LENGTH     = 450
+export CLOCK_BUFFERS          = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CLOCK_LEAF_FANOUT      = 8
+export CLOCK_LEAF_SPAN        = 200
+export CLOCK_LEAF_SLEW        = 0.19
+export CLOCK_BRANCH_SLEW      = 0.30
+export CLOCK_LEVEL_SLEW       = 0.45
+export CLOCK_WIRE_FF_PER_UM   = 0.2
+export CLOCK_PAD_CELL         = sg13g2_buf_1
+export CLOCK_PAD_STEP         = 0.15
+export CLOCK_PAD_ROUNDS       = 3
+export CLOCK_DELAY_CELL       = sg13g2_buf_1
+export CLOCK_DELAY_STEP       = 0.15
+export CLOCK_DELAY_ROUNDS     = 6
+export CLOCK_PARTITION_LIB    = $(LANE_VIEWS)/sched_lane_slow.lib
+export CLOCK_PARTITION_DERATE = 1.05
 
 # Port delays count from the registers' mean clock arrival, which exists
 # only once the tree stands, so timing is repaired in the hook after the
@@ -131,8 +150,12 @@ export CHIP_TREE_SDC          = $(SDC_FILE)
 export CHIP_TREE_MODES        = capture
 export CHIP_TREE_SDC_capture  = $(PROJECT_ROOT)/constraints/mac_chip_capture.sdc
 
-# The memories' inputs need this much hold at the fast corner
-export HOLD_SLACK_MARGIN = 0.1
+# The memories' inputs need this much hold at the fast corner. Setup is
+# repaired to 0.15 ns above the release target of +0.30 ns, because routing
+# took up to 0.46 ns from the post-tree estimate on the configuration read
+# paths, more than the routed ECO wins back.
+export HOLD_SLACK_MARGIN  = 0.1
+export SETUP_SLACK_MARGIN = 0.45
 
 # Sign-off extracts the slow corner with 1.12 times the nominal capacitance,
 # which put a few long nets of the first routed chip over the kit's slew and
