@@ -404,3 +404,59 @@ listed in the next table.
        and unchanged writes are counted per macro and shown in the count's
        table, not judged (section 14.3).
      - ``sram-access`` table, columns Overwritten and Unchanged
+   * - F9
+     - Neither first clock tree could meet the flat skew bound. The lane's
+       own flip-flops spread over 0.86 to 1.57 ns, because the 16 in-flight
+       result gates each drove 64 flip-flops in both halves of the strip
+       through 3.8 mm trees, and ``make clock-tree`` failed at 0.988 ns
+       with that lane; the top's first tree failed at 0.716 ns with the old
+       lane, since ungated flip-flops came a gate's delay early and the
+       largest gates late.
+     - serious
+     - The lane copies each gate whose flip-flops spread over more than
+       1,000 um and balances by sizing on a global route (section 14.4);
+       the top hangs its free flip-flops behind stand-in buffers at the
+       gates' depth, copies each gate with more than eight leaves, sizes by
+       slew and balances with pads behind the gates on a global route,
+       against the lane's latency (section 14.5).
+     - ``make clock-tree`` (flat skew bound); the lane's own skew in its
+       sign-off (0.137 ns, run 012)
+   * - F10
+     - The top's first tree failed the sign-off's clock slew limit: 161 to
+       167 ps at typical at ungated leaves such as ``u_poll_ctrl.heard[52]``,
+       which were sized by a wire estimate and capped at buf_4.
+     - serious
+     - Leaves and branches are sized by slew at the slow corner
+       (section 14.5).
+     - The sign-off's ``clocks`` item
+   * - F11
+     - The two trees in progress disagreed on the lane's latency: the top
+       expected 0.8 to 1.0 ns behind the lane's pin, while the lane's slow
+       view gave 1.46 to 1.55 ns, and the balance reference was the lane's
+       latest flip-flop, not the mean that its port budgets count from.
+     - serious
+     - The top reads the lane's latency from the lane's slow Liberty view
+       of the finished lane, and the chip's layout reruns whenever the
+       lane's views change (its stamp holds them).
+     - The sign-off's ``clocks`` item (port registers within 500 ps of
+       their mean); ``make clock-tree``, lane rows
+   * - F12
+     - The trees in progress were measured on the RTL before the memory
+       enables, so their power figures were not the branch's.
+     - minor
+     - Both trees were laid out and measured again on the branch's RTL
+       (runs 012 and 013).
+     - Runs 012 and 013
+   * - F13
+     - The top tree's draft section took a number that the plan already
+       used, and its settings cited it.
+     - minor
+     - Sections 14.4 and 14.5 hold the lane's and the top's trees.
+     - ``make docs-check``
+   * - F14
+     - Removal was held to +0.03 ns nowhere: the sign-off's hold figures
+       leave removal out, and flat timing failed only below 0.
+     - minor
+     - Flat timing holds every early check, removal included, to
+       +0.03 ns in all three modes at both corners (section 14.2).
+     - ``make flat-timing``; ``flat-timing-hold-bad``

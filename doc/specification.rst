@@ -839,160 +839,212 @@ high in most cycles of the workload and these gates save little.
 14.5 Top clock tree
 -------------------
 
-The top's ``clk`` tree is built by the tree step's hook from the positions of
-its sinks, which it finds by query on the pad's output net: the two lanes'
-``clk`` pins, the four top SRAMs' five clock pins, 245 clock gates
-(``sg13g2_slgcp_1``), 210 registers without a gate and the test inputs of the
-two clock muxes. The tree builder builds only the trees of ``rx_clk`` and
-``ring_clk`` behind their muxes.
+The top's three clocks are built by the clock-tree hook of the chip's flow
+from the positions of their sinks, and the tree builder only keeps them.
+The hook finds the sinks of ``clk`` by query on the pad's output net: the
+two lanes' clock pins, the five clock pins of the four SRAMs, 240 clock
+gates (``sg13g2_slgcp_1``), 210 free flip-flops and the test inputs of the
+two clock muxes. The muxes' outputs are the roots of ``rx_clk`` (5 gates,
+32 free flip-flops) and ``ring_clk`` (2 gates, 72 free flip-flops), whose
+trees are built in the same way. Gates on one enable and one scan enable
+pass the same clock and are merged: ``u_lane_merge.g_verdict_stage[1].u_verdict_gate``
+hands its 9 flip-flops to ``u_tile_conv.u_s1_gate`` (``verdict_grant[0]``).
 
-A trunk of five ``sg13g2_buf_8`` runs from ``u_pad_clk`` into the core at the
-lane's west end, down the channel between the core edge and ``u_lane0`` and
-east along the middle of the band to the split, the point midway between the
-lanes' clock pins (960, 1189 um), 1,519 um in all. At the split a
-``sg13g2_buf_4`` halfway to each lane pin drives that pin, and the branch to
-the top leaves through the delay cells. The branch root drives two levels of
-cells, clustered by location with eight loads to a cell at most and sized
-for the pins and wire they drive (``sg13g2_buf_2`` at the lower level,
-``sg13g2_buf_4`` above it and for the memories). Their loads are the gates,
-the leaves of the ungated registers and the memory clock pins, all at the
-same depth.
+The flip-flops of each gate are split into leaves of at most 8 within
+200 um. A gate with more than 8 leaves gets a copy for each further group of
+8 leaves, which takes the same clock, enable and scan enable, so that its
+driver keeps the kit's fanout limit. Seven gates are copied: the snapshot,
+runs, length and mask gates of ``u_frame_packer``, ``u_poll_ctrl.u_slots_gate``,
+``u_tile_conv.u_s1_gate`` and ``u_cfg_regs.u_profile_high.u_register_gate``.
+Every gate stands at the centroid of its flip-flops.
 
-Each gate stands at the centroid of its registers. Behind it one cell beside
-the gate takes its output and drives leaves of eight registers at most, each
-sized for its load, with a further level where a gate has more than 64
-registers. Every cell behind a gate switches only with the enable. Branches
-that end early get an ``sg13g2_buf_1`` behind the gate until they reach the
-90th percentile of all branch ends, so the balance costs no power that
-switches every cycle. The ungated registers hang in leaves of eight at most,
-split where their spread would need a cell larger than ``sg13g2_buf_4``,
-straight from the branch. The gate of the falling-edge transmit registers
-takes its clock from the branch root, because the pad passes a falling edge
-0.58 ns later than a rising one at the slow corner.
+Every flip-flop hangs from a leaf, and every leaf from a driver beside its
+gate or, for free flip-flops, from a stand-in buffer that takes the gate's
+place in the depth of the tree, so that both kinds lie the same number of
+cells from the pad. Gates, stand-ins, SRAM clock pins and the muxes' test
+inputs are clustered by location, 8 to a cell, into two levels under one
+branch root. The trunk of five ``sg13g2_buf_8`` runs 1,519 um from the pad
+through the channel at the west end of ``u_lane0`` to the split between the
+lanes' clock pins, where the branch root and a driver for each lane pin
+take the clock. The gate of the nine falling-edge transmit registers hangs
+from the branch root, since the pad passes a falling edge about 0.6 ns
+later than a rising one. The cells between the pad and each kind of sink
+are given in the next table (final layout, pads counted per branch).
 
-The synthesized netlist drives two enables through two gates each, in
-different modules. The hook merges them as the next table shows, since gates
-on one enable and one scan enable pass the same clock.
+=========================== ===== ==========================================================
+Sinks                       Count Cells from the pad
+=========================== ===== ==========================================================
+Lane clock pins             2     trunk, driver, 3 or 4 delay cells
+SRAM clock pins             5     trunk, root, level 2, level 1
+Gated flip-flops            3,048 trunk, root, level 2, level 1, gate, 0 to 5 pads, driver, leaf
+Free flip-flops             210   trunk, root, level 2, level 1, 1 to 3 pads, stand-in, leaf
+Falling-edge flip-flops     9     trunk, root, gate, 2 pads, driver, leaf, inverter
+=========================== ===== ==========================================================
 
-========================= ========================================== ==========================================
-Enable                    Gate kept (registers)                      Gate removed (registers)
-========================= ========================================== ==========================================
-``verdict_grant[0]``      ``u_tile_conv.u_s1_gate`` (54)             ``u_lane_merge.g_verdict_stage[1].u_verdict_gate`` (9)
-strobe accepted           ``u_poll_ctrl.u_slots_gate`` (80)          ``u_lane_merge.u_map_gate`` (8)
-========================= ========================================== ==========================================
+Each cell is built as the smallest of ``sg13g2_buf_1`` to ``_16`` whose
+drive resistance times its load stays within a slew at the slow corner:
+0.19 ns for leaves, 0.30 ns for drivers and stand-ins, and 0.45 ns for the
+two levels and the root, which switch in every cycle. The load is the pins'
+capacitance and 0.2 fF per um of the half perimeter around driver and pins,
+a tenth longer for each pin beyond two. The leaves' limit puts the clock
+slew at the flip-flops near 0.12 ns at the typical corner, whose limit is
+150 ps.
+
+The tree is then balanced on a global route of the whole chip, priced by
+the sign-off's extraction rules. Each gate's driver first takes its fastest
+size, and the latest branch of each clock sets that clock's target. Every
+other branch gets ``sg13g2_buf_1`` pads in front of its driver or stand-in,
+about 0.1 to 0.15 ns each, to the count that brings it nearest the target,
+in three rounds. Behind a gate a pad switches only with the enable. Drivers,
+stand-ins and leaves, in that order and twice over, then take the size that
+brings their latest flip-flop closest to the target. Leaves take
+``sg13g2_buf_1`` to ``_4``. The core clock's stand-ins and free leaves,
+which switch in every cycle, take no larger cell than their slew asked
+for. The falling-edge branch is timed from the falling edge.
 
 14.5.1 Lane latency
 ~~~~~~~~~~~~~~~~~~~
 
-The top's late registers meet the lanes' latest register. The hook reads the
-lane's ``max_clock_tree_path`` from its slow timing view at the slew that
-reaches the lane pin (1.735 ns for the present lane), adds the arrival at
-the pin, and inserts ``sg13g2_buf_2`` cells between the split and the branch
-root until the top's 90th-percentile register lies within half a cell's
-delay of that sum. When the lane is the faster side, as it will be at a
-latency of 0.8 to 1.0 ns, the cells go in front of the lane pins instead.
-The present lane needed none: its pins and the top's 90th-percentile
-register met within 0.04 ns.
+The top's latest flip-flop is brought to each lane's latest, which is the
+pin arrival plus the slow view's ``max_clock_tree_path`` at the pin's slew,
+scaled by the late derate of 1.05 that the top's own cells carry. The
+lane's window, 0.14 ns (section 14.4), lies inside the top's, so aligning
+the late ends keeps the flat skew at the top's own window. With the lane
+of section 14.4 the view gives 1.14 ns at the pin's slew of 0.11 ns
+(1.20 ns derated), against a mean port-register arrival of 1.093 ns in the
+lane's own sign-off run (1.15 ns derated), from which the lane's port
+budgets count. Delay goes in front of the branch root when the lanes are
+later, and in front of the lane pins when they are earlier. The lanes came
+out 0.45 ns earlier than the top, so ``sg13g2_buf_1`` delay cells went in
+front of the lane pins, three before ``u_lane0`` and four before
+``u_lane1``, and every cell from the split to each pin then took the size
+that brings the two closest. The hook's figures and the flat ones of the
+final layout are given in the next table for ``u_lane0`` and ``u_lane1``
+(slow corner, derated).
 
-14.5.2 Derivation
-~~~~~~~~~~~~~~~~~
+==================================== ============ ============
+Figure                               Hook, ns     Flat, ns
+==================================== ============ ============
+Lane pins                            1.845, 1.855 1.894, 1.905
+Lanes' latest flip-flop              3.044, 3.052 3.132, 3.139
+Top's flip-flops                     2.871-3.058  2.939-3.179
+==================================== ============ ============
 
-The stages were derived before the first run from the kit's slow and typical
-Liberty and the flow's clock wire values (2.49 ohm and 0.145 fF per um), and
-are compared in the next table with the first sign-off timing of the final
-layout (func, slow corner, signoff's extraction). Delays count each stage
-from its input to the next stage's input. Energy is the cell's internal
-energy per cycle at the typical corner.
+The hook reads the top's flip-flops 0.07 to 0.12 ns earlier than the flat
+timing, and the lanes' latest 0.09 ns earlier. On a layout before the
+lane's new tree, the difference per branch was 0.08 to 0.17 ns (mean
+0.11 ns), which the budget below carries as 0.09 ns of spread.
 
-====================== ========== ======= ======= ========= ========= ========
-Stage                  Cell       Wire um Load fF Derived   Measured  Energy
-                                                  delay ns  delay ns  pJ
-====================== ========== ======= ======= ========= ========= ========
-Pad ``p2c``            pad        110     21      0.13      0.13      -
-Trunk, each of five    buf_8      340     57      0.19      0.14-0.15 0.074
-Split                  buf_8      550     95      0.26      0.18      0.075
-Lane pin driver        buf_4      225     97      0.32      0.34      0.039
-Branch root            buf_8      1,200   214     0.64      0.30      0.079
-Level 2                buf_4      840     139     0.49      0.48-0.50 0.039
-Level 1                buf_2      320     86      0.38      0.50-0.51 0.021
-Clock gate             slgcp_1    10      4       0.17      0.26      0.015
-Cell behind the gate   buf_2      160     33      0.22      0.16      0.020
-Leaf                   buf_2      120     41      0.24      0.20      0.020
-====================== ========== ======= ======= ========= ========= ========
+14.5.2 Skew budget
+~~~~~~~~~~~~~~~~~~
 
-The derivation put the lane pins at 1.96 ns from the port and the top's
-late registers at 3.78 ns, against 3.68 ns for the lanes' latest registers
-(1.96 plus 1.72), so no delay cells were expected. The trunk and the branch
-root route on the upper layers and came out faster than derived, while the
-two lower levels, whose small cells drive the longest wires of the tree,
-came out slower, and the sum agreed to 0.04 ns.
+The flat skew of ``clk`` over every flip-flop of both levels is bounded by
+0.45 ns at the slow corner in functional mode. The budget was set per part
+before the layout runs of this tree, its estimate part from the first of
+them, and is compared in the next table with the final layout. The top's
+parts are read in the hook, the rest flat (``make clock-tree`` on the
+sign-off exports of both levels).
 
-The power that switches every cycle was derived from the same tables at
-137.5 MHz and 1.2 V, with the register, gate and memory pins and the
-estimated wire of each level. The next table gives it beside the sign-off
-power of the final layout (``signoff run --only power``, by instance).
+========================================== ========== ==============
+Part                                       Budget ns  Measured ns
+========================================== ========== ==============
+Lanes' flip-flops, both lanes              0.16       0.149
+Branches' latest after pads and sizing     0.05       0.085
+Flip-flops within a gated branch           0.06       0.093
+Free leaves kept at their slew size        0.10       0.117
+Hook's estimate against sign-off           0.09       0.054
+Top's flip-flops                           0.30       0.241
+Late ends, top less lanes                  0.075      +0.040
+Flat skew                                  0.375      0.241
+========================================== ========== ==============
 
-==================================== ===== ========= ==========
-Part                                 Cells Derived   Measured
-                                           mW        mW
-==================================== ===== ========= ==========
-Trunk, split, lane drivers, root     8     0.25      0.22
-Levels 2 and 1                       42    0.90      0.90
-Clock gates                          245   0.49      0.50
-Ungated leaves                       47    0.47      0.46
-Trees of ``rx_clk`` and ``ring_clk`` 26    -         0.10
-Cells behind the gates               1,334 -         0.15
-Total (``clock_power_mw``)           -     2.11      2.32
-==================================== ===== ========= ==========
+The top's earliest flip-flops are free ones on leaves of one or two
+flip-flops (``u_poll_ctrl.heard``, 2.939 ns), which even ``sg13g2_buf_1``
+cannot slow further, and its latest is a free flip-flop behind the
+stand-in with the longest net (``u_tile_conv.u_profile_ram.read_done``,
+3.179 ns). The lanes' window lies inside the top's, so the flat skew is the
+top's own window.
 
 14.5.3 Capture removal
 ~~~~~~~~~~~~~~~~~~~~~~
 
 In capture mode ``rst_n`` reaches every reset pin straight through the test
-muxes. At a reset synchronizer the release arrives at 2.35 ns (2.0 ns of
-input delay, port and pad, early), and the clock at 0.44 ns at the pad's
-output plus the tree's delay T to the synchronizer, late. With the removal
-time of 0.20 ns and the hold uncertainty of 0.05 ns the slack is
-2.05 + D - T, where D is the delay of the reset path from the pad, so a
-margin of 0.03 ns needs D >= T - 2.02 ns. The top meets the lanes' latency,
-so the tree was derived to hold the synchronizers at T = 2.6 to 2.75 ns,
-and the reset path needs 0.6 to 0.75 ns. In the final layout the
-synchronizers hang from ungated leaves, at 2.87 ns from the port
-(T = 2.44 ns), so the path needs 0.42 ns, which the post-tree repair adds in
-capture mode. A lane latency of 0.8 to 1.0 ns lowers T by about 0.7 ns and
-removes that need.
+muxes, so the removal slack at a reset synchronizer falls as the tree's
+delay to it grows. The core clock's reset synchronizers hang from free
+leaves at 3.02 to 3.12 ns from the port (slow, derated), and the post-tree
+repair, which reads the capture constraints, holds removal at +0.471 ns at
+the slow corner and +1.385 ns at the fast one.
 
-14.5.4 Results
+14.5.4 Power
+~~~~~~~~~~~~
+
+Most of the clock power is spent above the gates, where every cell
+switches in every cycle, and most of it in wire: the 33 cells of level 1
+drive 0.63 mW. The parts of the final layout's clock power are given in
+the next table (``signoff run --only power``, by instance, the cell's
+output net included).
+
+=============================== ===== ========
+Part                            Cells mW
+=============================== ===== ========
+Pad and clock muxes             3     0.023
+Trunk, root, level 2            11    0.298
+Level 1                         33    0.632
+Lane pin drivers, delay cells   9     0.058
+Stand-ins                       7     0.193
+Free leaves                     55    0.358
+Clock gates, all clocks         253   0.514
+Pads                            758   0.056
+Drivers behind the gates        253   0.042
+Leaves behind the gates         559   0.092
+Side clocks' trees              20    0.050
+All parts                       1,961 2.317
+=============================== ===== ========
+
+The parts add to 2.317 mW against the item's ``clock_power_mw`` of
+2.311 mW. The seven gate copies take about 0.014 mW of the gates' share, at
+the gates' mean. The pads behind the gates cost little because the enables
+are low in most cycles. The target is the slowest branch, however, so most
+branches carry three or four pads, about 0.45 ns, and the lanes then need
+the delay cells before their pins.
+
+14.5.5 Results
 ~~~~~~~~~~~~~~
 
-The next table compares the release 1.1 tree, as the same checkout built it
-before this change, with release 1.2's. Figures come from the sign-off runs
-named in the last column and from the flat clock report (``make clock-tree``'s
-script) on their exported netlists and parasitics, func mode at the slow
-corner.
+The next table compares the previous tree of release 1.2 (the hook with a
+driver behind every gate, padding to the 90th percentile, on the RTL and
+lane before section 14.3 and 14.4) with the final one. Its flat figures
+were taken anew from its sign-off exports with ``make clock-tree`` against
+its own lane. Figures come from ``signoff run --only
+slack,electrical,clocks``, ``--only power`` and ``make clock-tree``, all at
+the slow corner in functional mode unless stated.
 
-================================== ============== ============== ==================
-Figure                             Release 1.1    Release 1.2    Source
-================================== ============== ============== ==================
-Top clock buffers and inverters    1,377          1,395          flat clock report
-Of them switching every cycle,     271            121            power, by instance
-all clocks
-Levels, pad to register            19 to 24       9 to 15        flat clock report
-Top registers' insertion, ns       2.86 to 3.15   2.51 to 3.44   flat clock report
-Lane pins, ns                      1.30, 1.35     1.54, 1.55     flat clock report
-Lanes' registers, ns               2.84 to 3.21   3.12 to 3.45   flat clock report
-Skew over every flip-flop, ns      0.37           0.94           flat clock report
-``clock_power_mw``                 3.455          2.318          power
-``power_mw``                       21.54          20.40          power
-Worst setup, func slow, ns         0.495          0.340          slack
-Worst hold and removal, ns         0.067          0.079          slack
-================================== ============== ============== ==================
+======================================= ================= =================
+Figure                                  Previous tree     Release 1.2
+======================================= ================= =================
+``clock_power_mw``                      2.318             2.311
+Flat skew of ``clk`` (limit 0.45 ns)    0.937             0.241
+Top's flip-flops, ns                    2.512-3.443       2.939-3.179
+Lanes' flip-flops, ns                   3.119-3.449       2.990-3.139
+Lane port flip-flops against partners   0.770             0.168
+Clock slew, typical (limit 150 ps)      166.6 (failed)    124.9
+Skew of ``rx_clk``, ``ring_clk``, ns    0.585, 0.625      0.061, 0.095
+Same at the fast corner, ns             0.247, 0.255      0.029, 0.049
+Top clock buffers and inverters         1,395             1,657
+Worst setup, func, ns                   0.340             0.418
+Worst hold, func fast, ns               0.079             0.093
+Worst removal, func fast, ns            0.136             0.248
+Worst hold, shift and capture fast, ns  0.079             0.093
+======================================= ================= =================
 
-The clock power fell by 33 %, most of it in cells that switch every cycle:
-121 in place of 271, small cells at the two lower levels, and the balance
-moved behind the gates. The skew over every flip-flop missed its aim of
-0.45 ns. The ungated registers (``u_poll_ctrl.heard`` earliest, at 2.51 ns)
-hang one gate's delay ahead of the gated ones, and the four gates with more
-than 64 registers end latest (``u_frame_packer.row_runs``, 3.44 ns). Every
-cell that closes that gap in front of an ungated leaf switches each cycle:
-a layout with one buffer there, and larger leaves, used 2.450 mW.
+The free flip-flops, which arrived a gate's delay early, now sit behind
+stand-ins, and the largest gates are split, so the top's window shrank from
+0.93 to 0.24 ns at the same clock power. Setup after the tree is repaired
+to a margin of 0.45 ns. The worst setup slack then fell from +0.52 ns after
+the tree to -0.06 ns after routing, on the configuration read paths into
+``u_cfg_regs.response_rdata``, and the routed ECO brought it to +0.42 ns.
+With the flow's earlier margin of 0.30 ns the sign-off read +0.282 ns. Flat
+timing (``make flat-timing``) holds setup at +0.417 ns and every early
+check at +0.091 ns or more, in all three modes at both corners. The
+sign-off's equivalence check passed on the final layout, with the merged
+and copied gates.
