@@ -19,3 +19,5 @@ run,date,commit,level,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow_track
 011,2026-12-23,631107e,sched_lane,power baseline,0.534,0.00,0.085,,0,167124,whole sign-off: 29 passed; record failed (locked bench window); clock 1.253 mW of 4.394 mW
 011,2026-12-23,631107e,mac_chip_rev2,power baseline,0.495,0.00,0.067,,,469601,power/ir/slack/clocks/electrical/placement/routing passed; 30.326 mW; pads 15.103 mW; clock 3.455 mW; IR 0.129 %
 012,2026-12-24,42179e5,sched_lane,sign-off,0.463,0.00,0.090,,0,163581,lane clock tree from its sinks and memory enables: 28 passed; goals failed on a stale pending row; record open; clock 0.828 mW of 3.729 mW
+013,2026-12-24,1a64c24,sched_lane,sign-off,0.463,0.00,0.090,,0,163581,whole sign-off: SIGNOFF OPEN; 29 passed; record open
+013,2026-12-24,1a64c24,mac_chip_rev2,sign-off without drc,0.418,0.00,0.093,,,475390,both clock trees from their sinks: 27 passed; goals met; levels and record open; drc not run; 27.674 mW; clock 2.311 mW; flat skew 0.241 ns

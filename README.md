@@ -11,10 +11,10 @@ scheduler lanes (`sched_lane`, placed twice) and ten SRAMs. Revision 2, which
 this branch builds, adds the register DESC_PEAK at 0x17 and reads ID
 0x4D414302 (interface specification, section 7.6).
 
-<img src="runs/mac_chip_rev2_routed.png" width="480" alt="Routed chip, release 1.1">
+<img src="runs/013_mac_chip_routed.png" width="480" alt="Routed chip, release 1.2 layout">
 
-The routed chip of release 1.1 (run 010), drawn by `make picture-routed`
-from its final layout: the two lanes fill the north and south strips with
+The routed chip as this branch lays it out (run 013, commit 1a64c24), drawn
+by `make picture-routed`: the two lanes fill the north and south strips with
 three memories each, and the middle band carries the flow from the west pads
 to the east pads between four more.
 
@@ -37,24 +37,30 @@ to those whose data is used, to recover power. Pinout, package, outline, pad
 ring, macro placement and power grid stay those of release 1.0 (design
 specification, section 14).
 
-## Targets and the current release
+## Targets and figures
 
-The current release is 1.1; every figure below is its own, from run 010
-(`runs/010_release_1_1.rst`), where earlier figures are also kept.
+The current release is 1.1 (run 010, `runs/010_release_1_1.rst`, where
+earlier figures are also kept). The last column is this branch's layout for
+release 1.2 (run 013 at commit 1a64c24, `runs/013_chip_clock_trees.rst`),
+which is not signed off: its DRC decks and release runs have not run.
 
-| Target | Limit | Release 1.1 (run 010) |
-|---|---|---|
-| First grant and full map at the pads | 24 and 2,100 core cycles | 21 and 1,557, on RTL and final netlist |
-| Setup at 137.5 MHz, slow corner | slack >= 0 | chip +0.488 ns, lane +0.534 ns |
-| Hold and removal, every mode | slack >= 0 | chip +0.032 ns, lane +0.085 ns |
-| Flat timing across both levels, three modes | slack >= 0 | setup +0.488 ns, hold +0.033 ns |
-| Cells, all levels | about 31,000 | 31,590 |
-| Scan chains | 4, within 10% | 1,775 to 1,795 flip-flops |
-| Mutants, chip and lane | 26 of 30, 14 of 20 in control | chip 29 of 30, 20 of 20; lane 29 of 30, 18 of 20 |
-| Coverage, lines and branches | 90% | chip 98.9% and 98.7% |
-| Static IR drop | 2% top, 1% lane | 0.134% |
-| LVS, DRC with density | clean | clean |
-| Power, workload run | | 30.51 mW |
+| Target | Limit | Release 1.1 (run 010) | Release 1.2 layout (run 013) |
+|---|---|---|---|
+| First grant and full map at the pads | 24 and 2,100 core cycles | 21 and 1,557 | 21 and 1,557 |
+| Setup at 137.5 MHz, func, slow corner | +0.30 ns from release 1.2 | chip +0.488 ns, lane +0.534 ns | chip +0.418 ns, lane +0.463 ns |
+| Hold and removal, every mode, slow and fast | +0.03 ns from release 1.2 | chip +0.032 ns, lane +0.085 ns | chip +0.093 ns, lane +0.090 ns |
+| Flat timing across both levels, three modes | slack >= 0 | setup +0.488 ns, hold +0.033 ns | setup +0.417 ns, hold +0.091 ns |
+| Flat clock skew, clk, func, slow | 0.45 ns | 0.683 ns | 0.241 ns |
+| Clock power, top and lane | 2.418 and 0.877 mW | not recorded | 2.311 and 0.828 mW |
+| Power outside the pads | 12.732 mW | 15.223 mW in the baseline (run 011) | 12.549 mW |
+| Unused SRAM reads, idle enables | none without a timing reason | 402, 800,872 pin-cycles (run 011) | 353 (2 without a timing reason), 0 |
+| Cells, all levels | about 31,000 | 31,590 | 31,697 |
+| Scan chains | 4, within 10% | 1,775 to 1,795 flip-flops | 1,782 to 1,784 |
+| Mutants, chip and lane | 26 of 30, 14 of 20 in control | chip 29 of 30, 20 of 20; lane 29 of 30, 18 of 20 | chip 29 of 30, 20 of 20; lane 29 of 30, 17 of 20 |
+| Coverage, lines and branches | 90% | chip 98.9% and 98.7% | chip 98.9% and 98.7% |
+| Static IR drop | 2% top, 1% lane | 0.134% | 0.116%, lane 0.048% |
+| LVS, DRC with density | clean | clean | LVS clean; chip DRC not run (lane clean) |
+| Power, workload run | | 30.51 mW | 27.67 mW |
 
 ## Closed and open
 
@@ -62,17 +68,22 @@ Closed: releases 1.0 and 1.1 as their records give them.
 
 Open on this branch:
 
-- Release 1.2 (design specification, section 14): the power baseline and
-  its targets are set (run 011: the chip draws 15.22 mW outside the pads,
-  the top's clock network 3.46 mW and each lane's 1.25 mW). The clock trees
-  built from the sinks, the memory enables, the review, the sign-off and the
-  release run are not yet made, so the goals on clock power and on the
-  chip's power stand in `signoff/pending`. The sign-off's record item
-  compares with `runs/signoff.csv`, whose rows come from release 1.0's lane
-  and release 1.1's ECO; both are renewed by the release's `--record` run.
+- Release 1.2 (design specification, section 14). Done on this branch: the
+  fold, the power baseline and its goals (run 011), the memory enables and
+  their count, the lane's and the top's clock trees built from their sinks
+  (runs 012 and 013), the review of the change (design review, section 4)
+  and every goal at both levels. Not yet done: the chip's DRC decks on this
+  layout, the release's `make signoff` from a clean checkout, the release
+  runs, the hand-off views and the `--record` run, so release 1.2 is not
+  signed off. The sign-off's record item stays open until that run renews
+  `runs/signoff.csv`, and the integration notes, the bus plan and the
+  floorplan and power sections of the design specification still describe
+  release 1.1's build.
+- The stricter antenna deck has not yet finished on this layout (run 013).
 - Two wrong rules for a write to DESC_PEAK that meets a new peak in the same
   cycle pass the chip's bench, since the pads allow either landing cycle
-  (run 010, section 7).
+  (run 010, section 7); the unit bench of the peak logic
+  (`make desc-peak-unit`, `desc-peak-unit-bad`) fails on both.
 - Mutants in the present draw: the chip's survivor is 30
   (`report_parity == current_parity` stuck at 0 in `u_lane1`'s stale-report
   test), and the lane's are 14, 98, 103 and 104; the bars (26 of 30, 14 of
