@@ -244,27 +244,36 @@ opens.
 6.1 Clock trees
 ---------------
 
-Each clock has its own tree from its pad. The top's ``clk`` tree reaches the
-lanes' clock pins in 10 levels and balances each lane's own tree, of
-15 levels, against the top's registers. Memories are clocked from the same
-tree, ahead of the registers. The trees of the chip, counted flat with both
-lanes, are summarized in the next table, for functional mode at the slow
-corner (run 008, ``make clock-tree``). Release 1.2 builds the top's tree
-from its sinks as section 14.5 describes.
+Each clock has its own tree from its pad, built by a script of each level
+from the positions of its sinks (sections 14.4 and 14.5). At the top a trunk
+of five buf_8 runs from the north clk pad down the west channel into the
+middle band to a split between the lanes' clock pins. One branch drives the
+two lane pins, through delay cells that meet the lane's latency from its
+slow timing view, and the other drives two levels of buffers clustered eight
+to a cell, which reach the clock gates, the stand-in buffers of the free
+flip-flops and the memories' clock pins at one depth. Each gate stands at
+the centroid of its flip-flops and drives them through leaves of at most
+eight, and the tree is balanced by pads behind the gates, which switch only
+with the enable. In each lane a root at the clk pin drives branch buffers
+along the strip to the lane's gates, its free flip-flops' groups and its
+three memories, and the lane's tree is balanced by sizing alone. The trees
+of the chip, counted flat with both lanes, are summarized in the next
+table, for functional mode at the slow corner (run 013, ``make clock-tree``).
 
-========== ========== ============ ======== ========= ======= =============
-Clock      Flip-flops Insertion ns Skew ns  Buffers   Levels  Behind a gate
-========== ========== ============ ======== ========= ======= =============
-clk        6,789      3.40 to 3.84 0.45     900 top,  21      93.1 %
-                                            741 lane
-rx_clk     172        2.01 to 2.10 0.09     46        10      81.4 %
-ring_clk   144        2.21 to 2.36 0.15     50        9       50.0 %
-========== ========== ============ ======== ========= ======= =============
+========== ========== ============ ======== =========== ======= =============
+Clock      Flip-flops Insertion ns Skew ns  Buffers     Levels  Behind a gate
+========== ========== ============ ======== =========== ======= =============
+clk        6,817      2.94 to 3.18 0.24     1,657 top,  15      93.1 %
+                                            371 lane
+rx_clk     172        1.55 to 1.61 0.06     32          3       81.4 %
+ring_clk   144        1.82 to 1.92 0.10     25          2       50.0 %
+========== ========== ============ ======== =========== ======= =============
 
-Between each lane's port registers and the top registers that talk to them,
-the skew is at most 0.24 ns (``u_lane0``) and 0.35 ns (``u_lane1``) at the
-slow corner, and 0.09 and 0.11 ns at the fast one. Release 1.2 builds the
-lane's tree anew, as section 14.4 describes.
+The lanes' clock pins take the clock at 1.89 and 1.91 ns, and the lanes'
+flip-flops 1.09 to 1.24 ns after it. Between each lane's port registers and
+the top registers that talk to them, the skew is at most 0.168 ns
+(``u_lane0``) and 0.160 ns (``u_lane1``) at the slow corner. The memories
+are clocked 2.18 to 2.48 ns from the pad, ahead of the registers.
 
 7 Pipeline and latency
 ======================
