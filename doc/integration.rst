@@ -27,8 +27,10 @@ IOVSS  0 V               4          14, 28, 42, 56                 one on each s
 
 Seven of the twelve core supply pads are on the north side, beside the clock
 and reset pads. The static IR drop of the core grid at the chip's workload is
-0.134% of VDD in the release run (run 008), against the sign-off's limit of
-2% at the top, which is the top's share of the specification's 3% per rail.
+0.116% of VDD in the layout of release 1.2 (run 013), against the sign-off's
+limit of 2% at the top, which is the top's share of the specification's 3%
+per rail. The chip draws 27.7 mW in the workload run, 15.1 mW of it in the
+pads.
 
 3 Power-up and reset
 ====================
@@ -79,12 +81,13 @@ which they change. The transmit registers launch on the falling edge of
 ``clk``, a quarter ``tx_clk`` period after ``tx_clk`` rises, which leaves
 about 2.1 ns of setup and 3.6 ns of hold at the PHY's pins with the output
 budget of the interface specification (section 2). Against that budget, with
-8 pF on each pad, the hand-off reports of run 008 give a setup slack of
-+2.935 ns at the slow corner and a hold slack of +2.859 ns at the fast one.
+8 pF on each pad, the hand-off reports of release 1.2's layout (run 013)
+give a setup slack of +2.946 ns at the slow corner and a hold slack of
++2.707 ns at the fast one.
 
 The crossings between ``clk``, ``rx_clk`` and ``ring_clk`` are bounded to one
 core period (7.27 ns) and carry no hold check. In the same reports the
-tightest of them, from ``rx_clk`` to ``clk``, has +3.666 ns of slack at the
+tightest of them, from ``rx_clk`` to ``clk``, has +3.591 ns of slack at the
 slow corner.
 
 5 Register ring
@@ -99,9 +102,9 @@ section 6.
 
 The ring is system-synchronous. ``ring_din`` is budgeted an input delay of
 2 ns to 22 ns, and ``ring_dout`` 12 ns of clock-to-out and 2 ns of hold at
-the next chip, into 10 pF. The hand-off reports of run 008 give
-+3.416 ns of setup slack at the slow corner, on ``ring_dout``, and +0.584 ns
-of hold slack at the fast one.
+the next chip, into 10 pF. The hand-off reports of run 013 give +3.642 ns
+of setup slack at the slow corner, on ``ring_dout``, and +0.537 ns of hold
+slack at the fast one.
 
 6 Scan
 ======
@@ -117,18 +120,19 @@ Scan shift     1             1           ``clk`` clocks every flip-flop, resets 
 Scan capture   1             0           As in shift
 ============== ============= =========== ==========================================
 
-``rst_n`` must be held high during a shift. Every chain passes through one
-lane segment and a share of the top's flip-flops. Their lengths, as the
-shift bench counts them on the final netlists of run 008
-(``make shift-final``), are given in the next table.
+``rst_n`` must be held high during a shift. No memory is accessed while
+``scan_en`` is 1. Every chain passes through one lane segment and a share of
+the top's flip-flops. Their lengths, as the shift bench counts them on the
+final netlists of run 013 (``make shift-final``), are given in the next
+table.
 
 ===== ============= ====================== ============
 Chain Flip-flops    Falling-edge, at start Shift cycles
 ===== ============= ====================== ============
-0     1,777         0                      1,777
-1     1,776         9                      1,775
-2     1,777         0                      1,777
-3     1,775         0                      1,775
+0     1,784         0                      1,784
+1     1,783         9                      1,782
+2     1,784         0                      1,784
+3     1,782         0                      1,782
 ===== ============= ====================== ============
 
 The chains hold no lockup latch. The nine falling-edge transmit registers come
@@ -161,7 +165,7 @@ LEF             ``lef/mac_chip.lef``           Abstract of the finished chip
 Liberty         ``lib/sched_lane_*.lib``       Routed lane at slow, typical and fast
 Netlist         ``netlist/LEVEL.v``            Sign-off's export of each final layout
 SPEF            ``spef/LEVEL_CORNER.spef``     Sign-off's extraction, each level and corner
-SDC             ``sdc/*.sdc``                  Chip functional and shift, lane (both modes)
+SDC             ``sdc/*.sdc``                  Chip functional, shift and capture, lane
 Timing          ``timing/*.rpt``               Each level, mode and corner, with a summary
 Manifest        ``manifest.txt``               Size, SHA-256 and commit of every file
 =============== ============================== ====================================================
@@ -178,34 +182,20 @@ Paths are grouped by clock pair (registers and memories only), by interface
 and by crossing, and each group gives its worst slack, total negative slack,
 failing endpoints, five worst endpoints and its worst path in full.
 
-8 Revision 2 (release 1.1)
-==========================
+8 Revision 2
+============
 
-Revision 2 is release 1.0's chip with one change that a board or a host
-sees: the read-only register DESC_PEAK at 0x17, and the ID 0x4D414302 in
-place of 0x4D414301 (interface specification, section 7.6). Pads, leads,
-supplies, clocks, resets, the ring's timing and the scan straps are those
-of release 1.0. Host software that tells the two apart reads the ID. A write
-to DESC_PEAK clears it to the occupancy of the cycle in which the write
-lands, so a host that wants the peak of a period writes it at the period's
-start and reads it at its end.
-
-The hand-off reports of revision 2 in run 010 give the following figures,
-beside release 1.0's.
-
-=================================== ====================== ======================
-Figure                              Release 1.0 (run 008)  Revision 2 (run 010)
-=================================== ====================== ======================
-Transmit setup, slow corner         +2.935 ns              +3.143 ns
-Transmit hold, fast corner          +2.859 ns              +2.786 ns
-Ring interface setup, slow corner   +3.416 ns              +3.409 ns
-Ring interface hold, fast corner    +0.584 ns              +0.587 ns
-``rx_clk`` to ``clk``, slow corner  +3.666 ns              +3.667 ns
-Static IR drop, worst rail          0.134 %                0.134 %
-=================================== ====================== ======================
-
-Revision 2's 18 new flip-flops are in chain 0, which now holds 1,795
-flip-flops and needs 1,795 shift cycles. Chains 1 to 3 are as in section 6.
+Revision 2, releases 1.1 and 1.2, is release 1.0's chip with one change that
+a board or a host sees: the read-only register DESC_PEAK at 0x17, and the ID
+0x4D414302 in place of 0x4D414301 (interface specification, section 7.6).
+Pads, leads, supplies, clocks, resets, the ring's timing and the scan straps
+are those of release 1.0. Host software that tells the two apart reads the
+ID. A write to DESC_PEAK clears it to the occupancy of the cycle in which the
+write lands, so a host that wants the peak of a period writes it at the
+period's start and reads it at its end. Release 1.1 was built as an ECO on
+release 1.0's layout (commit 540abe1). Release 1.2 is the same function laid
+out anew, with its clock trees built from their sinks and its memories
+opened only for needed accesses, and draws 2.7 mW less outside the pads.
 
 Scan capture is timed in revision 2: ``constraints/mac_chip_capture.sdc``
 holds ``clk`` at the tester's 25 MHz with ``test_mode`` at 1, ``scan_en``
@@ -215,11 +205,6 @@ Its timing therefore allows ``rst_n`` to change in a capture cycle within
 the tester budget of that SDC. Release 1.0 misses removal at 13 reset pins in
 capture at the slow corner (run 009), so on release 1.0 ``rst_n`` must stay
 high through capture as through shift.
-
-At release 1.1 (commit 540abe1), ``make rev2-handoff`` gathered revision 2's views as ``make handoff`` does
-(section 7), with the capture SDC and the timing reports of all three modes.
-The lane's GDS, LEF and Liberty are release 1.0's, and the chip's netlist
-and SPEF are revision 2's.
 
 9 Not checked
 =============
@@ -237,3 +222,6 @@ The following were not analysed for this release:
   removal at 13 reset pins (section 8). Revision 2 is timed in all three
   modes.
 * The ramp order of VDD and IOVDD.
+* Release 1.2's layout is not signed off yet: its chip DRC decks, release
+  runs and hand-off from a clean checkout have not run. The figures of these
+  notes are that layout's (run 013).
