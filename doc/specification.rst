@@ -418,6 +418,12 @@ The static drop limit of 3% (36 mV) per rail is shared out as 2.0% for the top
 and 1.0% for the lane, because the drop inside a lane adds to the drop of the
 top's grid at the lane's pins.
 
+Release 1.2's layout draws 27.67 mW in the workload run at the typical
+corner (run 013). The pads take 15.12 mW into the board's loads, the two
+lanes 3.73 mW each, the top's memories 0.95 mW, the top's clock network
+2.31 mW and its registers and gates 1.83 mW. The static drop is 0.116% at
+the top and 0.048% in the lane, far inside their shares.
+
 11 Test
 =======
 
