@@ -116,7 +116,39 @@ The cells that switch in every cycle fell from 271 to 152 at the top and
 from 86 to 33 in a lane. The balance now lies behind the gates, where a pad
 switches only with its enable (933 buf_1 there at the top).
 
-4 Own checks
+4 Memory accesses
+=================
+
+The accesses of each macro in the workload run (``make sram-access``)
+before the change (run 011) and after it, beside each macro's power, are
+given in the next table. Reads and writes are the same before and after,
+apart from the profile memory (952 reads and 305 writes before, 902 and 270
+after). Power is the instance's figure in each run's power item; after the
+change it includes the clock-pin correction that the configurations add
+(``make sram-power``), and before it the single-port figures are raised by
+the same script's count (23.0, 25.2, 7.6 and 17.2 uW), since the timer read
+them low there too.
+
+========================= ===== ====== ============ ============ ============ ============
+Instance                  Reads Writes Unused       Idle pin     Power uW     Power uW
+                                       before/after cycles       run 011      run 013
+                                                    before/after
+========================= ===== ====== ============ ============ ============ ============
+u_desc_fmt.u_desc_ram     5,449 2,742  0 / 0        105,849 / 0  670.5        566.9
+u_desc_fmt.u_history_ram0 280   1,304  0 / 0        55,436 / 0   169.1        133.2
+u_desc_fmt.u_history_ram1 280   1,424  0 / 0        55,316 / 0   178.7        133.9
+u_tile_conv.u_profile_ram 902   270    402 / 353    55,797 / 0   161.0        118.3
+u_backlog_ram (lane 0)    3,588 4,758  0 / 0        105,694 / 0  723.8        611.7
+u_credit_ram (lane 0)     3,588 4,469  0 / 0        105,983 / 0  693.6        600.4
+u_rate_ram (lane 0)       3,584 885    0 / 0        52,551 / 0   335.4        297.0
+========================= ===== ====== ============ ============ ============ ============
+
+The lane's power run takes u_lane0's activity for both copies. The 353
+unused profile reads are 342 read-aheads and 9 walk-start reads of
+terminals with no grant, and 2 walk-start reads of a terminal that the
+registers hold from the last walk (design specification, section 14.3).
+
+5 Own checks
 ============
 
 Flat timing (``make flat-timing``, both lanes' netlists and SPEF under the
@@ -139,9 +171,9 @@ listed bond pads. ``make sram-access`` on the RTL allows 353 unused profile
 reads (two of them without a timing reason, listed in ``signoff/pending``)
 and finds no idle enable.
 
-5 Not checked
+6 Not checked
 =============
 
 The chip's DRC decks, the release runs, the hand-off views and the
 ``--record`` run were not run. The stricter antenna deck's result is given
-in section 4 once it ends, or else is listed as not run in the README.
+in section 5 once it ends, or else is listed as not run in the README.
