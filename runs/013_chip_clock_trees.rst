@@ -24,7 +24,7 @@ Part            Start    End      Result
                                   removed), levels and record open
 013-own         03:21    03:22    ``make flat-timing clock-tree clock-power shift-final
                                   four-state-final pad-list-check``: every check passed
-013-antenna     03:21             ``make antenna-strict`` (section 4)
+013-antenna     03:21    03:34    ``make antenna-strict``: 0 markers in the chip's GDS
 =============== ======== ======== ================================================================
 
 The chip's DRC decks take over two hours on this die and were not run, so
@@ -167,7 +167,8 @@ chip) passed every session, with hold and removal held to +0.03 ns:
 The shift simulation of the final netlists compared 7,204 bits over chains
 of 1,782 to 1,784 flip-flops, the four-state run found every control output
 known at every edge, and the pad list check found all 56 leads at their
-listed bond pads. ``make sram-access`` on the RTL allows 353 unused profile
+listed bond pads. The stricter antenna deck found no marker in the chip's
+GDS. ``make sram-access`` on the RTL allows 353 unused profile
 reads (two of them without a timing reason, listed in ``signoff/pending``)
 and finds no idle enable.
 
@@ -175,5 +176,4 @@ and finds no idle enable.
 =============
 
 The chip's DRC decks, the release runs, the hand-off views and the
-``--record`` run were not run. The stricter antenna deck's result is given
-in section 5 once it ends, or else is listed as not run in the README.
+``--record`` run were not run.

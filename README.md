@@ -79,7 +79,6 @@ Open on this branch:
   `runs/signoff.csv`, and the integration notes, the bus plan and the
   floorplan and power sections of the design specification still describe
   release 1.1's build.
-- The stricter antenna deck has not yet finished on this layout (run 013).
 - Two wrong rules for a write to DESC_PEAK that meets a new peak in the same
   cycle pass the chip's bench, since the pads allow either landing cycle
   (run 010, section 7); the unit bench of the peak logic
