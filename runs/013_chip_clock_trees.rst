@@ -168,7 +168,10 @@ The shift simulation of the final netlists compared 7,204 bits over chains
 of 1,782 to 1,784 flip-flops, the four-state run found every control output
 known at every edge, and the pad list check found all 56 leads at their
 listed bond pads. The stricter antenna deck found no marker in the chip's
-GDS. ``make sram-access`` on the RTL allows 353 unused profile
+GDS. On the same layout ``make clock-tree-bad clock-tree-skew-bad
+flat-timing-bad flat-timing-hold-bad pad-list-check-bad`` showed each check
+failing on its bad input (the skew bound at both lanes' capacitance scaled
+fivefold, the hold target at 0.5 ns). ``make sram-access`` on the RTL allows 353 unused profile
 reads (two of them without a timing reason, listed in ``signoff/pending``)
 and finds no idle enable.
 
