@@ -76,9 +76,9 @@ Open on this branch:
   layout, the release's `make signoff` from a clean checkout, the release
   runs, the hand-off views and the `--record` run, so release 1.2 is not
   signed off. The sign-off's record item stays open until that run renews
-  `runs/signoff.csv`, and the integration notes, the bus plan and the
-  floorplan and power sections of the design specification still describe
-  release 1.1's build.
+  `runs/signoff.csv`. The integration notes, the bus plan and the clock and
+  power sections of the design specification give run 013's layout, which
+  the release run is to confirm.
 - Two wrong rules for a write to DESC_PEAK that meets a new peak in the same
   cycle pass the chip's bench, since the pads allow either landing cycle
   (run 010, section 7); the unit bench of the peak logic
