@@ -94,7 +94,16 @@ Open on this branch:
   workload run: 351 of terminals that get no grant, since the converter
   needs a terminal's profile before the merge can know that no grant comes,
   and 2 at a walk start of a terminal that the registers hold from the last
-  walk (design specification, sections 3 and 14.3).
+  walk (design specification, sections 3 and 14.3). The 2 have a logic
+  reason, not a timing one, and stand as a miss in `signoff/pending`.
+- The sign-off's power item weighs an SRAM's clock-pin energy by the
+  product of its MEN, WEN and REN probabilities, which reads a macro whose
+  REN and WEN follow MEN about P(MEN) too low. Both configurations add the
+  difference that the counted accesses give (`make sram-power`, which fails
+  on a stale value); the check does not read the timer's own table.
+- The bus report's hop delay between two functional clocks is wrong
+  (-0.59 ns on chain 0's `ring_clk` to `clk` hop, `doc/bus_plan.rst`
+  section 6); shift timing itself times every hop.
 - Standing since release 1.0 (runs 007 and 008): the lane alone stands under
   the kit's density floors on Metal2; crosstalk is not analysed; the lead
   order is not checked against the board (`doc/pad_list.rst`).
