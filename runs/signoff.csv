@@ -23,34 +23,35 @@ mac_chip_rev2,bench_first_grant_cycles,21
 mac_chip_rev2,bench_full_map_cycles,1557
 mac_chip_rev2,bench_window_end_ns,195650
 mac_chip_rev2,bench_window_start_ns,145727
-mac_chip_rev2,cell_area_um2,473381
+mac_chip_rev2,cell_area_um2,475389
 mac_chip_rev2,core_area_um2,2.72914e+06
 mac_chip_rev2,die_area_um2,5.62638e+06
-mac_chip_rev2,excepted_endpoints,348
+mac_chip_rev2,excepted_endpoints,350
 mac_chip_rev2,exceptions,22
-mac_chip_rev2,hold_slack_ns,0.032436
+mac_chip_rev2,hold_slack_ns,0.093242
 mac_chip_rev2,max_delays_ns,7.2727
 mac_chip_rev2,multicycles,3
 mac_chip_rev2,period_ns,7.2727
-mac_chip_rev2,power_mw,30.5098
-mac_chip_rev2,setup_slack_ns,0.487518
-mac_chip_rev2,synth_cells,23089
-mac_chip_rev2,timed_endpoints,30604
-mac_chip_rev2,wire_length_um,2.32363e+06
-sched_lane,bench_cycles,6869
+mac_chip_rev2,power_less_pads_mw,12.549
+mac_chip_rev2,power_mw,27.6739
+mac_chip_rev2,setup_slack_ns,0.417626
+mac_chip_rev2,synth_cells,23135
+mac_chip_rev2,timed_endpoints,30505
+mac_chip_rev2,wire_length_um,2.16856e+06
+sched_lane,bench_cycles,6866
 sched_lane,bench_first_grant_cycles,21
 sched_lane,bench_full_map_cycles,1557
-sched_lane,bench_window_end_ns,191911
-sched_lane,bench_window_start_ns,141960
-sched_lane,cell_area_um2,167124
+sched_lane,bench_window_end_ns,195650
+sched_lane,bench_window_start_ns,145727
+sched_lane,cell_area_um2,163581
 sched_lane,core_area_um2,322969
 sched_lane,die_area_um2,548130
 sched_lane,excepted_endpoints,0
 sched_lane,exceptions,4
-sched_lane,hold_slack_ns,0.084615
+sched_lane,hold_slack_ns,0.090406
 sched_lane,period_ns,7.2727
-sched_lane,power_mw,4.44429
-sched_lane,setup_slack_ns,0.533629
-sched_lane,synth_cells,4661
-sched_lane,timed_endpoints,8442
-sched_lane,wire_length_um,641743
+sched_lane,power_mw,3.72902
+sched_lane,setup_slack_ns,0.463289
+sched_lane,synth_cells,4650
+sched_lane,timed_endpoints,8303
+sched_lane,wire_length_um,625749

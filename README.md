@@ -72,13 +72,13 @@ Open on this branch:
   fold, the power baseline and its goals (run 011), the memory enables and
   their count, the lane's and the top's clock trees built from their sinks
   (runs 012 and 013), the review of the change (design review, section 4)
-  and every goal at both levels. Not yet done: the chip's DRC decks on this
-  layout, the release's `make signoff` from a clean checkout, the release
-  runs, the hand-off views and the `--record` run, so release 1.2 is not
-  signed off. The sign-off's record item stays open until that run renews
-  `runs/signoff.csv`. The integration notes, the bus plan and the clock and
-  power sections of the design specification give run 013's layout, which
-  the release run is to confirm.
+  and every goal at both levels; `runs/signoff.csv` holds run 013's
+  figures of both levels from a `--record` run. Not yet done: the chip's DRC
+  decks on this layout, the release's `make signoff` from a clean checkout,
+  the release runs and the hand-off from that build, so release 1.2 is not
+  signed off. The integration notes, the bus plan and the clock and power
+  sections of the design specification give run 013's layout, which the
+  release run is to confirm.
 - Two wrong rules for a write to DESC_PEAK that meets a new peak in the same
   cycle pass the chip's bench, since the pads allow either landing cycle
   (run 010, section 7); the unit bench of the peak logic
