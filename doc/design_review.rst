@@ -331,8 +331,8 @@ listed in the next table.
        items are never listed for a power change, which is reverted
        instead (section 14.1). The project keeps one list,
        ``signoff/pending``.
-     - The release run, where nothing may be open, and the pending list at
-       each landing
+     - The release runs of run 014, where nothing may be open (SIGNOFF PASS
+       at both levels), and the pending list at each landing
    * - F3
      - The flat skew target had no figure that can fail: the sign-off's
        skew counts one level's registers, and the own clock tree report

@@ -27,7 +27,7 @@ IOVSS  0 V               4          14, 28, 42, 56                 one on each s
 
 Seven of the twelve core supply pads are on the north side, beside the clock
 and reset pads. The static IR drop of the core grid at the chip's workload is
-0.116% of VDD in the layout of release 1.2 (run 013), against the sign-off's
+0.116% of VDD in release 1.2 (runs 013 and 014), against the sign-off's
 limit of 2% at the top, which is the top's share of the specification's 3%
 per rail. The chip draws 27.7 mW in the workload run, 15.1 mW of it in the
 pads.
@@ -81,9 +81,9 @@ which they change. The transmit registers launch on the falling edge of
 ``clk``, a quarter ``tx_clk`` period after ``tx_clk`` rises, which leaves
 about 2.1 ns of setup and 3.6 ns of hold at the PHY's pins with the output
 budget of the interface specification (section 2). Against that budget, with
-8 pF on each pad, the hand-off reports of release 1.2's layout (run 013)
-give a setup slack of +2.946 ns at the slow corner and a hold slack of
-+2.707 ns at the fast one.
+8 pF on each pad, the hand-off reports of release 1.2 (run 014, equal to
+those of run 013's build) give a setup slack of +2.946 ns at the slow
+corner and a hold slack of +2.707 ns at the fast one.
 
 The crossings between ``clk``, ``rx_clk`` and ``ring_clk`` are bounded to one
 core period (7.27 ns) and carry no hold check. In the same reports the
@@ -102,7 +102,7 @@ section 6.
 
 The ring is system-synchronous. ``ring_din`` is budgeted an input delay of
 2 ns to 22 ns, and ``ring_dout`` 12 ns of clock-to-out and 2 ns of hold at
-the next chip, into 10 pF. The hand-off reports of run 013 give +3.642 ns
+the next chip, into 10 pF. The hand-off reports of run 014 give +3.642 ns
 of setup slack at the slow corner, on ``ring_dout``, and +0.537 ns of hold
 slack at the fast one.
 
@@ -123,7 +123,7 @@ Scan capture   1             0           As in shift
 ``rst_n`` must be held high during a shift. No memory is accessed while
 ``scan_en`` is 1. Every chain passes through one lane segment and a share of
 the top's flip-flops. Their lengths, as the shift bench counts them on the
-final netlists of run 013 (``make shift-final``), are given in the next
+final netlists of release 1.2 (runs 013 and 014, ``make shift-final``), are given in the next
 table.
 
 ===== ============= ====================== ============
@@ -222,6 +222,3 @@ The following were not analysed for this release:
   removal at 13 reset pins (section 8). Revision 2 is timed in all three
   modes.
 * The ramp order of VDD and IOVDD.
-* Release 1.2's layout is not signed off yet: its chip DRC decks, release
-  runs and hand-off from a clean checkout have not run. The figures of these
-  notes are that layout's (run 013).

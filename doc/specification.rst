@@ -258,7 +258,8 @@ with the enable. In each lane a root at the clk pin drives branch buffers
 along the strip to the lane's gates, its free flip-flops' groups and its
 three memories, and the lane's tree is balanced by sizing alone. The trees
 of the chip, counted flat with both lanes, are summarized in the next
-table, for functional mode at the slow corner (run 013, ``make clock-tree``).
+table, for functional mode at the slow corner (``make clock-tree`` in runs
+013 and 014).
 
 ========== ========== ============ ======== =========== ======= =============
 Clock      Flip-flops Insertion ns Skew ns  Buffers     Levels  Behind a gate
@@ -418,8 +419,8 @@ The static drop limit of 3% (36 mV) per rail is shared out as 2.0% for the top
 and 1.0% for the lane, because the drop inside a lane adds to the drop of the
 top's grid at the lane's pins.
 
-Release 1.2's layout draws 27.67 mW in the workload run at the typical
-corner (run 013). The pads take 15.12 mW into the board's loads, the two
+Release 1.2 draws 27.67 mW in the workload run at the typical corner
+(runs 013 and 014). The pads take 15.12 mW into the board's loads, the two
 lanes 3.73 mW each, the top's memories 0.95 mW, the top's clock network
 2.31 mW and its registers and gates 1.83 mW. The static drop is 0.116% at
 the top and 0.048% in the lane, far inside their shares.
