@@ -11,12 +11,13 @@ scheduler lanes (`sched_lane`, placed twice) and ten SRAMs. Revision 2, which
 this branch builds, adds the register DESC_PEAK at 0x17 and reads ID
 0x4D414302 (interface specification, section 7.6).
 
-<img src="runs/013_mac_chip_routed.png" width="480" alt="Routed chip, release 1.2 layout">
+<img src="runs/013_mac_chip_routed.png" width="480" alt="Routed chip, release 1.2">
 
-The routed chip as this branch lays it out (run 013, commit 1a64c24), drawn
-by `make picture-routed`: the two lanes fill the north and south strips with
-three memories each, and the middle band carries the flow from the west pads
-to the east pads between four more.
+The routed chip of release 1.2, drawn by `make picture-routed` from run
+013's build, whose layout the release build of run 014 repeats byte for
+byte: the two lanes fill the north and south strips with three memories
+each, and the middle band carries the flow from the west pads to the east
+pads between four more.
 
 ## Releases
 
@@ -24,12 +25,14 @@ to the east pads between four more.
 |---|---|---|---|---|---|
 | 1.0 | 1 | 490be48 | run 008 | `make signoff`, then `signoff run signoff/LEVEL.toml --release` for `sched_lane` and `mac_chip`, then `make handoff` | signed off |
 | 1.1 | 2 | 540abe1 | runs 009 and 010 | `make rev2-signoff`, then `make rev2-release` | signed off |
-| 1.2 | 2 | | | `make signoff`, then `make release` | in work, nothing released |
+| 1.2 | 2 | 5582bd9 | run 014 | `make signoff`, then `make release` | signed off |
 
 Tags do not travel with the branch, so releases are named by commit. The
-locked sign-off files now hold revision 2's bench, so an older release is
-rebuilt from a clone of its commit placed where the sign-off finds no locked
-files beside it; its lock item then reads N/A, as in run 007.
+locked sign-off files hold revision 2's bench, so releases 1.0 and 1.1 are
+rebuilt from a clone of their commit placed where the sign-off finds no
+locked files beside it; its lock item then reads N/A, as in run 007.
+Release 1.2 is rebuilt from a clone placed beside the locked files, as in
+run 014.
 
 Release 1.2 is revision 2 laid out anew from its RTL at both levels, with
 clock trees built from the positions of their sinks and memory accesses cut
@@ -39,63 +42,54 @@ specification, section 14).
 
 ## Targets and figures
 
-The current release is 1.1 (run 010, `runs/010_release_1_1.rst`, where
-earlier figures are also kept). The last column is this branch's layout for
-release 1.2 (run 013 at commit 1a64c24, `runs/013_chip_clock_trees.rst`),
-which is not signed off: its DRC decks and release runs have not run.
+The figures are release 1.2's, from run 014 at commit 5582bd9
+(`runs/014_release_1_2.rst`, which also gives release 1.1 and the power
+baseline beside them). Earlier releases' figures stay in their records.
 
-| Target | Limit | Release 1.1 (run 010) | Release 1.2 layout (run 013) |
-|---|---|---|---|
-| First grant and full map at the pads | 24 and 2,100 core cycles | 21 and 1,557 | 21 and 1,557 |
-| Setup at 137.5 MHz, func, slow corner | +0.30 ns from release 1.2 | chip +0.488 ns, lane +0.534 ns | chip +0.418 ns, lane +0.463 ns |
-| Hold and removal, every mode, slow and fast | +0.03 ns from release 1.2 | chip +0.032 ns, lane +0.085 ns | chip +0.093 ns, lane +0.090 ns |
-| Flat timing across both levels, three modes | slack >= 0 | setup +0.488 ns, hold +0.033 ns | setup +0.417 ns, hold +0.091 ns |
-| Flat clock skew, clk, func, slow | 0.45 ns | 0.683 ns | 0.241 ns |
-| Clock power, top and lane | 2.418 and 0.877 mW | not recorded | 2.311 and 0.828 mW |
-| Power outside the pads | 12.732 mW | 15.223 mW in the baseline (run 011) | 12.549 mW |
-| Unused SRAM reads, idle enables | none without a timing reason | 402, 800,872 pin-cycles (run 011) | 353 (2 without a timing reason), 0 |
-| Cells, all levels | about 31,000 | 31,590 | 31,697 |
-| Scan chains | 4, within 10% | 1,775 to 1,795 flip-flops | 1,782 to 1,784 |
-| Mutants, chip and lane | 26 of 30, 14 of 20 in control | chip 29 of 30, 20 of 20; lane 29 of 30, 18 of 20 | chip 29 of 30, 20 of 20; lane 29 of 30, 17 of 20 |
-| Coverage, lines and branches | 90% | chip 98.9% and 98.7% | chip 98.9% and 98.7% |
-| Static IR drop | 2% top, 1% lane | 0.134% | 0.116%, lane 0.048% |
-| LVS, DRC with density | clean | clean | LVS clean; chip DRC not run (lane clean) |
-| Power, workload run | | 30.51 mW | 27.67 mW |
+| Target | Limit | Release 1.2 (run 014) |
+|---|---|---|
+| First grant and full map at the pads | 24 and 2,100 core cycles | 21 and 1,557 |
+| Setup at 137.5 MHz, func, slow corner | +0.30 ns | chip +0.418 ns, lane +0.463 ns |
+| Hold and removal, every mode, slow and fast | +0.03 ns | chip +0.093 ns, lane +0.090 ns |
+| Flat timing across both levels, three modes | slack >= 0 | setup +0.417 ns, hold +0.091 ns |
+| Flat clock skew, clk, func, slow | 0.45 ns | 0.241 ns |
+| Clock power, top and lane | 2.418 and 0.877 mW | 2.311 and 0.828 mW |
+| Power outside the pads | 12.732 mW | 12.549 mW (baseline 15.223 mW, run 011) |
+| Unused SRAM reads, idle enables | none without a timing reason | 353 unused reads (2 without a timing reason, a listed miss), 0 idle enables |
+| Cells, all levels | about 31,000 | 31,697 |
+| Scan chains | 4, within 10% | 1,782 to 1,784 flip-flops |
+| Mutants, chip and lane | 26 of 30, 14 of 20 in control | chip 29 of 30, 20 of 20; lane 29 of 30, 17 of 20 |
+| Coverage, lines and branches | 90% | chip 98.9% and 98.7%, lane 100% and 99.1% |
+| Static IR drop | 2% top, 1% lane | 0.116%, lane 0.048% |
+| LVS, DRC with density | clean | clean at both levels |
+| Power, workload run | | 27.67 mW |
 
 ## Closed and open
 
-Closed: releases 1.0 and 1.1 as their records give them.
+Closed: releases 1.0, 1.1 and 1.2 as their records give them. Release 1.2
+gave SIGNOFF PASS at `sched_lane` and `mac_chip_rev2`, ordinary and
+`--release`, in func, shift and capture, from one clean checkout (run 014).
 
-Open on this branch:
+Open:
 
-- Release 1.2 (design specification, section 14). Done on this branch: the
-  fold, the power baseline and its goals (run 011), the memory enables and
-  their count, the lane's and the top's clock trees built from their sinks
-  (runs 012 and 013), the review of the change (design review, section 4)
-  and every goal at both levels; `runs/signoff.csv` holds run 013's
-  figures of both levels from a `--record` run. Not yet done: the chip's DRC
-  decks on this layout, the release's `make signoff` from a clean checkout,
-  the release runs and the hand-off from that build, so release 1.2 is not
-  signed off. The integration notes, the bus plan and the clock and power
-  sections of the design specification give run 013's layout, which the
-  release run is to confirm.
-- Two wrong rules for a write to DESC_PEAK that meets a new peak in the same
-  cycle pass the chip's bench, since the pads allow either landing cycle
-  (run 010, section 7); the unit bench of the peak logic
+- Release 1.2 misses one part of its memory target: the profile memory
+  still makes 2 reads whose data is not used and which have no timing
+  reason, at a walk start of a terminal that the registers hold from the
+  last walk. Avoiding them needs more logic than the 0.13 uW they cost
+  (design specification, section 14.3); they stand in `signoff/pending`.
+  The other 351 unused reads are of terminals that get no grant, since the
+  converter needs a terminal's profile before the merge can know that no
+  grant comes.
+- Mutants: the chip's survivor is 30 (`report_parity == current_parity`
+  stuck at 0 in `u_lane1`'s stale-report test), and the lane's are 14, 98,
+  103 and 104; the bars are met at both levels. A bench of the lane at its
+  own pins (`make lane-unit`, `lane-unit-bad`) fails on each of the five;
+  14 and 104 show only at the memory pins it watches, and the sign-off's
+  count does not include that bench, since it reaches inside the lane.
+- Two wrong rules for a write to DESC_PEAK that meets a new peak in the
+  same cycle pass the chip's bench, since the pads allow either landing
+  cycle (run 010, section 7); the unit bench of the peak logic
   (`make desc-peak-unit`, `desc-peak-unit-bad`) fails on both.
-- Mutants in the present draw: the chip's survivor is 30
-  (`report_parity == current_parity` stuck at 0 in `u_lane1`'s stale-report
-  test), and the lane's are 14, 98, 103 and 104; the bars (26 of 30, 14 of
-  20) are met at both levels. A bench of the lane at its own pins
-  (`make lane-unit`, `lane-unit-bad`) fails on each of the five; 14 and 104
-  show only at the memory pins it watches, and the sign-off's count does not
-  include that bench, since it reaches inside the lane.
-- The profile memory still makes 353 reads whose data is not used in the
-  workload run: 351 of terminals that get no grant, since the converter
-  needs a terminal's profile before the merge can know that no grant comes,
-  and 2 at a walk start of a terminal that the registers hold from the last
-  walk (design specification, sections 3 and 14.3). The 2 have a logic
-  reason, not a timing one, and stand as a miss in `signoff/pending`.
 - The sign-off's power item weighs an SRAM's clock-pin energy by the
   product of its MEN, WEN and REN probabilities, which reads a macro whose
   REN and WEN follow MEN about P(MEN) too low. Both configurations add the
@@ -104,9 +98,11 @@ Open on this branch:
 - The bus report's hop delay between two functional clocks is wrong
   (-0.59 ns on chain 0's `ring_clk` to `clk` hop, `doc/bus_plan.rst`
   section 6); shift timing itself times every hop.
-- Standing since release 1.0 (runs 007 and 008): the lane alone stands under
-  the kit's density floors on Metal2; crosstalk is not analysed; the lead
-  order is not checked against the board (`doc/pad_list.rst`).
+- The lane alone stands within two points of the kit's density floors on
+  Activ, Metal2 and Metal3 and has no TopMetal2, which carries the chip's
+  grid (run 014, section 5); the chip meets every floor by two points or
+  more. Crosstalk is not analysed. The lead order is not checked against
+  the board (`doc/pad_list.rst`).
 
 ## Building and testing
 
