@@ -313,10 +313,16 @@ proc path_figures {path} {
         set edge_time [expr {1e9 * ($edge eq "^" ? $rise : $fall)}]
 
         # A propagated clock reaches the launching clock pin later, by the
-        # latency of its tree
+        # latency of its tree. A path under set_max_delay -ignore_clock_latency
+        # (the crossings between functional clocks) starts at the ideal edge:
+        # its driver's output then arrives before the clock pin does, which
+        # no path with the latency counted can.
         if {$::routed} {
             lassign [launch_clock_arrival $first] rise_arrival fall_arrival
-            set edge_time [expr {$edge eq "^" ? $rise_arrival : $fall_arrival}]
+            set clock_arrival [expr {$edge eq "^" ? $rise_arrival : $fall_arrival}]
+            if {[get_property [lindex $points 0] arrival] >= $clock_arrival} {
+                set edge_time $clock_arrival
+            }
         }
     }
 
