@@ -407,5 +407,7 @@ weak; the README lists those that stay open.
   enter the macros' power.
 * Standing from earlier releases: crosstalk is not analysed, since the
   installed timer has no coupling analysis; the lead order is not compared
-  with a board; the bus report's hop delay between two functional clocks is
-  wrong (bus plan, section 6).
+  with a board. The bus report of this run gave -0.59 ns for chain 0's hop
+  from ``ring_clk`` to ``clk``, because it subtracted the clock latency from
+  a path timed without it; the report was corrected after the run and gives
+  1.29 ns on this build (bus plan, section 6).

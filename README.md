@@ -95,9 +95,6 @@ Open:
   REN and WEN follow MEN about P(MEN) too low. Both configurations add the
   difference that the counted accesses give (`make sram-power`, which fails
   on a stale value); the check does not read the timer's own table.
-- The bus report's hop delay between two functional clocks is wrong
-  (-0.59 ns on chain 0's `ring_clk` to `clk` hop, `doc/bus_plan.rst`
-  section 6); shift timing itself times every hop.
 - The lane alone stands within two points of the kit's density floors on
   Activ, Metal2 and Metal3 and has no TopMetal2, which carries the chip's
   grid (run 014, section 5); the chip meets every floor by two points or
