@@ -76,6 +76,19 @@ module tile_conv #(
     logic                        access;
     read_kind_t                  issue_kind;
     logic                        issue_lane;
+    logic                        issue_held;
+    logic                        in_flight;
+    logic [1:0]                  current_held;
+    logic [1:0]                  next_held;
+    logic [1:0]                  current_move;
+    logic [1:0]                  pending_current_held;
+    logic [1:0]                  pending_next_held;
+    logic [4:0]                  word_1;
+    logic [4:0]                  word_2;
+    logic                        held_1;
+    logic                        written_1;
+    logic                        ram_written;
+    logic                        landing_fresh;
     read_kind_t                  kind_1;
     read_kind_t                  kind_2;
     logic                        lane_1;
@@ -198,7 +211,25 @@ module tile_conv #(
     assign ahead_terminal = terminal[ahead_lane] + 5'(ahead_next);
 
     // The walk start reads the first terminal of lane 0 in its own cycle and
-    // leaves the other three reads pending.
+    // leaves the other three reads pending. A read of a word that the lane's
+    // profile registers already hold, as the macro has it, keeps its slot,
+    // so that profile_ready and the walk's timing do not change, but leaves
+    // the macro idle: a held slot.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pending_current_held <= 2'b00;
+            pending_next_held    <= 2'b00;
+        end else if (walk_start) begin
+            pending_current_held <= current_held;
+            pending_next_held    <= next_held;
+        end else begin
+            for (int l = 0; l < 2; l++) begin
+                pending_current_held[l] <= pending_current_held[l] & ~((issue_kind == READ_CURRENT) & (issue_lane == 1'(l)));
+                pending_next_held[l]    <= pending_next_held[l] & ~((issue_kind == READ_NEXT) & (issue_lane == 1'(l)));
+            end
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             pending_current <= 2'b00;
@@ -254,7 +285,7 @@ module tile_conv #(
         end
     end
 
-    assign profile_ready = ready_seen | (~|pending_current & ~|pending_next & ((kind_1 == READ_NONE) | (kind_1 == READ_ACCESS)));
+    assign profile_ready = ready_seen | (~|pending_current & ~|pending_next & ~held_1 & ((kind_1 == READ_NONE) | (kind_1 == READ_ACCESS)));
 
     // ==========================================================================
     // Memory port
@@ -270,6 +301,7 @@ module tile_conv #(
         ram_wdata   = pcfg_wdata;
         issue_kind  = READ_NONE;
         issue_lane  = 1'b0;
+        issue_held  = 1'b0;
         if (sweep_active) begin
             ram_write   = 1'b1;
             ram_address = sweep_index;
@@ -277,10 +309,14 @@ module tile_conv #(
         end else if (walk_start) begin
             ram_address = {1'b0, walk_first_step[0][7:3]};
             issue_kind  = READ_CURRENT;
+            issue_held  = current_held[0];
+            ram_enable  = ~issue_held;
         end else if (ahead_read) begin
             ram_address = {ahead_lane, ahead_terminal};
             issue_kind  = ahead_next ? READ_NEXT : READ_CURRENT;
             issue_lane  = ahead_lane;
+            issue_held  = ahead_next ? pending_next_held[ahead_lane] : pending_current_held[ahead_lane];
+            ram_enable  = ~issue_held;
         end else if (access) begin
             ram_write   = pcfg_write;
             issue_kind  = pcfg_write ? READ_NONE : READ_ACCESS;
@@ -305,20 +341,39 @@ module tile_conv #(
     assign poll_interval_terminal = ram_address;
     assign poll_interval_value    = ram_wdata[59:56];
 
-    // Read tags, two cycles
+    assign ram_written = ram_enable & ram_write;
+
+    // Read tags, two cycles, with the terminal read. A held slot goes down as
+    // no read, and held_1 keeps profile_ready where the read would have put
+    // it. written_1 marks a write in the cycle after a read, whose data then
+    // lands stale.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            kind_1 <= READ_NONE;
-            kind_2 <= READ_NONE;
-            lane_1 <= 1'b0;
-            lane_2 <= 1'b0;
+            kind_1    <= READ_NONE;
+            kind_2    <= READ_NONE;
+            lane_1    <= 1'b0;
+            lane_2    <= 1'b0;
+            word_1    <= 5'd0;
+            word_2    <= 5'd0;
+            held_1    <= 1'b0;
+            written_1 <= 1'b0;
         end else begin
-            kind_1 <= issue_kind;
-            kind_2 <= kind_1;
-            lane_1 <= issue_lane;
-            lane_2 <= lane_1;
+            kind_1    <= issue_held ? READ_NONE : issue_kind;
+            kind_2    <= kind_1;
+            lane_1    <= issue_lane;
+            lane_2    <= lane_1;
+            word_1    <= ram_address[4:0];
+            word_2    <= word_1;
+            held_1    <= issue_held;
+            written_1 <= ram_written;
         end
     end
+
+    assign landing_fresh = ~written_1 & ~ram_written;
+
+    // Only registers with no profile read in flight are looked at
+    assign in_flight = (kind_1 == READ_CURRENT) | (kind_1 == READ_NEXT) |
+                       (kind_2 == READ_CURRENT) | (kind_2 == READ_NEXT);
 
     assign pcfg_rvalid = kind_2 == READ_ACCESS;
     assign pcfg_rdata  = ram_rdata;
@@ -332,17 +387,69 @@ module tile_conv #(
     for (genvar l = 0; l < 2; l++) begin : g_profile
         logic [FIELD_BITS-1:0] current_q;
         logic [FIELD_BITS-1:0] next_q;
+        logic                  landing_current;
+        logic                  landing_next;
+        logic                  move;
+        logic [4:0]            current_word;
+        logic [4:0]            next_word;
+        logic                  current_fresh;
+        logic                  next_fresh;
+        logic [4:0]            first_terminal;
+
+        // Which terminal each profile register holds, and whether the macro
+        // still has the same word there (no write or sweep since the read).
+        // The words follow the registers' own loads.
+        assign landing_current = (kind_2 == READ_CURRENT) & (lane_2 == 1'(l));
+        assign landing_next    = (kind_2 == READ_NEXT) & (lane_2 == 1'(l));
+        assign move            = walk_start & current_move[l];
+
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                current_word  <= 5'd0;
+                current_fresh <= 1'b0;
+            end else if (term_advance[l] | move) begin
+                current_word  <= next_word;
+                current_fresh <= next_fresh & ~(ram_written & (ram_address == {1'(l), next_word}));
+            end else if (landing_current) begin
+                current_word  <= word_2;
+                current_fresh <= landing_fresh;
+            end else if (ram_written & (ram_address == {1'(l), current_word})) begin
+                current_fresh <= 1'b0;
+            end
+        end
+
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                next_word  <= 5'd0;
+                next_fresh <= 1'b0;
+            end else if (landing_next) begin
+                next_word  <= word_2;
+                next_fresh <= landing_fresh;
+            end else if (ram_written & (ram_address == {1'(l), next_word})) begin
+                next_fresh <= 1'b0;
+            end
+        end
+
+        // At the walk start: the first terminal's word is in current_q, or
+        // in next_q and moved to current_q at the strobe's edge; the second
+        // terminal's word is in next_q.
+        assign first_terminal  = walk_first_step[l][7:3];
+        assign current_held[l] = ~in_flight & ((current_fresh & (current_word == first_terminal)) |
+                                               (next_fresh & (next_word == first_terminal)));
+        assign current_move[l] = ~in_flight & ~(current_fresh & (current_word == first_terminal)) &
+                                 next_fresh & (next_word == first_terminal);
+        assign next_held[l]    = ~in_flight & next_fresh & (next_word == first_terminal + 5'd1);
 
         clock_gate u_current_gate (
             .clk       (clk),
-            .enable    (term_advance[l] | ((kind_2 == READ_CURRENT) & (lane_2 == 1'(l)))),
+            .enable    (term_advance[l] | move | landing_current),
             .scan_en   (scan_en),
             .gated_clk (current_clk[l])
         );
 
         clock_gate u_next_gate (
             .clk       (clk),
-            .enable    ((kind_2 == READ_NEXT) & (lane_2 == 1'(l))),
+            .enable    (landing_next),
             .scan_en   (scan_en),
             .gated_clk (next_clk[l])
         );
@@ -350,7 +457,7 @@ module tile_conv #(
         always_ff @(posedge current_clk[l] or negedge rst_n) begin
             if (!rst_n) begin
                 current_q <= '0;
-            end else if (term_advance[l]) begin
+            end else if (term_advance[l] | move) begin
                 current_q <= next_q;
             end else begin
                 current_q <= read_fields;
