@@ -94,7 +94,8 @@ u_rate_ram         A    WEN      Sweep, configuration write
 u_rate_ram         A    REN      Walk read, configuration read
 u_profile_ram      A    MEN      Sweep after a reset or INIT, never during the reset, read of
                                  the current and next terminal of each lane up to the lane's
-                                 last terminal, configuration access
+                                 last terminal unless the lane's registers hold the word,
+                                 configuration access
 u_profile_ram      A    WEN      Sweep, configuration write
 u_profile_ram      A    REN      Terminal read, configuration read
 u_history_ram0, 1  A    MEN      Copy write of the bank being built, report lookup, register
@@ -114,8 +115,21 @@ history copy read the FIFO and the copy stops at the map's last data grant
 or report opportunity. The profile of a terminal whose eight steps give no
 grant is still read ahead, because the converter needs it in the cycle after
 the merge takes the terminal's first grant, which is before the merge can
-know that no grant comes. The walk start reads each lane's first terminal
-even when the profile registers still hold it from the last walk.
+know that no grant comes.
+
+Each lane keeps two profile words in registers, the current terminal's and
+the next terminal's. With each word the converter keeps the terminal it
+belongs to and whether the macro still holds the same word. A write to that
+address, a sweep, and a write in the two cycles between a read and its
+landing each clear the second mark. At a walk start, a lane's read of its
+first terminal is not made when either register holds that terminal's word
+as the macro has it. When only the next register holds it, the word is
+copied into the current register at the strobe's edge. The lane's read of
+its second terminal is not made when the next register holds that word. A
+read that is not made keeps its cycle in the order of reads, so
+``profile_ready`` and the walk's first grant come in the same cycles as
+with the read. When a terminal read is still in flight at the strobe, every
+read of the walk start is made.
 
 4 Lane ports
 ============
