@@ -89,6 +89,7 @@ module tile_conv #(
     logic                        written_1;
     logic                        ram_written;
     logic                        landing_fresh;
+    logic                        hold_clk;
     read_kind_t                  kind_1;
     read_kind_t                  kind_2;
     logic                        lane_1;
@@ -215,7 +216,7 @@ module tile_conv #(
     // profile registers already hold, as the macro has it, keeps its slot,
     // so that profile_ready and the walk's timing do not change, but leaves
     // the macro idle: a held slot.
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge hold_clk or negedge rst_n) begin
         if (!rst_n) begin
             pending_current_held <= 2'b00;
             pending_next_held    <= 2'b00;
@@ -343,25 +344,45 @@ module tile_conv #(
 
     assign ram_written = ram_enable & ram_write;
 
-    // Read tags, two cycles, with the terminal read. A held slot goes down as
-    // no read, and held_1 keeps profile_ready where the read would have put
-    // it. written_1 marks a write in the cycle after a read, whose data then
-    // lands stale.
+    // Read tags, two cycles. A held slot goes down as no read.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            kind_1    <= READ_NONE;
-            kind_2    <= READ_NONE;
-            lane_1    <= 1'b0;
-            lane_2    <= 1'b0;
+            kind_1 <= READ_NONE;
+            kind_2 <= READ_NONE;
+            lane_1 <= 1'b0;
+            lane_2 <= 1'b0;
+        end else begin
+            kind_1 <= issue_held ? READ_NONE : issue_kind;
+            kind_2 <= kind_1;
+            lane_1 <= issue_lane;
+            lane_2 <= lane_1;
+        end
+    end
+
+    // Only registers with no profile read in flight are looked at
+    assign in_flight = (kind_1 == READ_CURRENT) | (kind_1 == READ_NEXT) |
+                       (kind_2 == READ_CURRENT) | (kind_2 == READ_NEXT);
+
+    // The hold's own registers are clocked only around walk starts, terminal
+    // reads, advances and writes, because clocking them in every cycle would
+    // cost far more than the reads they save.
+    clock_gate u_hold_gate (
+        .clk       (clk),
+        .enable    (walk_start | ahead_read | ram_written | (|term_advance) | in_flight | held_1 | written_1),
+        .scan_en   (scan_en),
+        .gated_clk (hold_clk)
+    );
+
+    // Terminal of each read in flight. held_1 keeps profile_ready where a
+    // held slot's read would have put it. written_1 marks a write in the
+    // cycle after a read, whose data then lands stale.
+    always_ff @(posedge hold_clk or negedge rst_n) begin
+        if (!rst_n) begin
             word_1    <= 5'd0;
             word_2    <= 5'd0;
             held_1    <= 1'b0;
             written_1 <= 1'b0;
         end else begin
-            kind_1    <= issue_held ? READ_NONE : issue_kind;
-            kind_2    <= kind_1;
-            lane_1    <= issue_lane;
-            lane_2    <= lane_1;
             word_1    <= ram_address[4:0];
             word_2    <= word_1;
             held_1    <= issue_held;
@@ -370,10 +391,6 @@ module tile_conv #(
     end
 
     assign landing_fresh = ~written_1 & ~ram_written;
-
-    // Only registers with no profile read in flight are looked at
-    assign in_flight = (kind_1 == READ_CURRENT) | (kind_1 == READ_NEXT) |
-                       (kind_2 == READ_CURRENT) | (kind_2 == READ_NEXT);
 
     assign pcfg_rvalid = kind_2 == READ_ACCESS;
     assign pcfg_rdata  = ram_rdata;
@@ -403,27 +420,22 @@ module tile_conv #(
         assign landing_next    = (kind_2 == READ_NEXT) & (lane_2 == 1'(l));
         assign move            = walk_start & current_move[l];
 
-        always_ff @(posedge clk or negedge rst_n) begin
+        always_ff @(posedge hold_clk or negedge rst_n) begin
             if (!rst_n) begin
-                current_word  <= 5'd0;
                 current_fresh <= 1'b0;
             end else if (term_advance[l] | move) begin
-                current_word  <= next_word;
                 current_fresh <= next_fresh & ~(ram_written & (ram_address == {1'(l), next_word}));
             end else if (landing_current) begin
-                current_word  <= word_2;
                 current_fresh <= landing_fresh;
             end else if (ram_written & (ram_address == {1'(l), current_word})) begin
                 current_fresh <= 1'b0;
             end
         end
 
-        always_ff @(posedge clk or negedge rst_n) begin
+        always_ff @(posedge hold_clk or negedge rst_n) begin
             if (!rst_n) begin
-                next_word  <= 5'd0;
                 next_fresh <= 1'b0;
             end else if (landing_next) begin
-                next_word  <= word_2;
                 next_fresh <= landing_fresh;
             end else if (ram_written & (ram_address == {1'(l), next_word})) begin
                 next_fresh <= 1'b0;
@@ -456,19 +468,24 @@ module tile_conv #(
 
         always_ff @(posedge current_clk[l] or negedge rst_n) begin
             if (!rst_n) begin
-                current_q <= '0;
+                current_q    <= '0;
+                current_word <= 5'd0;
             end else if (term_advance[l] | move) begin
-                current_q <= next_q;
+                current_q    <= next_q;
+                current_word <= next_word;
             end else begin
-                current_q <= read_fields;
+                current_q    <= read_fields;
+                current_word <= word_2;
             end
         end
 
         always_ff @(posedge next_clk[l] or negedge rst_n) begin
             if (!rst_n) begin
-                next_q <= '0;
+                next_q    <= '0;
+                next_word <= 5'd0;
             end else begin
-                next_q <= read_fields;
+                next_q    <= read_fields;
+                next_word <= word_2;
             end
         end
 
