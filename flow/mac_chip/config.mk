@@ -132,6 +132,7 @@ export CLOCK_WIRE_FF_PER_UM   = 0.2
 export CLOCK_PAD_CELL         = sg13g2_buf_1
 export CLOCK_PAD_STEP         = 0.15
 export CLOCK_PAD_ROUNDS       = 3
+export CLOCK_FAST_LEAF_ROUNDS = 4
 export CLOCK_DELAY_CELL       = sg13g2_buf_1
 export CLOCK_DELAY_STEP       = 0.15
 export CLOCK_DELAY_ROUNDS     = 6

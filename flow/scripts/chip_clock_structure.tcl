@@ -852,9 +852,56 @@ foreach branch $balanced {
 }
 size_drivers $balanced fastest
 time_tree
+
+# A gated branch whose registers are far apart can be later than all the
+# others by more than a pad, and would then set the target that every free
+# branch is padded up to, in every cycle. The latest gated branch of the
+# core clock therefore gets its leaves sized for speed, up to the 8x buffer,
+# as long as that brings it earlier and it stays the latest.
+set ::fast_leaves [dict create]
+for {set round 0} {$round < $::env(CLOCK_FAST_LEAF_ROUNDS)} {incr round} {
+    set latest_branch {}
+    set latest_arrival 0.0
+    foreach branch $balanced arrival [branch_latest $balanced] {
+        if {[lindex $branch 0] eq $::env(CLOCK_ROOT_PORT) && $arrival > $latest_arrival} {
+            set latest_branch $branch
+            set latest_arrival $arrival
+        }
+    }
+    lassign $latest_branch clock kind head driver leaves
+    if {$kind ne "gate" || [dict exists $::fast_leaves [[lindex $leaves 0] getName]]} {
+        break
+    }
+    set registers [registers_below $driver]
+    foreach leaf $leaves {
+        dict set ::fast_leaves [$leaf getName] 1
+        best_master $leaf $registers fastest $registers $::env(CLOCK_LEAF_SLEW) [lrange $::clock_buffers 0 3]
+    }
+    time_tree
+    puts $report [format "Fast leaves: %s from %.3f to %.3f ns" [[$head getInst] getName] $latest_arrival \
+        [latest $registers]]
+}
+
 set targets [latest_targets $balanced]
 report_spread $report "Drivers at their fastest" $balanced
 puts $report "Targets: $targets"
+
+# The latest branches of each clock, which set its target
+set fastest [lsort -real -decreasing -index 0 [lmap branch $balanced arrival [branch_latest $balanced] {
+    list $arrival $branch
+}]]
+foreach clock [clock_names $balanced] {
+    set shown 0
+    foreach entry $fastest {
+        lassign $entry arrival branch
+        lassign $branch branch_clock kind head driver leaves
+        if {$branch_clock ne $clock || [incr shown] > 5} {
+            continue
+        }
+        puts $report [format "  latest %-9s %-5s %-60s %-14s %2d leaves %7.3f ns" $clock $kind \
+            [[$head getInst] getName] [[$driver getMaster] getName] [llength $leaves] $arrival]
+    }
+}
 
 set pad_step $::env(CLOCK_PAD_STEP)
 set padding 0
@@ -892,16 +939,22 @@ report_spread $report "Padded" $balanced
 # latest register closest to the target. A leaf keeps the slew at its
 # registers within CLOCK_LEAF_SLEW, a driver the slew at its leaves within
 # twice CLOCK_BRANCH_SLEW. Leaves take the three smallest buffers only, whose
-# input pins load their driver alike. The core clock's stand-ins and the
-# leaves of its free registers switch in every cycle and take no larger
-# buffer than their slew asked for.
+# input pins load their driver alike, and the fast leaves above up to the 8x
+# buffer. The core clock's stand-ins and the leaves of its free registers
+# switch in every cycle and take no larger buffer than their slew asked for.
 for {set pass 0} {$pass < 2} {incr pass} {
     size_drivers $balanced $targets
     foreach branch $balanced {
         lassign $branch clock kind head driver leaves
         foreach leaf $leaves {
             set registers [registers_below $leaf]
-            set masters [expr {[every_cycle $branch] ? [up_to_built $leaf] : [lrange $::clock_buffers 0 2]}]
+            if {[every_cycle $branch]} {
+                set masters [up_to_built $leaf]
+            } elseif {[dict exists $::fast_leaves [$leaf getName]]} {
+                set masters [lrange $::clock_buffers 0 3]
+            } else {
+                set masters [lrange $::clock_buffers 0 2]
+            }
             best_master $leaf $registers [dict get $targets $clock] $registers $::env(CLOCK_LEAF_SLEW) $masters
         }
     }
