@@ -340,6 +340,74 @@ lane-unit-bad: $(LANE_UNIT_DEPS)
 	$(foreach number,$(LANE_MUTANTS),$(call lane_unit_bad,$(number)))
 
 # ------------------------------------------------------------------------------
+# Tile converter at its pins
+# ------------------------------------------------------------------------------
+
+# The converter alone on the kit's memory model, driven as the merge and the
+# configuration registers drive it. The bench keeps its own model of each
+# lane's profile registers and predicts which walk-start reads reach the
+# macro. The bad run makes each mutant as a sed edit of a copy of the
+# converter, and the bench must fail on every one. The chip's bench leaves
+# the first and the last alive, since the workload's profile words are
+# mostly equal and a needless read changes no output: lane 1's next_fresh
+# read through an inverter, and the hold's clock gate enabled by the
+# inverse of all but written_1.
+TILE_CONV_UNIT      = $(BUILD)/tile_conv_unit
+TILE_CONV_UNIT_RTL  = rtl/clock_gate.sv rtl/sram_1p_64x64.sv rtl/tile_conv.sv
+TILE_CONV_UNIT_DEPS = $(TILE_CONV_UNIT_RTL) tb/tile_conv_unit_tb.sv scripts/four_state.py
+
+TILE_CONV_MUTANTS := fresh clear landing move ready gate
+
+TILE_CONV_MUTANT_EDIT_fresh := s/^\( *\)logic \( *\)next_fresh;/\1logic \2next_fresh_q;\n\1logic \2next_fresh;\n\1assign next_fresh = next_fresh_q ^ 1'(l == 1);/; s/next_fresh <= /next_fresh_q <= /
+TILE_CONV_MUTANT_TEXT_fresh := lane 1's next_fresh inverted at its register's output
+
+TILE_CONV_MUTANT_EDIT_clear := s/ram_written & (ram_address == /1'b0 \& (ram_address == /
+TILE_CONV_MUTANT_TEXT_clear := a write that leaves the held word's mark
+
+TILE_CONV_MUTANT_EDIT_landing := s/assign landing_fresh = .*;/assign landing_fresh = 1'b1;/
+TILE_CONV_MUTANT_TEXT_landing := landing_fresh held at 1
+
+TILE_CONV_MUTANT_EDIT_move := s/= walk_start & current_move\[l\];/= 1'b0;/
+TILE_CONV_MUTANT_TEXT_move := move held at 0 while the read is skipped
+
+TILE_CONV_MUTANT_EDIT_ready := s/ & ~held_1 & / \& /
+TILE_CONV_MUTANT_TEXT_ready := held_1 left out of profile_ready
+
+TILE_CONV_MUTANT_EDIT_gate := s/(walk_start | ahead_read | ram_written | (|term_advance) | in_flight | held_1 | written_1)/(~(walk_start | ahead_read | ram_written | (|term_advance) | in_flight | held_1) | written_1)/
+TILE_CONV_MUTANT_TEXT_gate := the hold gate's enable inverted but for written_1
+
+define tile_conv_unit_run
+	rm -rf $(1)
+	python3 scripts/four_state.py --out $(1) --bench tb/tile_conv_unit_tb.sv \
+	    --memory-models $(KIT_LIBS)/sg13g2_sram/verilog \
+	    --liberty $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(addprefix --design ,$(2))
+	$(SIMULATOR) sim -f $(1)/files.f -D FUNCTIONAL --top tile_conv_unit_tb --seed 1 --threads 4 > $(1)/sim.log 2>&1; \
+	    echo $$? > $(1)/status
+	@grep -m 3 "^TILE-CONV-UNIT error" $(1)/sim.log || true
+	@grep -E "^TILE-CONV-UNIT (PASS|FAIL)" $(1)/sim.log || true
+endef
+
+define tile_conv_unit_bad
+	mkdir -p $(TILE_CONV_UNIT)/source_$(1)
+	sed "$(TILE_CONV_MUTANT_EDIT_$(1))" rtl/tile_conv.sv > $(TILE_CONV_UNIT)/source_$(1)/tile_conv.sv
+	! cmp -s rtl/tile_conv.sv $(TILE_CONV_UNIT)/source_$(1)/tile_conv.sv
+	$(call tile_conv_unit_run,$(TILE_CONV_UNIT)/mutant_$(1),$(patsubst rtl/tile_conv.sv,$(TILE_CONV_UNIT)/source_$(1)/tile_conv.sv,$(TILE_CONV_UNIT_RTL)))
+	@grep -q "^TILE-CONV-UNIT FAIL" $(TILE_CONV_UNIT)/mutant_$(1)/sim.log && ! grep -qx 0 $(TILE_CONV_UNIT)/mutant_$(1)/status \
+	    || { echo "tile-conv-unit-bad: mutant $(1), $(TILE_CONV_MUTANT_TEXT_$(1)), passed" >&2; exit 1; }
+	@echo "tile-conv-unit-bad: mutant $(1), $(TILE_CONV_MUTANT_TEXT_$(1)), failed, as it must"
+
+endef
+
+.PHONY: tile-conv-unit tile-conv-unit-bad
+tile-conv-unit: $(TILE_CONV_UNIT_DEPS)
+	$(call tile_conv_unit_run,$(TILE_CONV_UNIT)/rtl,$(TILE_CONV_UNIT_RTL))
+	@grep -qx 0 $(TILE_CONV_UNIT)/rtl/status && grep -q "^TILE-CONV-UNIT PASS" $(TILE_CONV_UNIT)/rtl/sim.log \
+	    || { tail -20 $(TILE_CONV_UNIT)/rtl/sim.log; exit 1; }
+
+tile-conv-unit-bad: $(TILE_CONV_UNIT_DEPS)
+	$(foreach number,$(TILE_CONV_MUTANTS),$(call tile_conv_unit_bad,$(number)))
+
+# ------------------------------------------------------------------------------
 # SRAM accesses
 # ------------------------------------------------------------------------------
 
