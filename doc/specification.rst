@@ -120,8 +120,9 @@ know that no grant comes.
 Each lane keeps two profile words in registers, the current terminal's and
 the next terminal's. With each word the converter keeps the terminal it
 belongs to and whether the macro still holds the same word. A write to that
-address, a sweep, and a write in the two cycles between a read and its
-landing each clear the second mark. At a walk start, a lane's read of its
+address, a sweep, and a write to any address in the two cycles between a
+read and its landing each clear the second mark. An advance that makes no
+read-ahead leaves the next register with its word. At a walk start, a lane's read of its
 first terminal is not made when either register holds that terminal's word
 as the macro has it. When only the next register holds it, the word is
 copied into the current register at the strobe's edge. The lane's read of
