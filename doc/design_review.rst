@@ -296,7 +296,9 @@ built. The change as built was then reviewed by working concrete cases
 through it: the trees in shift and capture, the clock gates' test enables,
 the lanes' latency balancing, the memory enables after a core reset and
 during a reset of one domain alone, and the access count itself. Items F6
-onwards were found there. The findings, their fixes and their coverage are
+to F14 were found there. Items F15 to F17 were found in the layout runs and
+the mutants item of the profile hold, which was added after run 014 to
+remove the last two unused reads without a timing reason (run 015). The findings, their fixes and their coverage are
 listed in the next table.
 
 .. list-table::
@@ -378,11 +380,12 @@ listed in the next table.
      - A profile read of a word that a register or a read in flight holds
        is a copy, never used, and within one walk a duplicate, which the
        allowance list may not give. Only reads of terminals whose eight
-       steps give no grant at the merge, and the walk start's read of a
-       terminal held from the last walk, are allowed (section 14.3).
-     - ``sram-access`` (353 unused reads, none a duplicate);
+       steps give no grant at the merge are allowed, since a walk start no
+       longer reads a terminal whose word the registers hold (sections 3
+       and 14.3).
+     - ``sram-access`` (351 unused reads, none a duplicate, run 015);
        ``sram-access-bad``, whose second run re-reads each current terminal
-       and fails with 846 duplicates
+       and fails with 845 duplicates
    * - F7
      - Nothing tested that a memory port stays closed while ``scan_en`` is
        1. With the ``scan_en`` gate taken out of all three wrappers, the
@@ -460,3 +463,36 @@ listed in the next table.
      - Flat timing holds every early check, removal included, to
        +0.03 ns in all three modes at both corners (section 14.2).
      - ``make flat-timing``; ``flat-timing-hold-bad``
+   * - F15
+     - The profile hold as first built clocked its 40 registers in every
+       cycle. On the laid-out chip the sequential power rose by 0.20 mW and
+       the clock power by 0.15 mW, so clock power (2.463 mW) and power
+       outside the pads (12.913 mW) missed their goals, to save two reads
+       of about 0.13 uW.
+     - serious
+     - The hold's registers stand behind a clock gate of their own, which
+       opens only around walk starts, terminal reads, advances and writes.
+       The terminal of each profile register is loaded with the register
+       (section 3).
+     - The power item and goals of run 015
+   * - F16
+     - Two mutants of the hold survived the chip's bench: lane 1's
+       ``next_fresh`` inverted, and the hold gate's enable inverted but for
+       ``written_1``. The workload's profile words are mostly equal, and a
+       needless read changes no output.
+     - minor
+     - A bench of the converter alone models each lane's profile
+       registers from the specification, predicts every walk-start read
+       at the macro's pins and checks each conversion's word.
+     - ``tile-conv-unit``; ``tile-conv-unit-bad``, which fails on six
+       mutant copies, both survivors among them
+   * - F17
+     - With the hold in, the profile read data registers of ``cfg_regs``
+       were placed in two groups 180 um apart, and their gate's copy became
+       the latest branch of the top tree, 0.15 ns after any other gate's. Every free branch was
+       padded up to it in every cycle, and clock power read 2.460 mW
+       against the goal of 2.418 mW.
+     - serious
+     - The latest gated branch gets its leaves sized for speed before the
+       target is set (section 14.5).
+     - The goals and the clock tree report of run 015

@@ -679,7 +679,9 @@ cycle of a core reset, the read-ahead fetched one or two terminals past
 each lane's last terminal in every walk, and a bypassing end-of-map
 descriptor was written to a FIFO word that is never read. The last case
 does not occur in the workload run, but occurs in the basic, caps, ring,
-reset_pad and random runs.
+reset_pad and random runs. A walk start also read each lane's first
+terminal when the profile registers still held its word, which the hold of
+section 3 now avoids.
 
 The counts of the workload run (57,020 cycles) before and after the change
 are given in the next table. Idle enables add up the cycles of each pin.
@@ -690,7 +692,7 @@ Instance                  Reads before Reads after Unused before Unused after Id
 u_desc_fmt.u_desc_ram     5,449        5,449       0             0            105,849     0
 u_desc_fmt.u_history_ram0 280          280         0             0            55,436      0
 u_desc_fmt.u_history_ram1 280          280         0             0            55,316      0
-u_tile_conv.u_profile_ram 952          902         402           353          55,797      0
+u_tile_conv.u_profile_ram 952          900         402           351          55,797      0
 u_lane0.u_backlog_ram     3,588        3,588       0             0            105,694     0
 u_lane0.u_credit_ram      3,588        3,588       0             0            105,983     0
 u_lane0.u_rate_ram        3,584        3,584       0             0            52,551      0
@@ -702,10 +704,12 @@ u_lane1.u_rate_ram        3,584        3,584       0             0            52
 By the clock-pin energies of the typical Liberty, the held REN and WEN cost
 about 0.71 mW over the run, against 3.9 mW for the accesses themselves. The
 profile writes in reset cost 6.9 mW for as long as a core reset is held.
-Both are estimates from the typical corner alone. Of the 353 unused reads
+Both are estimates from the typical corner alone. Of the 351 unused reads
 that remain, 342 are read-aheads and 9 walk-start reads of terminals whose
-steps give no grant, and 2 are walk-start reads of a terminal that the
-registers hold from the last walk (section 3). The profile sweep now writes
+steps give no grant. Two walk starts of the workload begin in the terminal
+where the last walk ended, and both lanes' first reads are held there. The
+hold's 40 registers stand behind a clock gate of their own, because in
+every cycle they took 0.35 mW in the first layout of the change (run 015). The profile sweep now writes
 its first word in the second cycle after the reset ends, one cycle later
 than before, so the profile memory is busy for 65 cycles instead of 64.
 
@@ -923,13 +927,18 @@ slew at the flip-flops near 0.12 ns at the typical corner, whose limit is
 
 The tree is then balanced on a global route of the whole chip, priced by
 the sign-off's extraction rules. Each gate's driver first takes its fastest
-size, and the latest branch of each clock sets that clock's target. Every
+size. The latest gated branch of the core clock then has its leaves sized
+for speed, up to ``sg13g2_buf_8``, for as long as that brings it earlier and
+it stays the latest, in at most four rounds, because a gate whose
+flip-flops are placed in two groups would otherwise set a target that every
+free branch is padded up to in every cycle (run 015). The latest branch of
+each clock then sets that clock's target. Every
 other branch gets ``sg13g2_buf_1`` pads in front of its driver or stand-in,
 about 0.1 to 0.15 ns each, to the count that brings it nearest the target,
 in three rounds. Behind a gate a pad switches only with the enable. Drivers,
 stand-ins and leaves, in that order and twice over, then take the size that
 brings their latest flip-flop closest to the target. Leaves take
-``sg13g2_buf_1`` to ``_4``. The core clock's stand-ins and free leaves,
+``sg13g2_buf_1`` to ``_4``, and the fast leaves up to ``_8``. The core clock's stand-ins and free leaves,
 which switch in every cycle, take no larger cell than their slew asked
 for. The falling-edge branch is timed from the falling edge.
 
