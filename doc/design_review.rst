@@ -333,7 +333,7 @@ listed in the next table.
        items are never listed for a power change, which is reverted
        instead (section 14.1). The project keeps one list,
        ``signoff/pending``.
-     - The release runs of run 014, where nothing may be open (SIGNOFF PASS
+     - The release runs of runs 014 and 015, where nothing may be open (SIGNOFF PASS
        at both levels), and the pending list at each landing
    * - F3
      - The flat skew target had no figure that can fail: the sign-off's

@@ -27,7 +27,7 @@ IOVSS  0 V               4          14, 28, 42, 56                 one on each s
 
 Seven of the twelve core supply pads are on the north side, beside the clock
 and reset pads. The static IR drop of the core grid at the chip's workload is
-0.116% of VDD in release 1.2 (runs 013 and 014), against the sign-off's
+0.125% of VDD in release 1.2 (run 015), against the sign-off's
 limit of 2% at the top, which is the top's share of the specification's 3%
 per rail. The chip draws 27.7 mW in the workload run, 15.1 mW of it in the
 pads.
@@ -81,13 +81,13 @@ which they change. The transmit registers launch on the falling edge of
 ``clk``, a quarter ``tx_clk`` period after ``tx_clk`` rises, which leaves
 about 2.1 ns of setup and 3.6 ns of hold at the PHY's pins with the output
 budget of the interface specification (section 2). Against that budget, with
-8 pF on each pad, the hand-off reports of release 1.2 (run 014, equal to
-those of run 013's build) give a setup slack of +2.946 ns at the slow
-corner and a hold slack of +2.707 ns at the fast one.
+8 pF on each pad, the hand-off reports of release 1.2 (run 015) give a
+setup slack of +3.440 ns at the slow corner and a hold slack of +2.580 ns
+at the fast one.
 
 The crossings between ``clk``, ``rx_clk`` and ``ring_clk`` are bounded to one
 core period (7.27 ns) and carry no hold check. In the same reports the
-tightest of them, from ``rx_clk`` to ``clk``, has +3.591 ns of slack at the
+tightest of them, from ``rx_clk`` to ``clk``, has +3.385 ns of slack at the
 slow corner.
 
 5 Register ring
@@ -102,8 +102,8 @@ section 6.
 
 The ring is system-synchronous. ``ring_din`` is budgeted an input delay of
 2 ns to 22 ns, and ``ring_dout`` 12 ns of clock-to-out and 2 ns of hold at
-the next chip, into 10 pF. The hand-off reports of run 014 give +3.642 ns
-of setup slack at the slow corner, on ``ring_dout``, and +0.537 ns of hold
+the next chip, into 10 pF. The hand-off reports of run 015 give +3.028 ns
+of setup slack at the slow corner, on ``ring_dout``, and +0.740 ns of hold
 slack at the fast one.
 
 6 Scan
@@ -123,16 +123,16 @@ Scan capture   1             0           As in shift
 ``rst_n`` must be held high during a shift. No memory is accessed while
 ``scan_en`` is 1. Every chain passes through one lane segment and a share of
 the top's flip-flops. Their lengths, as the shift bench counts them on the
-final netlists of release 1.2 (runs 013 and 014, ``make shift-final``), are given in the next
+final netlists of release 1.2 (run 015, ``make shift-final``), are given in the next
 table.
 
 ===== ============= ====================== ============
 Chain Flip-flops    Falling-edge, at start Shift cycles
 ===== ============= ====================== ============
-0     1,784         0                      1,784
-1     1,783         9                      1,782
-2     1,784         0                      1,784
-3     1,782         0                      1,782
+0     1,794         0                      1,794
+1     1,793         9                      1,792
+2     1,794         0                      1,794
+3     1,792         0                      1,792
 ===== ============= ====================== ============
 
 The chains hold no lockup latch. The nine falling-edge transmit registers come

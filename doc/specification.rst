@@ -273,23 +273,23 @@ with the enable. In each lane a root at the clk pin drives branch buffers
 along the strip to the lane's gates, its free flip-flops' groups and its
 three memories, and the lane's tree is balanced by sizing alone. The trees
 of the chip, counted flat with both lanes, are summarized in the next
-table, for functional mode at the slow corner (``make clock-tree`` in runs
-013 and 014).
+table, for functional mode at the slow corner (``make clock-tree`` in
+run 015).
 
 ========== ========== ============ ======== =========== ======= =============
 Clock      Flip-flops Insertion ns Skew ns  Buffers     Levels  Behind a gate
 ========== ========== ============ ======== =========== ======= =============
-clk        6,817      2.94 to 3.18 0.24     1,657 top,  15      93.1 %
+clk        6,857      3.02 to 3.31 0.28     1,558 top,  14      93.2 %
                                             371 lane
-rx_clk     172        1.55 to 1.61 0.06     32          3       81.4 %
-ring_clk   144        1.82 to 1.92 0.10     25          2       50.0 %
+rx_clk     172        1.54 to 1.60 0.06     32          3       81.4 %
+ring_clk   144        1.77 to 1.86 0.09     34          2       50.0 %
 ========== ========== ============ ======== =========== ======= =============
 
-The lanes' clock pins take the clock at 1.89 and 1.91 ns, and the lanes'
+The lanes' clock pins take the clock at 1.96 and 1.98 ns, and the lanes'
 flip-flops 1.09 to 1.24 ns after it. Between each lane's port registers and
-the top registers that talk to them, the skew is at most 0.168 ns
-(``u_lane0``) and 0.160 ns (``u_lane1``) at the slow corner. The memories
-are clocked 2.18 to 2.48 ns from the pad, ahead of the registers.
+the top registers that talk to them, the skew is at most 0.227 ns
+(``u_lane0``) and 0.211 ns (``u_lane1``) at the slow corner. The memories
+are clocked 2.31 to 2.55 ns from the pad, ahead of the registers.
 
 7 Pipeline and latency
 ======================
@@ -434,11 +434,11 @@ The static drop limit of 3% (36 mV) per rail is shared out as 2.0% for the top
 and 1.0% for the lane, because the drop inside a lane adds to the drop of the
 top's grid at the lane's pins.
 
-Release 1.2 draws 27.67 mW in the workload run at the typical corner
-(runs 013 and 014). The pads take 15.12 mW into the board's loads, the two
-lanes 3.73 mW each, the top's memories 0.95 mW, the top's clock network
-2.31 mW and its registers and gates 1.83 mW. The static drop is 0.116% at
-the top and 0.048% in the lane, far inside their shares.
+Release 1.2 draws 27.78 mW in the workload run at the typical corner
+(run 015). The pads take 15.12 mW into the board's loads, the two lanes
+3.73 mW each, the top's memories 0.95 mW, the top's clock network 2.41 mW
+and its registers and gates 1.85 mW. The static drop is 0.125% at the top
+and 0.048% in the lane, far inside their shares.
 
 11 Test
 =======
@@ -877,7 +877,7 @@ high in most cycles of the workload and these gates save little.
 The top's three clocks are built by the clock-tree hook of the chip's flow
 from the positions of their sinks, and the tree builder only keeps them.
 The hook finds the sinks of ``clk`` by query on the pad's output net: the
-two lanes' clock pins, the five clock pins of the four SRAMs, 240 clock
+two lanes' clock pins, the five clock pins of the four SRAMs, 241 clock
 gates (``sg13g2_slgcp_1``), 210 free flip-flops and the test inputs of the
 two clock muxes. The muxes' outputs are the roots of ``rx_clk`` (5 gates,
 32 free flip-flops) and ``ring_clk`` (2 gates, 72 free flip-flops), whose
@@ -888,9 +888,10 @@ hands its 9 flip-flops to ``u_tile_conv.u_s1_gate`` (``verdict_grant[0]``).
 The flip-flops of each gate are split into leaves of at most 8 within
 200 um. A gate with more than 8 leaves gets a copy for each further group of
 8 leaves, which takes the same clock, enable and scan enable, so that its
-driver keeps the kit's fanout limit. Seven gates are copied: the snapshot,
-runs, length and mask gates of ``u_frame_packer``, ``u_poll_ctrl.u_slots_gate``,
-``u_tile_conv.u_s1_gate`` and ``u_cfg_regs.u_profile_high.u_register_gate``.
+driver keeps the kit's fanout limit. Seven gates are copied, the snapshot
+gate twice: the snapshot, runs and length gates of ``u_frame_packer``,
+``u_poll_ctrl.u_slots_gate``, ``u_tile_conv.u_s1_gate``,
+``u_cfg_regs.u_rdata_gate`` and ``u_ring_if.u_held_gate`` (run 015).
 Every gate stands at the centroid of its flip-flops.
 
 Every flip-flop hangs from a leaf, and every leaf from a driver beside its
@@ -909,10 +910,10 @@ are given in the next table (final layout, pads counted per branch).
 =========================== ===== ==========================================================
 Sinks                       Count Cells from the pad
 =========================== ===== ==========================================================
-Lane clock pins             2     trunk, driver, 3 or 4 delay cells
+Lane clock pins             2     trunk, driver, 4 delay cells
 SRAM clock pins             5     trunk, root, level 2, level 1
-Gated flip-flops            3,048 trunk, root, level 2, level 1, gate, 0 to 5 pads, driver, leaf
-Free flip-flops             210   trunk, root, level 2, level 1, 1 to 3 pads, stand-in, leaf
+Gated flip-flops            3,088 trunk, root, level 2, level 1, gate, 0 to 4 pads, driver, leaf
+Free flip-flops             210   trunk, root, level 2, level 1, 2 or 3 pads, stand-in, leaf
 Falling-edge flip-flops     9     trunk, root, gate, 2 pads, driver, leaf, inverter
 =========================== ===== ==========================================================
 
@@ -955,23 +956,22 @@ of section 14.4 the view gives 1.14 ns at the pin's slew of 0.11 ns
 lane's own sign-off run (1.15 ns derated), from which the lane's port
 budgets count. Delay goes in front of the branch root when the lanes are
 later, and in front of the lane pins when they are earlier. The lanes came
-out 0.45 ns earlier than the top, so ``sg13g2_buf_1`` delay cells went in
-front of the lane pins, three before ``u_lane0`` and four before
-``u_lane1``, and every cell from the split to each pin then took the size
-that brings the two closest. The hook's figures and the flat ones of the
+out 0.61 ns earlier than the top, so ``sg13g2_buf_1`` delay cells went in
+front of the lane pins, four before each, and every cell from the split to
+each pin then took the size that brings the two closest (run 015). The hook's figures and the flat ones of the
 final layout are given in the next table for ``u_lane0`` and ``u_lane1``
 (slow corner, derated).
 
 ==================================== ============ ============
 Figure                               Hook, ns     Flat, ns
 ==================================== ============ ============
-Lane pins                            1.845, 1.855 1.894, 1.905
-Lanes' latest flip-flop              3.044, 3.052 3.132, 3.139
-Top's flip-flops                     2.871-3.058  2.939-3.179
+Lane pins                            1.894, 1.918 1.964, 1.984
+Lanes' latest flip-flop              3.090, 3.115 3.201, 3.217
+Top's flip-flops                     2.907-3.102  3.023-3.307
 ==================================== ============ ============
 
-The hook reads the top's flip-flops 0.07 to 0.12 ns earlier than the flat
-timing, and the lanes' latest 0.09 ns earlier. On a layout before the
+The hook reads the top's flip-flops 0.12 to 0.21 ns earlier than the flat
+timing, and the lanes' latest 0.10 to 0.11 ns earlier. On a layout before the
 lane's new tree, the difference per branch was 0.08 to 0.17 ns (mean
 0.11 ns), which the budget below carries as 0.09 ns of spread.
 
@@ -981,12 +981,13 @@ lane's new tree, the difference per branch was 0.08 to 0.17 ns (mean
 The flat skew of ``clk`` over every flip-flop of both levels is bounded by
 0.45 ns at the slow corner in functional mode. The budget was set per part
 before the layout runs of this tree, its estimate part from the first of
-them, and is compared in the next table with the final layout. The top's
-parts are read in the hook, the rest flat (``make clock-tree`` on the
-sign-off exports of both levels).
+them, and is compared in the next table with the layout of run 014. The
+top's parts are read in the hook, the rest flat (``make clock-tree`` on the
+sign-off exports of both levels). The parts were not measured again on the
+layout of run 015, whose totals are given below the table.
 
 ========================================== ========== ==============
-Part                                       Budget ns  Measured ns
+Part                                       Budget ns  Run 014 ns
 ========================================== ========== ==============
 Lanes' flip-flops, both lanes              0.16       0.149
 Branches' latest after pads and sizing     0.05       0.085
@@ -998,12 +999,16 @@ Late ends, top less lanes                  0.075      +0.040
 Flat skew                                  0.375      0.241
 ========================================== ========== ==============
 
-The top's earliest flip-flops are free ones on leaves of one or two
-flip-flops (``u_poll_ctrl.heard``, 2.939 ns), which even ``sg13g2_buf_1``
-cannot slow further, and its latest is a free flip-flop behind the
-stand-in with the longest net (``u_tile_conv.u_profile_ram.read_done``,
-3.179 ns). The lanes' window lies inside the top's, so the flat skew is the
-top's own window.
+In run 014 the top's earliest flip-flops were free ones on leaves of one
+or two flip-flops (``u_poll_ctrl.heard``, 2.939 ns), which even
+``sg13g2_buf_1`` cannot slow further, and its latest was a free flip-flop
+behind the stand-in with the longest net
+(``u_tile_conv.u_profile_ram.read_done``, 3.179 ns). In run 015 the top
+spans 3.023 ns (``u_tile_conv.s2_valid``) to 3.307 ns
+(``u_cfg_regs.mem_rdata[53]``, on the branch that took fast leaves), the
+lanes 3.060 to 3.217 ns, and the late ends differ by +0.090 ns. The lanes'
+window lies inside the top's, so the flat skew, 0.284 ns, is the top's own
+window.
 
 14.5.3 Capture removal
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1011,42 +1016,45 @@ top's own window.
 In capture mode ``rst_n`` reaches every reset pin straight through the test
 muxes, so the removal slack at a reset synchronizer falls as the tree's
 delay to it grows. The core clock's reset synchronizers hang from free
-leaves at 3.02 to 3.12 ns from the port (slow, derated), and the post-tree
-repair, which reads the capture constraints, holds removal at +0.471 ns at
-the slow corner and +1.385 ns at the fast one.
+leaves, and the post-tree repair, which reads the capture constraints,
+holds removal at +2.194 ns at the slow corner and +2.204 ns at the fast
+one in run 015 (+0.471 and +1.385 ns in run 014). Recovery in capture is
+then the chip's worst late check, +0.531 ns at the slow corner.
 
 14.5.4 Power
 ~~~~~~~~~~~~
 
 Most of the clock power is spent above the gates, where every cell
 switches in every cycle, and most of it in wire: the 33 cells of level 1
-drive 0.63 mW. The parts of the final layout's clock power are given in
+drive 0.66 mW. The parts of the final layout's clock power are given in
 the next table (``signoff run --only power``, by instance, the cell's
-output net included).
+output net included, run 015).
 
 =============================== ===== ========
 Part                            Cells mW
 =============================== ===== ========
-Pad and clock muxes             3     0.023
-Trunk, root, level 2            11    0.298
-Level 1                         33    0.632
-Lane pin drivers, delay cells   9     0.058
-Stand-ins                       7     0.193
-Free leaves                     55    0.358
-Clock gates, all clocks         253   0.514
-Pads                            758   0.056
-Drivers behind the gates        253   0.042
-Leaves behind the gates         559   0.092
-Side clocks' trees              20    0.050
-All parts                       1,961 2.317
+Pad and clock muxes             3     0.022
+Trunk, root, level 2            11    0.326
+Level 1                         33    0.655
+Lane pin drivers, delay cells   10    0.074
+Stand-ins                       8     0.233
+Free leaves                     57    0.341
+Clock gates, all clocks         255   0.517
+Pads                            661   0.064
+Drivers behind the gates        255   0.046
+Leaves behind the gates         558   0.081
+Side clocks' trees              22    0.053
+All parts                       1,873 2.412
 =============================== ===== ========
 
-The parts add to 2.317 mW against the item's ``clock_power_mw`` of
-2.311 mW. The seven gate copies take about 0.014 mW of the gates' share, at
+The parts add to 2.412 mW against the item's ``clock_power_mw`` of
+2.406 mW. The eight gate copies take about 0.016 mW of the gates' share, at
 the gates' mean. The pads behind the gates cost little because the enables
 are low in most cycles. The target is the slowest branch, however, so most
-branches carry three or four pads, about 0.45 ns, and the lanes then need
-the delay cells before their pins.
+branches carry two to four pads, and the lanes then need the delay cells
+before their pins. Against run 014 the profile hold adds one gate, and the
+placement that it moved puts 0.10 mW more in the trunk, the levels and the
+stand-ins.
 
 14.5.5 Results
 ~~~~~~~~~~~~~~
@@ -1057,25 +1065,27 @@ lane before section 14.3 and 14.4) with the final one. Its flat figures
 were taken anew from its sign-off exports with ``make clock-tree`` against
 its own lane. Figures come from ``signoff run --only
 slack,electrical,clocks``, ``--only power`` and ``make clock-tree``, all at
-the slow corner in functional mode unless stated.
+the slow corner in functional mode unless stated. Run 014 is the first
+build of release 1.2 and run 015 the release, with the profile hold and
+the fast leaves.
 
-======================================= ================= =================
-Figure                                  Previous tree     Release 1.2
-======================================= ================= =================
-``clock_power_mw``                      2.318             2.311
-Flat skew of ``clk`` (limit 0.45 ns)    0.937             0.241
-Top's flip-flops, ns                    2.512-3.443       2.939-3.179
-Lanes' flip-flops, ns                   3.119-3.449       2.990-3.139
-Lane port flip-flops against partners   0.770             0.168
-Clock slew, typical (limit 150 ps)      166.6 (failed)    124.9
-Skew of ``rx_clk``, ``ring_clk``, ns    0.585, 0.625      0.061, 0.095
-Same at the fast corner, ns             0.247, 0.255      0.029, 0.049
-Top clock buffers and inverters         1,395             1,657
-Worst setup, func, ns                   0.340             0.418
-Worst hold, func fast, ns               0.079             0.093
-Worst removal, func fast, ns            0.136             0.248
-Worst hold, shift and capture fast, ns  0.079             0.093
-======================================= ================= =================
+======================================= ============= ============ ============
+Figure                                  Previous tree Run 014      Run 015
+======================================= ============= ============ ============
+``clock_power_mw``                      2.318         2.311        2.406
+Flat skew of ``clk`` (limit 0.45 ns)    0.937         0.241        0.284
+Top's flip-flops, ns                    2.512-3.443   2.939-3.179  3.023-3.307
+Lanes' flip-flops, ns                   3.119-3.449   2.990-3.139  3.060-3.217
+Lane port flip-flops against partners   0.770         0.168        0.227
+Clock slew, typical (limit 150 ps)      166.6 (fail)  124.9        128.3
+Skew of ``rx_clk``, ``ring_clk``, ns    0.585, 0.625  0.061, 0.095 0.057, 0.087
+Same at the fast corner, ns             0.247, 0.255  0.029, 0.049 0.030, 0.041
+Top clock buffers and inverters         1,395         1,657        1,558
+Worst setup, func, ns                   0.340         0.418        0.618
+Worst hold, func fast, ns               0.079         0.093        0.096
+Worst removal, func fast, ns            0.136         0.248        0.208
+Worst hold, shift and capture fast, ns  0.079         0.093        0.087
+======================================= ============= ============ ============
 
 The free flip-flops, which arrived a gate's delay early, now sit behind
 stand-ins, and the largest gates are split, so the top's window shrank from
@@ -1084,7 +1094,7 @@ to a margin of 0.45 ns. The worst setup slack then fell from +0.52 ns after
 the tree to -0.06 ns after routing, on the configuration read paths into
 ``u_cfg_regs.response_rdata``, and the routed ECO brought it to +0.42 ns.
 With the flow's earlier margin of 0.30 ns the sign-off read +0.282 ns. Flat
-timing (``make flat-timing``) holds setup at +0.417 ns and every early
-check at +0.091 ns or more, in all three modes at both corners. The
+timing (``make flat-timing``) holds setup at +0.463 ns and every early
+check at +0.087 ns or more, in all three modes at both corners (run 015). The
 sign-off's equivalence check passed on the final layout, with the merged
 and copied gates.

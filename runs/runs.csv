@@ -27,3 +27,6 @@ run,date,commit,level,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow_track
 014,2026-12-24,5582bd9,mac_chip_rev2,release 1.2,0.418,0.00,0.093,,0,475389,clean checkout: SIGNOFF PASS in make signoff (31 checks; DRC 4926 s) and in signoff run --release; 27.674 mW; outside pads 12.549 mW; clock 2.311 mW; flat skew 0.241 ns; IR 0.116 %
 015,2026-12-24,34b4750,sched_lane,whole run,0.463,0.00,0.090,,0,163581,working build before the chip's record run: SIGNOFF PASS; 30 passed; lane unchanged by the profile hold
 015,2026-12-24,34b4750,mac_chip_rev2,record without drc,0.531,0.00,0.087,,,483915,--record run of every item but drc: 29 passed; levels and goals pass; clock 2.406 mW; outside pads 12.662 mW; runs/signoff.csv renewed
+015,2026-12-24,34b4750,mac_chip_rev2,release attempt,0.531,0.00,0.087,,0,483915,clean checkout: SIGNOFF FAIL on record only (excepted_endpoints 346 against 350); 30 passed; own checks passed by hand
+015,2026-12-24,3ac58e0,sched_lane,release 1.2,0.463,0.00,0.090,,0,163581,clean checkout: SIGNOFF PASS in make signoff (30 checks) and in signoff run --release; clock 0.828 mW of 3.729 mW; IR 0.048 %
+015,2026-12-24,3ac58e0,mac_chip_rev2,release 1.2,0.531,0.00,0.087,,0,483915,clean checkout: SIGNOFF PASS in make signoff (31 checks; DRC 4874 s) and in signoff run --release; 27.783 mW; outside pads 12.662 mW; clock 2.406 mW; flat skew 0.284 ns; IR 0.125 %

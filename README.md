@@ -11,13 +11,12 @@ scheduler lanes (`sched_lane`, placed twice) and ten SRAMs. Revision 2, which
 this branch builds, adds the register DESC_PEAK at 0x17 and reads ID
 0x4D414302 (interface specification, section 7.6).
 
-<img src="runs/013_mac_chip_routed.png" width="480" alt="Routed chip, release 1.2">
+<img src="runs/015_mac_chip_routed.png" width="480" alt="Routed chip, release 1.2">
 
-The routed chip of release 1.2, drawn by `make picture-routed` from run
-013's build, whose layout the release build of run 014 repeats byte for
-byte: the two lanes fill the north and south strips with three memories
-each, and the middle band carries the flow from the west pads to the east
-pads between four more.
+The routed chip of release 1.2, drawn by `make picture-routed` from the
+release build of run 015: the two lanes fill the north and south strips
+with three memories each, and the middle band carries the flow from the
+west pads to the east pads between four more.
 
 ## Releases
 
@@ -25,14 +24,17 @@ pads between four more.
 |---|---|---|---|---|---|
 | 1.0 | 1 | 490be48 | run 008 | `make signoff`, then `signoff run signoff/LEVEL.toml --release` for `sched_lane` and `mac_chip`, then `make handoff` | signed off |
 | 1.1 | 2 | 540abe1 | runs 009 and 010 | `make rev2-signoff`, then `make rev2-release` | signed off |
-| 1.2 | 2 | 5582bd9 | run 014 | `make signoff`, then `make release` | signed off |
+| 1.2 (first build) | 2 | 5582bd9 | run 014 | `make signoff`, then `make release` | superseded: 2 unused memory reads without a timing reason |
+| 1.2 | 2 | 3ac58e0 | run 015 | `make signoff`, then `make release` | signed off |
 
 Tags do not travel with the branch, so releases are named by commit. The
 locked sign-off files hold revision 2's bench, so releases 1.0 and 1.1 are
 rebuilt from a clone of their commit placed where the sign-off finds no
 locked files beside it; its lock item then reads N/A, as in run 007.
 Release 1.2 is rebuilt from a clone placed beside the locked files, as in
-run 014.
+run 015. Its first build (run 014) missed the memory access target by two
+reads, and the release was made again with the profile hold of the design
+specification, section 3.
 
 Release 1.2 is revision 2 laid out anew from its RTL at both levels, with
 clock trees built from the positions of their sinks and memory accesses cut
@@ -42,50 +44,51 @@ specification, section 14).
 
 ## Targets and figures
 
-The figures are release 1.2's, from run 014 at commit 5582bd9
-(`runs/014_release_1_2.rst`, which also gives release 1.1 and the power
-baseline beside them). Earlier releases' figures stay in their records.
+The figures are release 1.2's, from run 015 at commit 3ac58e0
+(`runs/015_release_1_2.rst`, which also gives release 1.1, the power
+baseline and the first build beside them). Earlier releases' figures stay
+in their records.
 
-| Target | Limit | Release 1.2 (run 014) |
+| Target | Limit | Release 1.2 (run 015) |
 |---|---|---|
 | First grant and full map at the pads | 24 and 2,100 core cycles | 21 and 1,557 |
-| Setup at 137.5 MHz, func, slow corner | +0.30 ns | chip +0.418 ns, lane +0.463 ns |
-| Hold and removal, every mode, slow and fast | +0.03 ns | chip +0.093 ns, lane +0.090 ns |
-| Flat timing across both levels, three modes | slack >= 0 | setup +0.417 ns, hold +0.091 ns |
-| Flat clock skew, clk, func, slow | 0.45 ns | 0.241 ns |
-| Clock power, top and lane | 2.418 and 0.877 mW | 2.311 and 0.828 mW |
-| Power outside the pads | 12.732 mW | 12.549 mW (baseline 15.223 mW, run 011) |
-| Unused SRAM reads, idle enables | none without a timing reason | 353 unused reads (2 without a timing reason, a listed miss), 0 idle enables |
-| Cells, all levels | about 31,000 | 31,697 |
-| Scan chains | 4, within 10% | 1,782 to 1,784 flip-flops |
-| Mutants, chip and lane | 26 of 30, 14 of 20 in control | chip 29 of 30, 20 of 20; lane 29 of 30, 17 of 20 |
+| Setup at 137.5 MHz, func, slow corner | +0.30 ns | chip +0.618 ns, lane +0.463 ns |
+| Recovery, every mode, slow corner | slack >= 0 | chip +0.531 ns (capture), lane +0.823 ns |
+| Hold and removal, every mode, slow and fast | +0.03 ns | chip +0.087 ns, lane +0.090 ns |
+| Flat timing across both levels, three modes | slack >= 0 | setup +0.463 ns, hold +0.087 ns |
+| Flat clock skew, clk, func, slow | 0.45 ns | 0.284 ns |
+| Clock power, top and lane | 2.418 and 0.877 mW | 2.406 and 0.828 mW |
+| Power outside the pads | 12.732 mW | 12.662 mW (baseline 15.223 mW, run 011) |
+| Unused SRAM reads, idle enables | none without a timing reason | 351 unused reads, each with a timing reason, 0 idle enables |
+| Cells, all levels | about 31,000 | 31,953 |
+| Scan chains | 4, within 10% | 1,792 to 1,794 flip-flops |
+| Mutants, chip and lane | 26 of 30, 14 of 20 in control | chip 29 of 30, 19 of 20; lane 29 of 30, 17 of 20 |
 | Coverage, lines and branches | 90% | chip 98.9% and 98.7%, lane 100% and 99.1% |
-| Static IR drop | 2% top, 1% lane | 0.116%, lane 0.048% |
+| Static IR drop | 2% top, 1% lane | 0.125%, lane 0.048% |
 | LVS, DRC with density | clean | clean at both levels |
-| Power, workload run | | 27.67 mW |
+| Power, workload run | | 27.78 mW |
 
 ## Closed and open
 
 Closed: releases 1.0, 1.1 and 1.2 as their records give them. Release 1.2
 gave SIGNOFF PASS at `sched_lane` and `mac_chip_rev2`, ordinary and
-`--release`, in func, shift and capture, from one clean checkout (run 014).
+`--release`, in func, shift and capture, from one clean checkout, with
+every goal of both configurations met and every own check passing
+(run 015). Its memory target is met: the profile memory's 351 unused reads
+are all of terminals that get no grant, since the converter needs a
+terminal's profile before the merge can know that no grant comes, and no
+macro has an idle enable. No item is pending (`signoff/pending` is absent).
 
 Open:
 
-- Release 1.2 misses one part of its memory target: the profile memory
-  still makes 2 reads whose data is not used and which have no timing
-  reason, at a walk start of a terminal that the registers hold from the
-  last walk. Avoiding them needs more logic than the 0.13 uW they cost
-  (design specification, section 14.3); they stand in `signoff/pending`.
-  The other 351 unused reads are of terminals that get no grant, since the
-  converter needs a terminal's profile before the merge can know that no
-  grant comes.
-- Mutants: the chip's survivor is 30 (`report_parity == current_parity`
-  stuck at 0 in `u_lane1`'s stale-report test), and the lane's are 14, 98,
-  103 and 104; the bars are met at both levels. A bench of the lane at its
-  own pins (`make lane-unit`, `lane-unit-bad`) fails on each of the five;
-  14 and 104 show only at the memory pins it watches, and the sign-off's
-  count does not include that bench, since it reaches inside the lane.
+- Mutants: the chip's survivors are 30 (`report_parity == current_parity`
+  stuck at 0 in `u_lane1`'s stale-report test) and 99 (the profile hold's
+  clock gate enabled by the inverse of all but `written_1`), and the
+  lane's are 14, 98, 103 and 104; the bars are met at both levels. The
+  lane's bench at its own pins (`make lane-unit`, `lane-unit-bad`) fails on
+  each of the lane's survivors and on 30, and the converter's bench
+  (`make tile-conv-unit`, `tile-conv-unit-bad`) on 99. The sign-off's count
+  includes neither bench, since each reaches inside its unit.
 - Two wrong rules for a write to DESC_PEAK that meets a new peak in the
   same cycle pass the chip's bench, since the pads allow either landing
   cycle (run 010, section 7); the unit bench of the peak logic
@@ -105,7 +108,8 @@ Open:
 
 `make test` is the test command, and `.ci/run` calls it on every landing. It
 checks the reference model and its cases, parses the documents, runs the
-locked testbench with coverage and mutants at both levels, counts the
+locked testbench with coverage and mutants at both levels, runs the unit
+benches of the lane, the descriptor FIFO's peak and the tile converter, counts the
 memories' accesses in its workload run, checks that scan shift opens no
 memory, synthesizes both levels, takes the lane to GDS and the chip through
 global placement with the flow's own checks, proves the placed netlists equal
