@@ -642,7 +642,9 @@ class MacModel:
                                     break
                     if where is None:
                         self.counters.count("REFUSALS")
-                        if first_refused is None:
+                        # A refusal with CAP 0 happens in any position, so it
+                        # leaves the start position alone
+                        if first_refused is None and cap > 0:
                             first_refused = position
                         self.walk_log.append((position, queue, grant, "refused"))
                     else:

@@ -40,7 +40,7 @@ module cfg_regs (
     input  logic        count_no_subchannel,
     input  logic        count_poll,
     input  logic        count_map,
-    input  logic        count_rx_overflow,
+    input  logic [1:0]  count_rx_overflow,
     output logic [1:0]  lane_cfg_valid,
     input  logic [1:0]  lane_cfg_ready,
     output logic        mem_write,
@@ -390,7 +390,7 @@ module cfg_regs (
     assign counter_increment[8]  = {1'b0, count_no_subchannel};
     assign counter_increment[9]  = {1'b0, count_poll};
     assign counter_increment[10] = {1'b0, count_map};
-    assign counter_increment[11] = {1'b0, count_rx_overflow};
+    assign counter_increment[11] = {1'b0, count_rx_overflow[0]} + {1'b0, count_rx_overflow[1]};
 
     for (genvar i = 0; i < 12; i++) begin : g_counter
         cfg_counter u_counter (

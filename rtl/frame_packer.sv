@@ -14,7 +14,7 @@ module frame_packer #(
     input  logic             walk_done,
     input  logic [31:0]      beacon_slots,
     input  logic [79:0]      report_slots,
-    output logic             runs_ready,
+    output logic [79:0]      walk_report_slots,
     output logic [15:0][5:0] row_runs,
 
     input  logic             place_valid,
@@ -39,8 +39,12 @@ module frame_packer #(
     phase_t                 phase;
     logic [3:0]             step;
     logic                   walking;
+    logic                   revert;
     logic [31:0]            snapshot_beacon;
     logic [79:0]            snapshot_report;
+    logic [31:0]            live_beacon;
+    logic [79:0]            live_report;
+    logic [15:0][5:0]       search_runs;
     logic [15:0][31:0]      map;
     logic [UNITS-1:0][5:0]  unit_length;
     logic [15:0]            request_mask;
@@ -52,12 +56,18 @@ module frame_packer #(
 
     logic                   config_changed;
     logic                   restart;
+    logic                   abort;
+    logic                   commit;
+    logic                   map_ready;
     logic                   loading;
     logic                   searching;
+    logic                   load_last;
+    logic                   search_last;
     logic                   clear;
-    logic [2:0]             report_index;
     logic [9:0]             report_entry;
-    logic [31:0]            reserve_slots;
+    logic [31:0]            clear_slots;
+    logic [31:0]            report_tile;
+    logic [15:0]            report_row;
     logic [15:0]            reserve_row;
     logic                   next_load;
     logic                   next_search;
@@ -89,8 +99,9 @@ module frame_packer #(
     logic [15:0][31:0]      row_next;
 
     logic                   snapshot_clk;
+    logic                   live_clk;
+    logic                   search_clk;
     logic                   step_clk;
-    logic                   runs_clk;
     logic                   length_clk;
     logic                   mask_clk;
     logic                   room_clk;
@@ -107,18 +118,28 @@ module frame_packer #(
     endfunction
 
     // ==========================================================================
-    // Reservation snapshot
+    // Reservation snapshots
     // ==========================================================================
 
-    // The map is reloaded in the background whenever the slot registers
-    // differ from the snapshot or a walk has ended, so a walk normally starts
-    // on a ready map. Register writes during a walk wait for its end.
+    // Two configurations of the slot registers are kept. The live one is that
+    // of row_runs, and of the map whenever no recomputation runs; a walk
+    // always starts on it, so it never waits. The snapshot is the one whose
+    // tiles the map holds or is loading. The map is recomputed from the
+    // registers after every walk, and whenever they differ from the snapshot
+    // while no walk runs: load the reserved tiles, search each row's longest
+    // free run, then commit the snapshot and its runs as the live pair.
+    // Walk start aborts a recomputation that has not committed, and the map
+    // loads the live tiles again. That load ends before the walk's first
+    // placement reads the map (asserted below), and the walk after takes up
+    // the registers at its end.
     assign config_changed = {beacon_slots, report_slots} != {snapshot_beacon, snapshot_report};
-    assign restart        = walk_done | (~walking & config_changed);
+    assign restart        = walk_done | (~walking & ~walk_start & config_changed);
+    assign abort          = walk_start & (loading | searching) & ~revert;
+    assign commit         = search_last & ~walk_start;
 
     clock_gate u_snapshot_gate (
         .clk       (clk),
-        .enable    (restart),
+        .enable    (restart | abort),
         .scan_en   (scan_en),
         .gated_clk (snapshot_clk)
     );
@@ -127,11 +148,38 @@ module frame_packer #(
         if (!rst_n) begin
             snapshot_beacon <= '0;
             snapshot_report <= '0;
+        end else if (abort) begin
+            snapshot_beacon <= live_beacon;
+            snapshot_report <= live_report;
         end else begin
             snapshot_beacon <= beacon_slots;
             snapshot_report <= report_slots;
         end
     end
+
+    // The reset values of the live pair and of the map agree: no reserved
+    // tile, every row free for 32 slots
+    clock_gate u_live_gate (
+        .clk       (clk),
+        .enable    (commit),
+        .scan_en   (scan_en),
+        .gated_clk (live_clk)
+    );
+
+    always_ff @(posedge live_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            live_beacon <= '0;
+            live_report <= '0;
+            row_runs    <= {16{6'd32}};
+        end else begin
+            live_beacon <= snapshot_beacon;
+            live_report <= snapshot_report;
+            row_runs    <= runs_next;
+        end
+    end
+
+    // The report slots of a walk, for the report opportunities
+    assign walk_report_slots = live_report;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -145,13 +193,17 @@ module frame_packer #(
     // Load and search sequence
     // ==========================================================================
 
-    // Beacons, report slots, then runs
+    // Beacons with report slot 0, report slots 1 to 7, then the runs. A
+    // reload of the live tiles after an abort has no search.
     assign loading     = phase == PHASE_LOAD;
     assign searching   = phase == PHASE_SEARCH;
+    assign map_ready   = phase == PHASE_READY;
+    assign load_last   = loading & (step == 4'd7);
+    assign search_last = searching & (step == 4'(SEARCH_STEPS - 1));
     assign clear       = loading & (step == 4'd0);
-    assign next_load   = restart | (loading & (step != 4'd8));
-    assign next_search = ~restart & ((loading & (step == 4'd8)) | (searching & (step != 4'(SEARCH_STEPS - 1))));
-    assign next_step   = (restart | (loading & (step == 4'd8))) ? 4'd0 : step + 4'd1;
+    assign next_load   = restart | abort | (loading & ~load_last);
+    assign next_search = ~restart & ~abort & ((load_last & ~revert) | (searching & ~search_last));
+    assign next_step   = (restart | abort | load_last) ? 4'd0 : step + 4'd1;
     assign search_bit  = bit_of_step(step);
     assign search_half = half_of_step(step);
     assign next_bit    = bit_of_step(next_step);
@@ -159,17 +211,19 @@ module frame_packer #(
 
     clock_gate u_step_gate (
         .clk       (clk),
-        .enable    (restart | loading | searching),
+        .enable    (restart | abort | loading | searching),
         .scan_en   (scan_en),
         .gated_clk (step_clk)
     );
 
     always_ff @(posedge step_clk or negedge rst_n) begin
         if (!rst_n) begin
-            phase <= PHASE_LOAD;
-            step  <= 4'd0;
+            phase  <= PHASE_READY;
+            step   <= 4'd0;
+            revert <= 1'b0;
         end else begin
-            step <= next_step;
+            step   <= next_step;
+            revert <= abort | (revert & loading & ~load_last);
             if (next_load) begin
                 phase <= PHASE_LOAD;
             end else if (next_search) begin
@@ -180,16 +234,15 @@ module frame_packer #(
         end
     end
 
-    assign runs_ready = phase == PHASE_READY;
-
     // Reserved tiles
-    assign report_index  = 3'(step - 4'd1);
-    assign report_entry  = snapshot_report[report_index * 10 +: 10];
-    assign reserve_slots = clear ? snapshot_beacon : (32'd1 << report_entry[4:0]);
+    assign report_entry = snapshot_report[step[2:0] * 10 +: 10];
+    assign clear_slots  = clear ? snapshot_beacon : 32'd0;
+    assign report_tile  = 32'd1 << report_entry[4:0];
 
     always_comb begin
         for (int r = 0; r < 16; r++) begin
-            reserve_row[r] = clear | (loading & (step != 4'd0) & report_entry[9] & (report_entry[8:5] == 4'(r)));
+            report_row[r]  = loading & report_entry[9] & (report_entry[8:5] == 4'(r));
+            reserve_row[r] = clear | report_row[r];
         end
     end
 
@@ -197,9 +250,10 @@ module frame_packer #(
     // Longest free run per row
     // ==========================================================================
 
-    // One length bit per step, highest first
+    // One length bit per step, highest first, into the search copy; the last
+    // step's result goes to row_runs at the commit
     always_comb begin
-        runs_next = row_runs;
+        runs_next = search_runs;
         for (int u = 0; u < UNITS; u++) begin
             if (searching) begin
                 runs_next[int'(search_half) * UNITS + u][search_bit] = fit_any[u];
@@ -207,20 +261,20 @@ module frame_packer #(
         end
     end
 
-    clock_gate u_runs_gate (
+    clock_gate u_search_gate (
         .clk       (clk),
-        .enable    (loading | searching),
+        .enable    ((loading & ~revert) | searching),
         .scan_en   (scan_en),
-        .gated_clk (runs_clk)
+        .gated_clk (search_clk)
     );
 
-    always_ff @(posedge runs_clk or negedge rst_n) begin
+    always_ff @(posedge search_clk or negedge rst_n) begin
         if (!rst_n) begin
-            row_runs <= '0;
+            search_runs <= '0;
         end else if (loading) begin
-            row_runs <= '0;
+            search_runs <= '0;
         end else begin
-            row_runs <= runs_next;
+            search_runs <= runs_next;
         end
     end
 
@@ -284,6 +338,16 @@ module frame_packer #(
             request_valid <= 1'b0;
         end else begin
             request_valid <= place_valid;
+        end
+    end
+
+    // A placement finds the map loaded: its length is not overwritten by the
+    // sequence, and its first row pass reads complete rows. Checked at the
+    // falling edge, out of reset.
+    always_ff @(negedge clk) begin
+        if (rst_n) begin
+            assert (!(place_valid & (next_load | next_search)));
+            assert (!(request_valid & ~map_ready));
         end
     end
 
@@ -386,7 +450,7 @@ module frame_packer #(
         localparam int GROUP = UNIT / 4;
 
         assign row_write[r] = reserve_row[r] | (row_sel[UNIT] & (int'(upper_half) == HALF));
-        assign row_next[r]  = (map[r] & ~{32{clear}}) | span[GROUP] | ({32{reserve_row[r]}} & reserve_slots);
+        assign row_next[r]  = (map[r] & ~{32{clear}}) | span[GROUP] | clear_slots | ({32{report_row[r]}} & report_tile);
 
         clock_gate u_row_gate (
             .clk       (clk),
@@ -421,7 +485,7 @@ module frame_packer #(
 
     clock_gate u_room_gate (
         .clk       (clk),
-        .enable    (~runs_ready | found),
+        .enable    (~map_ready | found),
         .scan_en   (scan_en),
         .gated_clk (room_clk)
     );
@@ -429,7 +493,7 @@ module frame_packer #(
     always_ff @(posedge room_clk or negedge rst_n) begin
         if (!rst_n) begin
             room <= 9'd256;
-        end else if (runs_ready) begin
+        end else if (map_ready) begin
             room <= room - 9'd1;
         end else begin
             room <= grant_limit;

@@ -34,7 +34,6 @@ module lane_merge #(
     output logic [1:0][15:0] vrd_bytes,
 
     input  logic             profile_ready,
-    input  logic             runs_ready,
     output logic [1:0]       term_advance,
     output logic             conv_valid,
     output logic             conv_lane,
@@ -98,6 +97,7 @@ module lane_merge #(
     logic [8:0]            final_position;
 
     logic                  refusal_seen;
+    logic                  start_refusal;
     logic                  first_refusal;
     logic [8:0]            refusal_position;
 
@@ -234,7 +234,7 @@ module lane_merge #(
     // Two positions go together unless both are grants, because the
     // converter and the packer take one grant a cycle. A two-cycle placement
     // also keeps the cycle after each grant free of grants.
-    assign go             = walking & profile_ready & runs_ready & (remaining != 10'd0);
+    assign go             = walking & profile_ready & (remaining != 10'd0);
     assign lead_lane      = position[0];
     assign other_position = position + 9'd1;
     assign take_lead      = go & head_valid[lead_lane] & ~(head_grant[lead_lane] & grant_block);
@@ -374,14 +374,17 @@ module lane_merge #(
     // Start position
     // ==========================================================================
 
-    // First refused position
-    assign first_refusal = count_refusal & ~refusal_seen;
+    // First position refused for want of room. A request refused with CAP 0
+    // (its length is 0) is refused wherever the walk starts, so it leaves the
+    // start position alone.
+    assign start_refusal = count_refusal & (conv_length != 6'd0);
+    assign first_refusal = start_refusal & ~refusal_seen;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             refusal_seen <= 1'b0;
         end else begin
-            refusal_seen <= ~strobe_accepted & (refusal_seen | count_refusal);
+            refusal_seen <= ~strobe_accepted & (refusal_seen | start_refusal);
         end
     end
 
@@ -402,7 +405,7 @@ module lane_merge #(
 
     clock_gate u_start_gate (
         .clk       (clk),
-        .enable    (walk_done & (refusal_seen | count_refusal)),
+        .enable    (walk_done & (refusal_seen | start_refusal)),
         .scan_en   (scan_en),
         .gated_clk (start_clk)
     );

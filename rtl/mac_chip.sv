@@ -62,7 +62,7 @@ module mac_chip (
     logic        fifo_valid;
     logic [32:0] fifo_data;
     logic        fifo_pop;
-    logic        rx_overflow;
+    logic [1:0]  rx_overflow;
     logic        swap;
     logic        lookup_read;
     logic        lookup_bank;
@@ -107,7 +107,7 @@ module mac_chip (
 
     // Packing
     logic             profile_ready;
-    logic             runs_ready;
+    logic [79:0]      walk_report_slots;
     logic [15:0][5:0] row_runs;
     logic [1:0]       term_advance;
     logic             conv_valid;
@@ -458,7 +458,6 @@ module mac_chip (
         .vrd_valid           (vrd_valid),
         .vrd_bytes           (vrd_bytes),
         .profile_ready       (profile_ready),
-        .runs_ready          (runs_ready),
         .term_advance        (term_advance),
         .conv_valid          (conv_valid),
         .conv_lane           (conv_lane),
@@ -523,7 +522,7 @@ module mac_chip (
         .walk_done         (walk_done),
         .beacon_slots      (beacon_slots),
         .report_slots      (report_slots),
-        .runs_ready        (runs_ready),
+        .walk_report_slots (walk_report_slots),
         .row_runs          (row_runs),
         .place_valid       (place_valid),
         .place_mask        (place_mask),
@@ -542,7 +541,7 @@ module mac_chip (
         .rst_n              (core_rst_n),
         .scan_en            (scan_en_in),
         .strobe_accepted    (strobe_accepted),
-        .report_slots       (report_slots),
+        .report_slots       (walk_report_slots),
         .swap               (swap),
         .heard_valid        (heard_valid),
         .heard_terminal     (heard_terminal),

@@ -17,7 +17,7 @@ module rx_if (
     output logic        fifo_valid,
     output logic [32:0] fifo_data,
     input  logic        fifo_pop,
-    output logic        overflow
+    output logic [1:0]  overflow
 );
 
     logic [7:0]  data_sample;
@@ -43,8 +43,10 @@ module rx_if (
     logic        write_enable;
     logic        write_marker;
     logic        entry_lost;
+    logic        both_lost;
     logic        strobe_toggle;
     logic        overflow_toggle;
+    logic        double_toggle;
     logic [32:0] entry [4];
     logic [3:0]  entry_clk;
     logic [2:0]  write_gray_seen;
@@ -55,6 +57,8 @@ module rx_if (
     logic        strobe_seen;
     logic        overflow_synced;
     logic        overflow_seen;
+    logic        double_synced;
+    logic        double_seen;
 
     // ========================================================================
     // rx_clk side
@@ -139,15 +143,22 @@ module rx_if (
     assign write_enable = write_report | write_marker;
     assign entry_lost   = (report_done & full) | (strobe_rise & ~strobe_taken);
 
+    // A report and a strobe lost on one edge are two losses: the first
+    // toggle counts the edge, the second the extra loss. Each toggle changes
+    // at most once an rx_clk edge and crosses on its own.
+    assign both_lost    = report_done & full & strobe_rise;
+
     always_ff @(posedge rx_clk or negedge rx_rst_n) begin
         if (!rx_rst_n) begin
             marker_pending  <= 1'b0;
             strobe_toggle   <= 1'b0;
             overflow_toggle <= 1'b0;
+            double_toggle   <= 1'b0;
         end else begin
             marker_pending  <= strobe_taken & report_done;
             strobe_toggle   <= strobe_toggle ^ strobe_taken;
             overflow_toggle <= overflow_toggle ^ entry_lost;
+            double_toggle   <= double_toggle ^ both_lost;
         end
     end
 
@@ -240,14 +251,23 @@ module rx_if (
         .data_out (overflow_synced)
     );
 
+    sync_2ff u_double_sync (
+        .clk      (clk),
+        .rst_n    (read_rst_n),
+        .data_in  (double_toggle),
+        .data_out (double_synced)
+    );
+
     always_ff @(posedge clk or negedge read_rst_n) begin
         if (!read_rst_n) begin
             overflow_seen <= 1'b0;
+            double_seen   <= 1'b0;
         end else begin
             overflow_seen <= overflow_synced;
+            double_seen   <= double_synced;
         end
     end
 
-    assign overflow = overflow_synced ^ overflow_seen;
+    assign overflow = {double_synced ^ double_seen, overflow_synced ^ overflow_seen};
 
 endmodule
