@@ -616,6 +616,100 @@ def row_grants(result):
 
 
 # ------------------------------------------------------------------------------
+# slot_race: slot-register writes that land just before a strobe
+# ------------------------------------------------------------------------------
+
+# Writes sent near a strobe: (register, value, core cycles from the end of the
+# frame's last bit to the strobe, walk that the write reaches). A write whose
+# landing cycle ends at edge C - 14 or earlier (section 7.6) takes effect in
+# that walk, a later one in the walk after (interface specification, section
+# 5.5). The waits keep at least four cycles from that bound: the shortest
+# lands during the walk, 12 to 18 land 5 to 10 cycles before the walk starts,
+# and 34 and 44 land 25 and 32 cycles before it (run 016).
+SLOT_RACE_WRITES = (
+    (mm.REPORT_SLOT0 + 1, 0x2A5, 16, "next"),
+    (mm.REPORT_SLOT0 + 1, 0x000, 12, "next"),
+    (mm.REPORT_SLOT0 + 1, 0x2A5, 18, "next"),
+    (mm.REPORT_SLOT0 + 1, 0x2A5, 16, "next"),
+    (mm.BEACON_SLOTS, 0x00000003, 14, "next"),
+    (mm.BEACON_SLOTS, 0x00000001, 34, "this"),
+    (mm.REPORT_SLOT0 + 1, 0x000, 44, "this"),
+    (mm.REPORT_SLOT0 + 1, 0x2A5, 0, "next"),
+)
+
+
+def late_slot_write(sc, address, value, wait, reaches):
+    # The write's frame ends 'wait' core cycles before the strobe goes out.
+    # A write that the map's recomputation cannot take up before the walk
+    # starts reaches the model after the walk.
+    sc.finish_map()
+    sc.sync_ring()
+    old = sc.model.registers[address]
+    sc.ring(0, bp.CMD_WRITE, address, value, comment="write 0x%02x = 0x%08x near the strobe" % (address, value))
+    if reaches == "next":
+        for outcome in sc.outcomes:
+            outcome.model.write_register(address, old)
+    sc.emit(bp.OP_WAIT_RING_LEFT, 0, "frame sent")
+    if wait:
+        sc.wait_core(wait, "until the strobe")
+    sc.ring_landed = True
+    result = sc.strobe(comment="strobe %d core cycles after the frame" % wait)
+    if reaches == "next":
+        for outcome in sc.outcomes:
+            outcome.model.write_register(address, value)
+    return result
+
+
+def case_slot_race():
+    sc = Scenario("slot_race", "slot-register writes that land just before a strobe")
+    power_up(sc, watchdog=60000)
+    configure(sc, slots=[(3, 20)], poll_interval=1, quanta=(0xFFFF, 0xFFFF), caps=(64, 64))
+    sc.mem_write(mm.TARGET_BACKLOG, 0, 6400)
+    sc.strobe()
+    for address, value, wait, reaches in SLOT_RACE_WRITES:
+        result = late_slot_write(sc, address, value, wait, reaches)
+        require(result["first_granted"], "slot_race: queue 0 not granted first")
+    sc.strobe()
+    check_counters(sc, ["GRANTS", "POLLS", "STROBES_ACCEPTED"])
+    return sc
+
+
+# ------------------------------------------------------------------------------
+# cap_zero: a request refused with CAP 0 leaves the start position alone
+# ------------------------------------------------------------------------------
+
+def case_cap_zero():
+    # Subchannel 15 is reserved whole, by beacons in slots 4 to 31 and report
+    # slots in 0 to 3, and every other row keeps slots 0 to 3 free: 60 places
+    # of one tile. Terminal 1 may use subchannel 15 alone, so its queues
+    # request with CAP 0 at positions 16 to 30 and are refused in any walk.
+    # The 120 other queues of terminals 0 to 15 are backlogged, so every map
+    # fills; the start position must move past the full map each time, and
+    # every one of them is served within the six maps.
+    sc = Scenario("cap_zero", "a request refused with CAP 0 leaves the start position alone")
+    power_up(sc, watchdog=160000)
+    profile = mm.profile_word(64, 0x7FFF, 0)
+    sc.write(mm.DEFAULT_PROFILE_LO, profile & 0xFFFFFFFF)
+    sc.write(mm.DEFAULT_PROFILE_HI, profile >> 32)
+    sc.write(mm.DEFAULT_QUANTA, 0xFFFFFFFF)
+    sc.write(mm.BEACON_SLOTS, 0xFFFFFFF0)
+    for index in range(4):
+        sc.write(mm.REPORT_SLOT0 + index, report_slot(15, index))
+    initialize(sc)
+    sc.write(mm.CAPS, (64 << 16) | 64)
+    sc.set_profile(1, 64, 0x8000, 0)
+    fill_words(sc, mm.TARGET_BACKLOG, range(128), 60000)
+    sc.served = set()
+    for _ in range(6):
+        sc.strobe()
+        sc.read([mm.START_POSITION])
+    check_counters(sc, ["GRANTS", "REFUSALS", "STROBES_ACCEPTED"])
+    starved = sorted(set(range(128)) - set(range(8, 16)) - sc.served)
+    require(not starved, "cap_zero: %d queues starved: %s" % (len(starved), starved[:8]))
+    return sc
+
+
+# ------------------------------------------------------------------------------
 # polling: poll assignment and case 2
 # ------------------------------------------------------------------------------
 
@@ -1330,6 +1424,8 @@ CASES = {
     "report_race": case_report_race,
     "history":     case_history,
     "caps":        case_caps,
+    "slot_race":   case_slot_race,
+    "cap_zero":    case_cap_zero,
     "polling":     case_polling,
     "strobes":     case_strobes,
     "reset_core":  case_reset_core,
