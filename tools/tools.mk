@@ -501,3 +501,68 @@ sram-scan-bad: $$(call design_files,mac_chip) $(SRAM_SCAN_DEPS)
 	@echo "sram-scan-bad: wrappers without the scan_en gate failed at every macro, as it must"
 
 include tools/mutant_proofs.mk
+
+# ------------------------------------------------------------------------------
+# Cases beyond the sign-off bench
+# ------------------------------------------------------------------------------
+
+# The sign-off bench holds its twelve runs for the locked cases, so the chip's
+# own cases run here on the same testbench. Each must end in BENCH PASS, and
+# each mutant copy of one RTL file must fail the case named with it: the walk
+# start no longer aborts a slot recomputation, a refusal with CAP 0 sets the
+# start position again, and the report opportunities take the slot registers
+# as they stand at the strobe.
+CHIP_CASES      := slot_race cap_zero
+CHIP_CASES_DIR  = $(BUILD)/chip_cases
+CHIP_CASES_DEPS = $(call design_files,mac_chip) tb/mac_chip_tb.sv $(CHIP_CASES:%=tests/cases/%.mem) scripts/four_state.py
+
+CHIP_CASE_MUTANTS := abort start slots
+
+CHIP_CASE_MUTANT_FILE_abort := rtl/frame_packer.sv
+CHIP_CASE_MUTANT_EDIT_abort := s/assign abort          = .*;/assign abort          = 1'b0;/
+CHIP_CASE_MUTANT_CASE_abort := slot_race
+CHIP_CASE_MUTANT_TEXT_abort := a walk start that leaves the slot recomputation running
+
+CHIP_CASE_MUTANT_FILE_start := rtl/lane_merge.sv
+CHIP_CASE_MUTANT_EDIT_start := s/assign start_refusal = .*;/assign start_refusal = count_refusal;/
+CHIP_CASE_MUTANT_CASE_start := cap_zero
+CHIP_CASE_MUTANT_TEXT_start := every refusal setting the start position
+
+CHIP_CASE_MUTANT_FILE_slots := rtl/mac_chip.sv
+CHIP_CASE_MUTANT_EDIT_slots := s/(walk_report_slots),$$/(report_slots),/
+CHIP_CASE_MUTANT_CASE_slots := slot_race
+CHIP_CASE_MUTANT_TEXT_slots := report opportunities from the slot registers at the strobe
+
+# $(1) folder, $(2) design files, $(3) case
+define chip_case_run
+	rm -rf $(1)
+	python3 scripts/four_state.py --out $(1) --bench tb/mac_chip_tb.sv \
+	    --memory-models $(KIT_LIBS)/sg13g2_sram/verilog $(addprefix --liberty ,$(FOUR_STATE_LIBS)) \
+	    $(addprefix --design ,$(2)) > /dev/null
+	$(SIMULATOR) sim -f $(1)/files.f -D FUNCTIONAL --top mac_chip_tb --seed 1 --threads 4 +test=$(3) \
+	    > $(1)/sim.log 2>&1; echo $$? > $(1)/status
+	@grep -m 3 -E "^BENCH (PASS|FAIL)" $(1)/sim.log || true
+
+endef
+
+define chip_case_bad
+	mkdir -p $(CHIP_CASES_DIR)/source_$(1)
+	sed -e "$(CHIP_CASE_MUTANT_EDIT_$(1))" $(CHIP_CASE_MUTANT_FILE_$(1)) > $(CHIP_CASES_DIR)/source_$(1)/$(notdir $(CHIP_CASE_MUTANT_FILE_$(1)))
+	! cmp -s $(CHIP_CASE_MUTANT_FILE_$(1)) $(CHIP_CASES_DIR)/source_$(1)/$(notdir $(CHIP_CASE_MUTANT_FILE_$(1)))
+	$(call chip_case_run,$(CHIP_CASES_DIR)/bad_$(1),$(patsubst $(CHIP_CASE_MUTANT_FILE_$(1)),$(CHIP_CASES_DIR)/source_$(1)/$(notdir $(CHIP_CASE_MUTANT_FILE_$(1))),$(call design_files,mac_chip)),$(CHIP_CASE_MUTANT_CASE_$(1)))
+	@grep -q "^BENCH FAIL" $(CHIP_CASES_DIR)/bad_$(1)/sim.log || ! grep -qx 0 $(CHIP_CASES_DIR)/bad_$(1)/status \
+	    || { echo "chip-cases-bad: $(CHIP_CASE_MUTANT_TEXT_$(1)) passed $(CHIP_CASE_MUTANT_CASE_$(1))" >&2; exit 1; }
+	@echo "chip-cases-bad: $(CHIP_CASE_MUTANT_TEXT_$(1)) failed $(CHIP_CASE_MUTANT_CASE_$(1)), as it must"
+
+endef
+
+.PHONY: chip-cases chip-cases-bad
+chip-cases: $(CHIP_CASES_DEPS)
+	$(foreach name,$(CHIP_CASES),$(call chip_case_run,$(CHIP_CASES_DIR)/$(name),$(call design_files,mac_chip),$(name)))
+	@for name in $(CHIP_CASES); do \
+	    grep -qx 0 $(CHIP_CASES_DIR)/$$name/status && test "$$(tail -1 $(CHIP_CASES_DIR)/$$name/sim.log)" = "BENCH PASS" \
+	        || { echo "chip-cases: $$name failed" >&2; tail -5 $(CHIP_CASES_DIR)/$$name/sim.log >&2; exit 1; }; \
+	done
+
+chip-cases-bad: $(CHIP_CASES_DEPS)
+	$(foreach number,$(CHIP_CASE_MUTANTS),$(call chip_case_bad,$(number)))
