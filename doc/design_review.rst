@@ -55,8 +55,8 @@ The findings, their fixes and their coverage are listed in the next table.
        the back half of the walk starves.
      - serious
      - Each walk starts where the previous one first refused a request
-       (C1 widened the rule).
-     - ``workload``, ``caps``
+       (C1 widened the rule, G2 narrowed it to refusals with a length).
+     - ``workload``, ``caps``, ``cap_zero``
    * - R5
      - A request longer than any free run is refused forever, and a capped
        grant is charged in full.
@@ -117,8 +117,9 @@ The findings, their fixes and their coverage are listed in the next table.
        step never moves.
      - serious
      - The next walk starts at the first refused position, lane included,
-       whether or not the map filled.
-     - ``caps``, ``workload``
+       whether or not the map filled. A refusal with CAP 0 does not count
+       (G2).
+     - ``caps``, ``workload``, ``cap_zero``
    * - C2
      - A report could not announce data in a class that had no grant, since
        the history gives the granted queue.
@@ -496,3 +497,47 @@ listed in the next table.
      - The latest gated branch gets its leaves sized for speed before the
        target is set (section 14.5).
      - The goals and the clock tree report of run 015
+
+5 Release 1.3
+=============
+
+Release 1.3 mends three faults of release 1.2's RTL and lays the chip out
+again. Each fault was shown at the pads, or at the unit's pins where the pads
+cannot fix the cycle, and each covering test fails on release 1.2's RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - G1
+     - A write to REPORT_SLOT1 that lands about 9 core cycles before a
+       strobe's walk starts makes the packer reload the map and search the
+       runs for 15 cycles, and the walk waits on them. Queue 0's grant
+       reaches the pads 28 cycles after the strobe (limit 24), and up to
+       31 cycles for other landing cycles.
+     - serious
+     - The packer keeps a live copy of the slot registers and of the runs.
+       A recomputation commits both at its end, a walk start aborts it and
+       the map reloads the live tiles before the first placement. The
+       report opportunities take the live report slots.
+     - ``slot_race``; ``chip-cases-bad``; the packer's assertion in every
+       run
+   * - G2
+     - A request refused with CAP 0 at position 16 pins the start
+       position there in every walk, so the same queues fill every map and
+       the others starve.
+     - serious
+     - A refusal with CAP 0 (length 0) leaves the start position alone, in
+       the RTL, the model and the specification (section 5.2).
+     - ``cap_zero``, ``caps``; ``chip-cases-bad``
+   * - G3
+     - A report and a strobe lost at a full FIFO on one ``rx_clk`` edge
+       add 1 to RX_OVERFLOW.
+     - minor
+     - A second toggle crosses the second loss, and the counter adds both.
+     - ``rx-if-unit``; ``rx-if-unit-bad``

@@ -43,16 +43,20 @@ not analysed, so the board must keep ``rst_n`` low until both are up.
 each domain, in the order given in the next table, counted from the rising
 edge of ``rst_n``.
 
-============ =========== ===================================================
+============ =========== =====================================================
 Domain       Clock       Released
-============ =========== ===================================================
+============ =========== =====================================================
 Core         ``clk``     2nd rising edge of ``clk``
 Ring         ring_clk    2nd rising edge of ``ring_clk``
-Receive      rx_clk      2 ``rx_clk`` edges after the core, by the 8th at most
-============ =========== ===================================================
+Receive      rx_clk      2 ``rx_clk`` edges after the core, by the 8th at most;
+                         reports only from a run of valid bytes that starts
+                         after the release
+============ =========== =====================================================
 
-After the release the core sweeps its queue state and profiles for 256 core
-cycles and a few more. Strobes are ignored and counted during the sweep, but
+After the release the core sweeps its queue state and profiles. STATUS shows
+the lanes busy for 257 core cycles from the release, and 259 from the cycle
+in which a CONTROL.INIT write lands, and the profile sweep for 65 and 66.
+Strobes are ignored and counted during the sweep, but
 ring accesses are served from the first cycle. Configuration needs only a few
 register writes, because every queue and profile starts from the default
 registers. The ring's RESET register holds the core or the receive side alone

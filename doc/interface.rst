@@ -52,6 +52,11 @@ scan_in[3:0]     south in       Scan chain inputs
 scan_out[3:0]    south out      Scan chain outputs
 ================ ===== ======== =================================================
 
+The rules of this document, the loss-free report rate among them, hold for
+``rx_clk`` and ``ring_clk`` within 0.1 % of their nominal frequencies in
+either direction, and for ``rx_clk`` at exactly half the frequency of ``clk``
+in any phase.
+
 The port timing that the chip meets in functional mode is given in the next
 table, against the clock at its pad.
 
@@ -132,7 +137,8 @@ While the core is in reset, strobes are neither accepted nor counted. The
 report FIFO holds four entries, and a strobe takes an entry of its own (its
 marker). Reports at the full rate and strobes at least five ``rx_clk`` cycles
 apart are never lost. A report or strobe that finds the FIFO full is lost and
-counted in RX_OVERFLOW. The
+counted in RX_OVERFLOW. A report and a strobe lost on the same ``rx_clk``
+edge count as two losses. The
 shortest interval between two accepted strobes is therefore the map time,
 at most 2,100 core cycles. A host that sends a strobe every 2,200 core cycles
 or more has every strobe accepted once the chip is configured.
@@ -237,8 +243,11 @@ to 511) alternate. A walk visits the 512 positions once, in the order
 ``P, P+1, ..., 511, 0, ..., P-1``, where ``P`` is the start position
 (START_POSITION, 0 after reset).
 
-At the end of each walk, ``P`` becomes the position of the first refused
-request of that walk. A walk without a refusal leaves ``P`` unchanged.
+At the end of each walk, ``P`` becomes the position of the first request of
+that walk that was refused because it did not fit or because the map already
+held its data-grant limit. A request refused with CAP 0 is refused in every
+position, so it leaves ``P`` alone. A walk without such a refusal leaves ``P``
+unchanged.
 
 5.3 Grant computation
 ---------------------
@@ -263,7 +272,8 @@ For each visited queue, in walk order, of map ``k``:
    request was placed, and 0 otherwise.
 8. Write-back: ``DEFICIT = DEFICIT' - PLACED``, ``TOKENS = TOKENS' - PLACED``,
    ``CHARGE = PLACED``, ``CHARGE_PARITY = k % 2``. When no report reached the
-   queue since the walk read it, also ``BACKLOG = E - PLACED`` and
+   queue since the walk read it (a report dropped by the stale rule does not
+   count), also ``BACKLOG = E - PLACED`` and
    ``REPORT_PARITY = k % 2``.
 
 Every visited queue is written back, placed or not, so CHARGE_PARITY always
@@ -275,7 +285,11 @@ holds the parity of the last walk.
 An accepted report sets BACKLOG and REPORT_PARITY of its queue. A report whose
 PARITY equals the parity of the current walk (the last one started), for a
 queue that this walk has already read, is dropped and counted in
-REPORTS_STALE, because it names a map two maps old.
+REPORTS_STALE. Such a report names a map two maps old, or the map of the last
+walk itself, whose bank is valid from the formatting of its end of map. A
+report of the last walk's own map is therefore dropped until the next strobe
+(counted in REPORTS_ACCEPTED and REPORTS_STALE), so the PHY must deliver a
+map's reports after the next strobe.
 
 A report that reaches the lane before the walk reads its queue is used by
 that walk. One that reaches it later is used by the next walk or dropped by
@@ -290,10 +304,32 @@ strobe, or after the walk has ended, give exact results.
 5.5 Map and placement
 ---------------------
 
-The map holds 16 subchannels (rows) of 32 slots. At the start of every walk,
-the reserved tiles are loaded: every slot whose bit is set in BEACON_SLOTS, in
-every subchannel, and the tile of every enabled report slot. All other tiles
-are free. Register writes during a walk take effect at the next walk.
+The map holds 16 subchannels (rows) of 32 slots. Every walk starts with the
+reserved tiles loaded: every slot whose bit is set in BEACON_SLOTS, in every
+subchannel, and the tile of every enabled report slot. All other tiles are
+free.
+
+The chip recomputes the reserved tiles and the longest free run of each row
+(CAP in section 5.3) after every walk, and whenever BEACON_SLOTS or a
+REPORT_SLOTn register changes while no walk is in progress. A recomputation
+ends 15 core cycles after the one in which the write lands, or in which the
+walk ended. A walk never waits for it. A walk that starts earlier runs on the
+previous values, for its report opportunities too, and the next walk takes up
+the registers. The walk of a strobe starts in the core cycle that ends at edge
+``C + 2`` (``C`` as in section 7.6), so a write to these registers takes
+effect as follows.
+
+* A write that lands while no walk is in progress takes effect in the next
+  walk when its landing cycle (section 7.6) ends at edge ``C - 14`` or
+  earlier, and otherwise in the walk after, as the next item states.
+* A write that lands during a walk takes effect in the next walk when that
+  walk's strobe time comes at least 16 core cycles after the last byte of the
+  previous map's end-of-map descriptor. An earlier strobe can leave it to the
+  walk after.
+* A write that leaves the register's value unchanged has no effect.
+
+A CAPS write that lands during a walk applies in each lane from one queue of
+the walk onward, which queue being free.
 
 A request of ``L`` tiles is placed in one subchannel, in ``L`` consecutive free
 slots. It goes to the lowest-numbered subchannel that the terminal may use and
@@ -343,7 +379,8 @@ frame leaves ``ring_dout`` 50 cycles after it was sampled at ``ring_din``. A
 frame with DONE set leaves unchanged. A frame with DONE clear and HOPS not 0
 leaves with HOPS less one. A frame with DONE clear and HOPS 0 is for this chip.
 It leaves with DONE set and STATUS as below, and a fetch's reply also carries
-DATA.
+DATA. The other fields, and DATA in the reply to a write or a read, leave
+unchanged.
 
 6.2 Accesses
 ------------
@@ -369,8 +406,11 @@ fetch          DATA is the held read data.      same
 reserved CMD   BAD, nothing done                BAD, nothing done
 ============== ================================ ======================================
 
-A core access completes within 1 microsecond, well inside one frame, unless
-it waits as section 7.3 states. Unused addresses read as 0 and ignore writes.
+A core access through the ring completes within 1 microsecond, well inside
+one frame. The memory access that a write to MEM_CMD starts can wait, as
+section 7.3 states, and STATUS bit 5 shows it. A read refused with ERROR or
+BUSY starts nothing, so a later fetch answers for the read before it. Unused
+addresses read as 0 and ignore writes.
 
 7 Registers
 ===========
@@ -403,6 +443,9 @@ Address  Name               Type  Reset         Fields
 0x01     CONTROL            RW    0x00000001    [0] SCHED_ENABLE, [1] INIT (write 1 to rerun every
                                                 initialization sweep; reads 0)
 0x02     STATUS             RO    -             [0] lane 0 busy, [1] lane 1 busy, [2] profile sweep,
+                                                each 1 while its sweep runs or waits to run (after
+                                                a core reset, or an INIT write that waits for a
+                                                walk) and 0 otherwise, during a walk too;
                                                 [3] walk in progress, [4] map in progress,
                                                 [5] memory access pending, [15:8] next map number
 0x03     DEFAULT_QUANTA     RW    0x04000200    [15:0] QUANTUM, [31:16] RATE
@@ -414,7 +457,8 @@ Address  Name               Type  Reset         Fields
 0x10     MEM_ADDR           RW    0             [11:9] TARGET, [8:0] INDEX
 0x11     MEM_WDATA_LO       RW    0             write data [31:0]
 0x12     MEM_WDATA_HI       RW    0             write data [63:32]
-0x13     MEM_CMD            WO    -             1 read, 2 write (ignored while an access is pending)
+0x13     MEM_CMD            WO    -             1 read, 2 write, 0 and 3 start nothing (ignored while
+                                                an access is pending); reads 0
 0x14     MEM_RDATA_LO       RO    0             read data [31:0]
 0x15     MEM_RDATA_HI       RO    0             read data [63:32]
 0x16     START_POSITION     RO    0             [8:0] start position of the next walk
@@ -436,7 +480,9 @@ Revision  ID
 -----------------
 
 MEM_CMD starts an access to the entry that MEM_ADDR names. STATUS bit 5 is 1
-until it completes.
+until it completes. INDEX in the table is MEM_ADDR[8:0], of which a profile
+uses bits [5:0] and a history entry bits [7:0]. A read of a 32-bit word sets
+MEM_RDATA_HI to 0.
 
 ======= ======================== ======= =============================================
 TARGET  Memory                   INDEX   Word
@@ -445,8 +491,11 @@ TARGET  Memory                   INDEX   Word
 1       Backlog                  queue   [15:0] BACKLOG, [16] REPORT_PARITY,
                                          [30:17] CHARGE, [31] CHARGE_PARITY
 2       Credit                   queue   [15:0] DEFICIT, [31:16] TOKENS
-3       Profile                  term.   64-bit profile (section 7.5)
-4, 5    History bank 0, 1        index   descriptor in [23:0] (read only)
+3       Profile                  [5:0]   64-bit profile of that terminal (section 7.5)
+4, 5    History bank 0, 1        [7:0]   descriptor in [23:0] (read only); entries from
+                                         the bank's COUNT upward hold no defined value,
+                                         since the end of map is not recorded
+6, 7    (none)                   -       a read returns 0, a write does nothing
 ======= ======================== ======= =============================================
 
 Accesses to targets 0 to 3 wait while a walk is in progress or the memory is
@@ -522,8 +571,8 @@ or from the end of the last core reset, up to the cycle before its own landing
 cycle.
 
 A core access through the ring lands in the core cycle that ends at the
-fourth rising edge of ``clk`` after the ``ring_clk`` edge that follows the one
-on which ``ring_din`` samples the frame's last bit. When the ring request's
+fourth rising edge of ``clk`` after the next rising edge of ``ring_clk`` after
+the one on which ``ring_din`` samples the frame's last bit. When the ring request's
 synchronizer resolves late, the access lands one cycle later. The pads
 therefore fix a write's landing cycle to within two cycles, and a simulation
 with ideal clocks to within one.
@@ -584,8 +633,9 @@ the receive side (``rx_clk``) and the ring (``ring_clk``). The ``rst_n`` pad
 resets all three asynchronously. The core and the ring are released on their
 own clocks two cycles after the pad rises. The rx domain shares the report
 crossing with the core, so it is released on ``rx_clk`` two cycles after the
-core, and takes a strobe or a report byte on the eighth ``rx_clk`` edge after
-the pad rises at the latest. The RESET ring register holds the core or the rx
+core, and takes a strobe on the eighth ``rx_clk`` edge after the pad rises at
+the latest, and a report byte from then on in a run of valid bytes that starts
+after the release (section 8.2). The RESET ring register holds the core or the rx
 domain alone, and a core reset holds the rx domain too.
 
 The effect of each reset is given in the next table.
@@ -607,15 +657,19 @@ Ring                      ring_dout 0, frames lost          passes frames; core 
 -----------------
 
 After a core reset ends (pad or RESET.CORE), both lanes sweep their queue state
-and the profile memory is loaded with DEFAULT_PROFILE. The sweep takes 256 core
-cycles and a few more, during which STATUS shows the lanes busy, strobes are
-ignored and counted, reports for the lanes are dropped and counted, and memory
-accesses wait. Register accesses through the ring are served from the first
+and the profile memory is loaded with DEFAULT_PROFILE. STATUS shows the lanes
+busy for 257 core cycles from the core's release, and 259 from the cycle in
+which an INIT write lands, and the profile sweep for 65 and 66 cycles. During
+the sweep strobes are ignored and counted, reports for the lanes are dropped
+and counted, and memory accesses wait. Register accesses through the ring are served from the first
 cycle. The first map after a core reset is map 0, and both history banks are
 invalid until their maps complete.
 
-After an rx reset ends, the report FIFO and the strobe path start empty and
-the next complete report or strobe at the pads is taken. When an rx reset
+After an rx reset ends (pad, RESET.CORE or RESET.RX), the report FIFO and the
+strobe path start empty. Strobes are taken at once. Reports are taken only
+from a run of valid bytes that starts after the release, since the framing of
+a run that began during the reset cannot be known, and the rest of a run that
+the release cut is dropped without being counted. When an rx reset
 clears the FIFO while an accepted strobe's history swap is still pending, the
 swap is carried out at once, so the map in progress is recorded normally.
 
@@ -633,14 +687,18 @@ Report and write-back, same queue    The write-back keeps the report's BACKLOG a
 Report and charge on the write port  The report goes first, and the walk slows down
 Memory access and walk               The access waits for the walk's end
 Strobe during a walk, map or sweep   Ignored and counted
-Strobe and report at one rx edge     The report precedes the strobe
+Strobe and report at one rx edge     The report precedes the strobe. At a full FIFO both are lost, and
+                                     RX_OVERFLOW grows by 2
 Ignored strobe                       Its place among reports has no effect on the history banks
 Descriptor FIFO empty                The descriptor goes to the tx interface directly; order is kept
 Descriptor FIFO full                 Cannot occur, since at most 257 descriptors are outstanding
 Write to DESC_PEAK and a new peak    DESC_PEAK takes the occupancy of that cycle in either order
 Ring write while a core access runs  BUSY, nothing done
-CONTROL.INIT during a walk           The lanes sweep after the walk's last write-back
+CONTROL.INIT during a walk           The lanes and the profile memory sweep after the walk's last
+                                     write-back, so the walk keeps the old profiles
 DEFAULT_QUANTA write during a sweep  Each lane's queues from one queue upward take the new value
+DEFAULT_PROFILE write during a sweep The profiles from one terminal upward take the new value
+Counter clear and increment          The counter reads 0, and that increment is not counted
 ==================================== ===================================================================
 
 10 Scan

@@ -196,7 +196,22 @@ budget the lanes' ``walk_start`` is driven from the synchronizer's last
 flip-flop, gated by the registered busy state, with no register of its own.
 The merge reports ``strobe_accepted`` and ``strobe_ignored`` as one-cycle
 pulses, keeps the map number and the start position, and gives the walk's
-results to the formatter.
+results to the formatter. The start position follows only refusals of a
+request with a length, since a request refused with CAP 0 (``conv_length``
+0) is refused wherever the walk starts.
+
+``frame_packer`` keeps two copies of the slot registers. The live copy and
+``row_runs`` belong together and change only at the end of a recomputation,
+which runs after every walk and whenever the registers differ from the
+snapshot while no walk runs. It loads the reserved tiles into the map in 8
+cycles (the beacons share the first cycle with report slot 0), searches each
+row's longest free run into a copy of its own in 6, and then commits the
+snapshot and the runs as the live pair. A walk start aborts a recomputation
+that has not committed, and the map loads the live tiles again in 8 cycles.
+The first placement of a walk reads the map 9 cycles after the walk start at
+the earliest, so the walk never waits, and the packer asserts that no
+placement meets an unloaded map. ``poll_ctrl`` takes the walk's report slots
+from the live copy, so the report opportunities always sit on reserved tiles.
 
 The signals between the packing units (``lane_merge``, ``tile_conv``,
 ``frame_packer``) and the other top units are listed in the next table.
@@ -210,6 +225,7 @@ sched_enable           in    1     CONTROL.SCHED_ENABLE
 init_request           in    1     CONTROL.INIT write (one cycle); the reset also starts a sweep
 beacon_slots           in    32    BEACON_SLOTS
 report_slots           in    80    REPORT_SLOT0..7, 10 bits each
+walk_report_slots      out   80    Live copy of the report slots, for poll_ctrl
 default_profile        in    64    DEFAULT_PROFILE
 pcfg_*                 both  -     Profile memory access, same protocol as the lane's ``cfg_``
 strobe_accepted        out   1     One cycle
@@ -343,6 +359,8 @@ Crossing              Direction            Scheme
 ===================== ==================== =============================================
 Report FIFO           rx_clk to clk        Four entries, Gray pointers through sync_2ff
 Strobe                rx_clk to clk        Toggle through sync_2ff, edge detected in clk
+Lost entries          rx_clk to clk        Two toggles through sync_2ff, one for an edge
+                                           with a loss, one for a second loss on it
 Ring access           ring_clk to clk      Request and acknowledge, held fields
 Ring read data        clk to ring_clk      Held until the acknowledge
 Soft resets           ring_clk to clk      sync_2ff, then reset_sync
