@@ -111,7 +111,7 @@ shift-final: $(BUILD)/mac_chip/shift_final/pass
 four-state: $(BUILD)/mac_chip/four_state/rtl/pass $(BUILD)/mac_chip/four_state/placed/pass
 four-state-final: $(BUILD)/mac_chip/four_state/final/pass
 
-test: model-check docs-check bench sram-unit sram-unit-bad desc-peak-unit desc-peak-unit-bad lane-unit lane-unit-bad tile-conv-unit tile-conv-unit-bad chip-cases chip-cases-bad sram-access sram-access-bad sram-power sram-power-bad sram-scan sram-scan-bad place equivalence-placed shift shift-bad four-state four-state-bad early antenna-strict-bad handoff-bad
+test: model-check docs-check bench sram-unit sram-unit-bad desc-peak-unit desc-peak-unit-bad lane-unit lane-unit-bad tile-conv-unit tile-conv-unit-bad rx-if-unit rx-if-unit-bad chip-cases chip-cases-bad sram-access sram-access-bad sram-power sram-power-bad sram-scan sram-scan-bad place equivalence-placed shift shift-bad four-state four-state-bad early antenna-strict-bad handoff-bad
 
 # Every level to GDS, the whole sign-off of each (the lane, then the chip in
 # func, shift and capture), then the project's own checks and reports on the
