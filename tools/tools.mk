@@ -408,6 +408,74 @@ tile-conv-unit-bad: $(TILE_CONV_UNIT_DEPS)
 	$(foreach number,$(TILE_CONV_MUTANTS),$(call tile_conv_unit_bad,$(number)))
 
 # ------------------------------------------------------------------------------
+# Receive interface at its pins
+# ------------------------------------------------------------------------------
+
+# rx_if alone, with reports and strobes against a full, nearly full and
+# empty report FIFO, then random traffic and pops. The bench predicts every
+# loss and strobe event to the core cycle and checks each popped entry. The
+# run on the RTL is repeated with rx_clk half a core period later. The bad
+# run makes each mutant as a sed edit of a copy of rx_if, and the bench must
+# fail on every one: the second loss of an edge never crossed, a strobe
+# after a report taken with three entries used, a report lost at three
+# entries, a report written into a full FIFO, and a lone strobe lost at
+# three entries.
+RX_IF_UNIT      = $(BUILD)/rx_if_unit
+RX_IF_UNIT_RTL  = rtl/clock_gate.sv rtl/sync_2ff.sv rtl/rx_if.sv
+RX_IF_UNIT_DEPS = $(RX_IF_UNIT_RTL) tb/rx_if_unit_tb.sv scripts/four_state.py
+
+RX_IF_MUTANTS := double room full overwrite alone
+
+RX_IF_MUTANT_EDIT_double := s/double_toggle   <= double_toggle ^ both_lost;/double_toggle   <= double_toggle;/
+RX_IF_MUTANT_TEXT_double := the double-loss toggle held
+
+RX_IF_MUTANT_EDIT_room := s/(used < 3'd3)/(used < 3'd4)/
+RX_IF_MUTANT_TEXT_room := a strobe behind a report taken with three entries used
+
+RX_IF_MUTANT_EDIT_full := s/= report_done & ~full;/= report_done \& (used < 3'd3);/; s/(report_done & full)/(report_done \& (used > 3'd2))/
+RX_IF_MUTANT_TEXT_full := a report lost with three entries used
+
+RX_IF_MUTANT_EDIT_overwrite := s/= report_done & ~full;/= report_done;/
+RX_IF_MUTANT_TEXT_overwrite := a report written into a full FIFO
+
+RX_IF_MUTANT_EDIT_alone := s/: ~full);/: (used < 3'd3));/
+RX_IF_MUTANT_TEXT_alone := a lone strobe lost with three entries used
+
+define rx_if_unit_run
+	rm -rf $(1)
+	python3 scripts/four_state.py --out $(1) --bench tb/rx_if_unit_tb.sv \
+	    --memory-models $(KIT_LIBS)/sg13g2_sram/verilog \
+	    --liberty $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(addprefix --design ,$(2))
+	$(SIMULATOR) sim -f $(1)/files.f --top rx_if_unit_tb --seed 1 --threads 4 $(3) > $(1)/sim.log 2>&1; \
+	    echo $$? > $(1)/status
+	@grep -m 3 "^RX-IF-UNIT error" $(1)/sim.log || true
+	@grep -E "^RX-IF-UNIT (PASS|FAIL)" $(1)/sim.log || true
+endef
+
+define rx_if_unit_bad
+	mkdir -p $(RX_IF_UNIT)/source_$(1)
+	sed "$(RX_IF_MUTANT_EDIT_$(1))" rtl/rx_if.sv > $(RX_IF_UNIT)/source_$(1)/rx_if.sv
+	! cmp -s rtl/rx_if.sv $(RX_IF_UNIT)/source_$(1)/rx_if.sv
+	$(call rx_if_unit_run,$(RX_IF_UNIT)/mutant_$(1),$(patsubst rtl/rx_if.sv,$(RX_IF_UNIT)/source_$(1)/rx_if.sv,$(RX_IF_UNIT_RTL)))
+	@grep -q "^RX-IF-UNIT FAIL" $(RX_IF_UNIT)/mutant_$(1)/sim.log && ! grep -qx 0 $(RX_IF_UNIT)/mutant_$(1)/status \
+	    || { echo "rx-if-unit-bad: mutant $(1), $(RX_IF_MUTANT_TEXT_$(1)), passed" >&2; exit 1; }
+	@echo "rx-if-unit-bad: mutant $(1), $(RX_IF_MUTANT_TEXT_$(1)), failed, as it must"
+
+endef
+
+.PHONY: rx-if-unit rx-if-unit-bad
+rx-if-unit: $(RX_IF_UNIT_DEPS)
+	$(call rx_if_unit_run,$(RX_IF_UNIT)/rtl,$(RX_IF_UNIT_RTL))
+	@grep -qx 0 $(RX_IF_UNIT)/rtl/status && grep -q "^RX-IF-UNIT PASS" $(RX_IF_UNIT)/rtl/sim.log \
+	    || { tail -20 $(RX_IF_UNIT)/rtl/sim.log; exit 1; }
+	$(call rx_if_unit_run,$(RX_IF_UNIT)/rtl_late,$(RX_IF_UNIT_RTL),+rx_phase_ps=5454)
+	@grep -qx 0 $(RX_IF_UNIT)/rtl_late/status && grep -q "^RX-IF-UNIT PASS" $(RX_IF_UNIT)/rtl_late/sim.log \
+	    || { tail -20 $(RX_IF_UNIT)/rtl_late/sim.log; exit 1; }
+
+rx-if-unit-bad: $(RX_IF_UNIT_DEPS)
+	$(foreach name,$(RX_IF_MUTANTS),$(call rx_if_unit_bad,$(name)))
+
+# ------------------------------------------------------------------------------
 # SRAM accesses
 # ------------------------------------------------------------------------------
 
