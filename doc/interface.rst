@@ -138,7 +138,8 @@ report FIFO holds four entries, and a strobe takes an entry of its own (its
 marker). Reports at the full rate and strobes at least five ``rx_clk`` cycles
 apart are never lost. A report or strobe that finds the FIFO full is lost and
 counted in RX_OVERFLOW. A report and a strobe lost on the same ``rx_clk``
-edge count as two losses. The
+edge count as two losses. A lost strobe starts no map and counts only in
+RX_OVERFLOW, not in STROBES_IGNORED. The
 shortest interval between two accepted strobes is therefore the map time,
 at most 2,100 core cycles. A host that sends a strobe every 2,200 core cycles
 or more has every strobe accepted once the chip is configured.

@@ -162,8 +162,8 @@ reason = "the chains are stitched after global placement through each lane's seg
 # Report FIFO, rx_clk into clk
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_rx_if.write_gray", "u_rx_if.strobe_toggle", "u_rx_if.overflow_toggle"]
-reason = "Gray write pointer of the report FIFO, and the strobe and overflow toggles"
+from   = ["u_rx_if.write_gray", "u_rx_if.strobe_toggle", "u_rx_if.overflow_toggle", "u_rx_if.double_toggle"]
+reason = "Gray write pointer of the report FIFO, the strobe toggle and the two loss toggles"
 
 [[crossing]]
 scheme = "qualified"
