@@ -623,14 +623,17 @@ def row_grants(result):
 # frame's last bit to the strobe, walk that the write reaches). A write whose
 # landing cycle ends at edge C - 14 or earlier (section 7.6) takes effect in
 # that walk, a later one in the walk after (interface specification, section
-# 5.5). The waits keep at least four cycles from that bound: the shortest
-# lands during the walk, 12 to 18 land 5 to 10 cycles before the walk starts,
-# and 34 and 44 land 25 and 32 cycles before it (run 016).
+# 5.5). The waits keep at least six cycles from that bound: the shortest
+# lands during the walk, 12 to 18 land 1 to 8 cycles before the walk starts,
+# and 34 and 44 land about 24 and 34 cycles before it (run 016). REPORT_SLOT2 takes
+# and gives back the tile in which queue 0's grant is placed.
 SLOT_RACE_WRITES = (
     (mm.REPORT_SLOT0 + 1, 0x2A5, 16, "next"),
     (mm.REPORT_SLOT0 + 1, 0x000, 12, "next"),
     (mm.REPORT_SLOT0 + 1, 0x2A5, 18, "next"),
     (mm.REPORT_SLOT0 + 1, 0x2A5, 16, "next"),
+    (mm.REPORT_SLOT0 + 2, 0x201, 16, "next"),
+    (mm.REPORT_SLOT0 + 2, 0x000, 16, "next"),
     (mm.BEACON_SLOTS, 0x00000003, 14, "next"),
     (mm.BEACON_SLOTS, 0x00000001, 34, "this"),
     (mm.REPORT_SLOT0 + 1, 0x000, 44, "this"),
