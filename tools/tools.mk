@@ -578,13 +578,14 @@ include tools/mutant_proofs.mk
 # own cases run here on the same testbench. Each must end in BENCH PASS, and
 # each mutant copy of one RTL file must fail the case named with it: the walk
 # start no longer aborts a slot recomputation, a refusal with CAP 0 sets the
-# start position again, and the report opportunities take the slot registers
-# as they stand at the strobe.
+# start position again, the report opportunities take the slot registers as
+# they stand at the strobe, and the snapshot follows the registers in every
+# cycle (a mutant that the sign-off bench leaves alive).
 CHIP_CASES      := slot_race cap_zero
 CHIP_CASES_DIR  = $(BUILD)/chip_cases
 CHIP_CASES_DEPS = $(call design_files,mac_chip) tb/mac_chip_tb.sv $(CHIP_CASES:%=tests/cases/%.mem) scripts/four_state.py
 
-CHIP_CASE_MUTANTS := abort start slots
+CHIP_CASE_MUTANTS := abort start slots snapshot
 
 CHIP_CASE_MUTANT_FILE_abort := rtl/frame_packer.sv
 CHIP_CASE_MUTANT_EDIT_abort := s/assign abort          = .*;/assign abort          = 1'b0;/
@@ -600,6 +601,11 @@ CHIP_CASE_MUTANT_FILE_slots := rtl/mac_chip.sv
 CHIP_CASE_MUTANT_EDIT_slots := s/(walk_report_slots),$$/(report_slots),/
 CHIP_CASE_MUTANT_CASE_slots := slot_race
 CHIP_CASE_MUTANT_TEXT_slots := report opportunities from the slot registers at the strobe
+
+CHIP_CASE_MUTANT_FILE_snapshot := rtl/frame_packer.sv
+CHIP_CASE_MUTANT_EDIT_snapshot := s/\.enable    (restart | abort),/.enable    (1'b1),/
+CHIP_CASE_MUTANT_CASE_snapshot := slot_race
+CHIP_CASE_MUTANT_TEXT_snapshot := the snapshot's clock gate held open
 
 # $(1) folder, $(2) design files, $(3) case
 define chip_case_run
