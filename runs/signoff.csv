@@ -23,21 +23,21 @@ mac_chip_rev2,bench_first_grant_cycles,21
 mac_chip_rev2,bench_full_map_cycles,1557
 mac_chip_rev2,bench_window_end_ns,195650
 mac_chip_rev2,bench_window_start_ns,145727
-mac_chip_rev2,cell_area_um2,483915
+mac_chip_rev2,cell_area_um2,500569
 mac_chip_rev2,core_area_um2,2.72914e+06
 mac_chip_rev2,die_area_um2,5.62638e+06
-mac_chip_rev2,excepted_endpoints,346
+mac_chip_rev2,excepted_endpoints,352
 mac_chip_rev2,exceptions,22
-mac_chip_rev2,hold_slack_ns,0.086612
+mac_chip_rev2,hold_slack_ns,0.082964
 mac_chip_rev2,max_delays_ns,7.2727
 mac_chip_rev2,multicycles,3
 mac_chip_rev2,period_ns,7.2727
-mac_chip_rev2,power_less_pads_mw,12.6621
-mac_chip_rev2,power_mw,27.7834
-mac_chip_rev2,setup_slack_ns,0.531163
-mac_chip_rev2,synth_cells,23392
-mac_chip_rev2,timed_endpoints,30831
-mac_chip_rev2,wire_length_um,2.18154e+06
+mac_chip_rev2,power_less_pads_mw,12.5103
+mac_chip_rev2,power_mw,27.6271
+mac_chip_rev2,setup_slack_ns,0.411165
+mac_chip_rev2,synth_cells,23911
+mac_chip_rev2,timed_endpoints,32546
+mac_chip_rev2,wire_length_um,2.3656e+06
 sched_lane,bench_cycles,6866
 sched_lane,bench_first_grant_cycles,21
 sched_lane,bench_full_map_cycles,1557
