@@ -290,22 +290,22 @@ along the strip to the lane's gates, its free flip-flops' groups and its
 three memories, and the lane's tree is balanced by sizing alone. The trees
 of the chip, counted flat with both lanes, are summarized in the next
 table, for functional mode at the slow corner (``make clock-tree`` in
-run 015).
+run 016).
 
 ========== ========== ============ ======== =========== ======= =============
 Clock      Flip-flops Insertion ns Skew ns  Buffers     Levels  Behind a gate
 ========== ========== ============ ======== =========== ======= =============
-clk        6,857      3.02 to 3.31 0.28     1,558 top,  14      93.2 %
+clk        7,070      2.94 to 3.19 0.25     1,644 top,  14      93.3 %
                                             371 lane
-rx_clk     172        1.54 to 1.60 0.06     32          3       81.4 %
-ring_clk   144        1.77 to 1.86 0.09     34          2       50.0 %
+rx_clk     173        1.54 to 1.61 0.07     31          3       80.9 %
+ring_clk   144        1.87 to 1.97 0.10     25          3       50.0 %
 ========== ========== ============ ======== =========== ======= =============
 
-The lanes' clock pins take the clock at 1.96 and 1.98 ns, and the lanes'
+The lanes' clock pins take the clock at 1.90 and 1.94 ns, and the lanes'
 flip-flops 1.09 to 1.24 ns after it. Between each lane's port registers and
-the top registers that talk to them, the skew is at most 0.227 ns
-(``u_lane0``) and 0.211 ns (``u_lane1``) at the slow corner. The memories
-are clocked 2.31 to 2.55 ns from the pad, ahead of the registers.
+the top registers that talk to them, the skew is at most 0.123 ns
+(``u_lane0``) and 0.162 ns (``u_lane1``) at the slow corner. The memories
+are clocked 2.18 to 2.51 ns from the pad, ahead of the registers.
 
 7 Pipeline and latency
 ======================
@@ -452,10 +452,10 @@ The static drop limit of 3% (36 mV) per rail is shared out as 2.0% for the top
 and 1.0% for the lane, because the drop inside a lane adds to the drop of the
 top's grid at the lane's pins.
 
-Release 1.2 draws 27.78 mW in the workload run at the typical corner
-(run 015). The pads take 15.12 mW into the board's loads, the two lanes
-3.73 mW each, the top's memories 0.95 mW, the top's clock network 2.41 mW
-and its registers and gates 1.85 mW. The static drop is 0.125% at the top
+Release 1.3 draws 27.63 mW in the workload run at the typical corner
+(run 016). The pads take 15.12 mW into the board's loads, the two lanes
+3.73 mW each, the top's memories 0.95 mW, the top's clock network 2.24 mW
+and its registers and gates 1.86 mW. The static drop is 0.111% at the top
 and 0.048% in the lane, far inside their shares.
 
 11 Test
@@ -895,10 +895,10 @@ high in most cycles of the workload and these gates save little.
 The top's three clocks are built by the clock-tree hook of the chip's flow
 from the positions of their sinks, and the tree builder only keeps them.
 The hook finds the sinks of ``clk`` by query on the pad's output net: the
-two lanes' clock pins, the five clock pins of the four SRAMs, 241 clock
-gates (``sg13g2_slgcp_1``), 210 free flip-flops and the test inputs of the
+two lanes' clock pins, the five clock pins of the four SRAMs, 242 clock
+gates (``sg13g2_slgcp_1``), 213 free flip-flops and the test inputs of the
 two clock muxes. The muxes' outputs are the roots of ``rx_clk`` (5 gates,
-32 free flip-flops) and ``ring_clk`` (2 gates, 72 free flip-flops), whose
+33 free flip-flops) and ``ring_clk`` (2 gates, 72 free flip-flops), whose
 trees are built in the same way. Gates on one enable and one scan enable
 pass the same clock and are merged: ``u_lane_merge.g_verdict_stage[1].u_verdict_gate``
 hands its 9 flip-flops to ``u_tile_conv.u_s1_gate`` (``verdict_grant[0]``).
@@ -906,10 +906,10 @@ hands its 9 flip-flops to ``u_tile_conv.u_s1_gate`` (``verdict_grant[0]``).
 The flip-flops of each gate are split into leaves of at most 8 within
 200 um. A gate with more than 8 leaves gets a copy for each further group of
 8 leaves, which takes the same clock, enable and scan enable, so that its
-driver keeps the kit's fanout limit. Seven gates are copied, the snapshot
-gate twice: the snapshot, runs and length gates of ``u_frame_packer``,
-``u_poll_ctrl.u_slots_gate``, ``u_tile_conv.u_s1_gate``,
-``u_cfg_regs.u_rdata_gate`` and ``u_ring_if.u_held_gate`` (run 015).
+driver keeps the kit's fanout limit. Six gates are copied, eight copies in
+all, three of them of the live gate: the snapshot, search, live and length
+gates of ``u_frame_packer``, ``u_poll_ctrl.u_slots_gate`` and
+``u_tile_conv.u_s1_gate`` (run 016).
 Every gate stands at the centroid of its flip-flops.
 
 Every flip-flop hangs from a leaf, and every leaf from a driver beside its
@@ -1116,3 +1116,45 @@ timing (``make flat-timing``) holds setup at +0.463 ns and every early
 check at +0.087 ns or more, in all three modes at both corners (run 015). The
 sign-off's equivalence check passed on the final layout, with the merged
 and copied gates.
+
+15 Release 1.3
+==============
+
+Release 1.3 mends three faults of release 1.2's RTL, in ``frame_packer``,
+``lane_merge``, ``rx_if`` and ``cfg_regs`` (sections 5.1 and 8), and lays
+the chip out anew from its RTL with release 1.2's flow, floorplan, clock
+structure and constraints. The lane's RTL is unchanged and its layout is
+release 1.2's. No ECO or metal change was made.
+
+The packer's live copy of the slot registers and its search copy of the
+runs add 208 and 96 flip-flops behind three new clock gates, which open
+only at a recomputation's commit and during its load and search. The
+recomputation after a walk whose slot registers did not change loads and
+searches as before. The second loss crossing adds three flip-flops.
+
+The chip's figures of release 1.2 (run 015) and release 1.3 (run 016) are
+compared in the next table, from the sign-off's goals, power and slack
+items and ``make clock-tree``, at the slow corner in functional mode
+unless stated.
+
+======================================= ============ ============
+Figure                                  Run 015      Run 016
+======================================= ============ ============
+Cells, all levels                       31,953       32,294
+Synthesis cells, chip                   23,392       23,911
+``clock_power_mw`` (goal 2.418)         2.406        2.243
+Power outside the pads (goal 12.732)    12.662       12.510
+``power_mw``                            27.783       27.627
+Worst setup, func                       +0.618       +0.411
+Worst hold, every mode, fast            +0.087       +0.083
+Flat skew of ``clk`` (limit 0.45 ns)    0.284        0.253
+Static IR drop, top                     0.125 %      0.111 %
+======================================= ============ ============
+
+Setup is now set by the packer's one-cycle fit from ``unit_length`` to
+``result_slot``. After routing the worst setup in func at the slow corner
+was -0.702 ns, at ``u_cfg_regs.response_rdata[10]``, and the timing repair
+of the routed chip added 667 buffers and resized 17 cells to bring it to
++0.41 ns. The clock power fell by 0.16 mW in the tree above the gates
+(1.075 against 1.253 mW), which has 73 cells and 22.4 mm of wire against
+80 and 27.1 mm.
