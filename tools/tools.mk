@@ -123,14 +123,16 @@ $(BUILD)/mac_chip/shift_final/pass: $$(FINAL_NETLIST_mac_chip) $$(FINAL_NETLIST_
 	$(call shift_run,$(FINAL_NETLIST_mac_chip),$(FINAL_NETLIST_sched_lane))
 
 # One flip-flop of the chip loses its scan enable, so it takes its data input
-# while the chain shifts, and the bench must report the bits it corrupts
+# while the chain shifts, and the bench must report the bits it corrupts. It
+# is the first one whose data input is not its scan input, since a chain
+# that follows a functional path would hide the fault.
 SHIFT_BAD = $(BUILD)/mac_chip/shift_bad
 
 .PHONY: shift-bad
-shift-bad: $$(PLACED_NETLIST_mac_chip) $$(PLACED_NETLIST_sched_lane) scripts/shift_sim.py
+shift-bad: $$(PLACED_NETLIST_mac_chip) $$(PLACED_NETLIST_sched_lane) scripts/shift_sim.py scripts/break_scan_enable.py
 	rm -rf $(SHIFT_BAD)
 	mkdir -p $(SHIFT_BAD)
-	sed "0,/\.SCE(/s/\.SCE([^)]*)/.SCE(1'b0)/" $(PLACED_NETLIST_mac_chip) > $(SHIFT_BAD)/mac_chip.v
+	python3 scripts/break_scan_enable.py $(PLACED_NETLIST_mac_chip) $(SHIFT_BAD)/mac_chip.v
 	! cmp -s $(PLACED_NETLIST_mac_chip) $(SHIFT_BAD)/mac_chip.v
 	python3 scripts/shift_sim.py --top mac_chip --out $(SHIFT_BAD) \
 	    --netlist $(SHIFT_BAD)/mac_chip.v --netlist $(PLACED_NETLIST_sched_lane) \
