@@ -27,9 +27,9 @@ IOVSS  0 V               4          14, 28, 42, 56                 one on each s
 
 Seven of the twelve core supply pads are on the north side, beside the clock
 and reset pads. The static IR drop of the core grid at the chip's workload is
-0.125% of VDD in release 1.2 (run 015), against the sign-off's
+0.111% of VDD in release 1.3 (run 016), against the sign-off's
 limit of 2% at the top, which is the top's share of the specification's 3%
-per rail. The chip draws 27.7 mW in the workload run, 15.1 mW of it in the
+per rail. The chip draws 27.6 mW in the workload run, 15.1 mW of it in the
 pads.
 
 3 Power-up and reset
@@ -127,16 +127,16 @@ Scan capture   1             0           As in shift
 ``rst_n`` must be held high during a shift. No memory is accessed while
 ``scan_en`` is 1. Every chain passes through one lane segment and a share of
 the top's flip-flops. Their lengths, as the shift bench counts them on the
-final netlists of release 1.2 (run 015, ``make shift-final``), are given in the next
+final netlists of release 1.3 (run 016, ``make shift-final``), are given in the next
 table.
 
 ===== ============= ====================== ============
 Chain Flip-flops    Falling-edge, at start Shift cycles
 ===== ============= ====================== ============
-0     1,794         0                      1,794
-1     1,793         9                      1,792
-2     1,794         0                      1,794
-3     1,792         0                      1,792
+0     1,848         0                      1,848
+1     1,846         9                      1,845
+2     1,847         0                      1,847
+3     1,846         0                      1,846
 ===== ============= ====================== ============
 
 The chains hold no lockup latch. The nine falling-edge transmit registers come

@@ -1123,8 +1123,8 @@ and copied gates.
 Release 1.3 mends three faults of release 1.2's RTL, in ``frame_packer``,
 ``lane_merge``, ``rx_if`` and ``cfg_regs`` (sections 5.1 and 8), and lays
 the chip out anew from its RTL with release 1.2's flow, floorplan, clock
-structure and constraints. The lane's RTL is unchanged and its layout is
-release 1.2's. No ECO or metal change was made.
+structure and constraints. The lane's RTL is unchanged, and its sign-off
+figures equal release 1.2's. No ECO or metal change was made.
 
 The packer's live copy of the slot registers and its search copy of the
 runs add 208 and 96 flip-flops behind three new clock gates, which open
