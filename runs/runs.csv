@@ -32,4 +32,4 @@ run,date,commit,level,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow_track
 015,2026-12-24,3ac58e0,mac_chip_rev2,release 1.2,0.531,0.00,0.087,,0,483915,clean checkout: SIGNOFF PASS in make signoff (31 checks; DRC 4874 s) and in signoff run --release; 27.783 mW; outside pads 12.662 mW; clock 2.406 mW; flat skew 0.284 ns; IR 0.125 %
 016,2026-12-25,9826f1f,sched_lane,release 1.3 sign-off,0.463,0.00,0.090,,0,163581,clean checkout: SIGNOFF PASS in make signoff (30 checks; DRC 1498 s); lane RTL unchanged and figures equal to run 015
 016,2026-12-25,9826f1f,mac_chip_rev2,record without drc,0.411,0.00,0.083,,,500569,working build: --record run of every item but drc: 29 passed; goals pass; 27.627 mW; outside pads 12.510 mW; clock 2.243 mW; IR 0.111 %
-016,2026-12-25,9826f1f,mac_chip_rev2,release 1.3 sign-off,0.411,0.00,0.083,,,500569,clean checkout: every item up to LVS passed (27); DRC not finished when the record was written; release runs not reached
+016,2026-12-25,9826f1f,mac_chip_rev2,release 1.3 sign-off,0.411,0.00,0.083,,0,500569,clean checkout: SIGNOFF PASS in make signoff (31 checks; DRC 10577 s); 27.627 mW; outside pads 12.510 mW; clock 2.243 mW; flat skew 0.253 ns; IR 0.111 %; release runs not made

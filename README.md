@@ -26,7 +26,7 @@ pads to the east pads between four more.
 | 1.1 | 2 | 540abe1 | runs 009 and 010 | `make rev2-signoff`, then `make rev2-release` | signed off |
 | 1.2 (first build) | 2 | 5582bd9 | run 014 | `make signoff`, then `make release` | superseded: 2 unused memory reads without a timing reason |
 | 1.2 | 2 | 3ac58e0 | run 015 | `make signoff`, then `make release` | signed off; three RTL faults, mended in 1.3 |
-| 1.3 | 2 | 9826f1f | run 016 | `make signoff`, then `make release` | open: every sign-off item but the chip's DRC passed; the chip's DRC, the release runs and the hand-off not finished |
+| 1.3 | 2 | 9826f1f | run 016 | `make signoff`, then `make release` | signed off (SIGNOFF PASS at both levels); release runs and hand-off not yet made |
 
 Tags do not travel with the branch, so releases are named by commit. The
 locked sign-off files hold revision 2's bench, so releases 1.0 and 1.1 are
@@ -72,30 +72,29 @@ Earlier releases' figures stay in their records.
 | Mutants, chip and lane | 26 of 30, 14 of 20 in control | chip 29 of 30, 18 of 20; lane 29 of 30, 17 of 20 |
 | Coverage, lines and branches | 90% | chip 98.7% and 98.6%, lane 100% and 99.1% |
 | Static IR drop | 2% top, 1% lane | 0.111%, lane 0.048% |
-| LVS, DRC with density | clean | LVS clean at both levels, lane DRC clean, chip DRC not finished |
+| LVS, DRC with density | clean | clean at both levels |
 | Power, workload run | | 27.63 mW |
 
 ## Closed and open
 
-Closed: releases 1.0 to 1.2 as their records give them. Release 1.3 is not yet
-signed off. From a clean checkout of 9826f1f, `sched_lane` gave SIGNOFF PASS
-and the chip passed every item up to LVS in func, shift and capture at three
-corners; its DRC decks, which take about four hours on this machine, had not
-finished, so the chip's SIGNOFF PASS, the release runs and the hand-off views
-are open (run 016). On the same layout in the working build, every item but
-DRC passed with every goal met, and every own check passed. No item is pending
-(`signoff/pending` is absent). The three faults of release 1.2 each have a
-test that fails on release 1.2's RTL and passes on release 1.3's: the chip's
-own cases `slot_race` and `cap_zero` (`make chip-cases`), the locked case
-`caps`, and the receive interface's bench (`make rx-if-unit`). The memory
-target holds as in release 1.2: the profile memory's 351 unused reads are all
-of terminals that get no grant, and no macro has an idle enable.
+Closed: releases 1.0 to 1.2 as their records give them, and the sign-off of
+release 1.3. From a clean checkout of 9826f1f, `sched_lane` and
+`mac_chip_rev2` gave SIGNOFF PASS in func, shift and capture at three corners,
+with every goal of both configurations met and the record checks passing (run
+016). Every own check passed on the working build, whose layout equals the
+clone's byte for byte. No item is pending (`signoff/pending` is absent). The
+three faults of release 1.2 each have a test that fails on release 1.2's RTL
+and passes on release 1.3's: the chip's own cases `slot_race` and `cap_zero`
+(`make chip-cases`), the locked case `caps`, and the receive interface's bench
+(`make rx-if-unit`). The memory target holds as in release 1.2: the profile
+memory's 351 unused reads are all of terminals that get no grant, and no macro
+has an idle enable.
 
 Open:
 
-- Release 1.3's chip DRC with density, its whole sign-off and `--release`
-  runs, and the hand-off (run 016, section 7). The integration notes'
-  transmit, crossing and ring slacks are release 1.2's until then.
+- Release 1.3's `--release` runs and hand-off views, and the own checks in
+  its clean checkout (run 016, section 7). The integration notes' transmit,
+  crossing and ring slacks are release 1.2's until the hand-off is built.
 - Mutants: the chip's survivors are 30 (`report_parity == current_parity`
   stuck at 0 in `u_lane1`'s stale-report test), 99 (the profile hold's
   clock gate enabled by the inverse of all but `written_1`) and 104 (the
